@@ -1,0 +1,357 @@
+..
+   ==========================================================================
+   interface.rst : ports, registers and formats of rcmp
+   ==========================================================================
+
+=====================
+rcmp interface
+=====================
+
+1. Overview
+===========
+
+rcmp takes 4 KiB pages of 32-bit words on a valid/ready ingest port, one
+512-bit line per cycle, and returns each page compressed as bit-plane
+groups on a valid/ready egress port, with a 64-bit descriptor once the
+page's last egress line has been accepted. A 16-bit register ring carries
+configuration and status. This document gives everything that can be seen
+at the ports, fully enough to verify the block from.
+
+The parameter ``LANES`` (8 or 16) sets the internal width. It changes the
+sustained rate (one line per cycle at 16, one line every two cycles at 8),
+never the formats below.
+
+2. Ports
+========
+
+The ports are listed in the following table. Every output is driven
+straight from a flip-flop.
+
+================  ===  =====  ====  =========  ==================================================
+Port              Dir  Width  Edge  Clock      Function
+================  ===  =====  ====  =========  ==================================================
+clk               in   1      S                main clock, 1.5 GHz
+rst_n             in   1      S                main reset, active low, asynchronous
+ingest_valid      in   1      W     clk        line offered
+ingest_ready      out  1      W     clk        line accepted in a cycle where both are high
+ingest_data       in   512    W     clk        16 words, word 0 in bits 31:0
+ingest_tag        in   16     W     clk        page tag
+ingest_line       in   6      W     clk        line index within the page
+egress_valid      out  1      E     clk        compressed line offered
+egress_ready      in   1      E     clk        line accepted in a cycle where both are high
+egress_data       out  512    E     clk        compressed line
+egress_last       out  1      E     clk        last line of a page
+desc_valid        out  1      E     clk        one-cycle descriptor strobe, no back-pressure
+desc_data         out  64     E     clk        page descriptor (section 5)
+ring_clk          in   1      N                ring clock, 200 MHz, asynchronous to clk
+ring_rst_n        in   1      N                ring reset, active low, asynchronous
+ring_in_valid     in   1      N     ring_clk   flit from the previous node
+ring_in_start     in   1      N     ring_clk   first flit of a packet
+ring_in_data      in   16     N     ring_clk   flit data
+ring_out_valid    out  1      N     ring_clk   flit to the next node
+ring_out_start    out  1      N     ring_clk   first flit of a packet
+ring_out_data     out  16     N     ring_clk   flit data
+scan_en           in   1      S                scan shift enable, low in functional mode
+scan_in           in   16     S     both       scan chain inputs (chain 15 on ring_clk)
+scan_out          out  16     S     both       scan chain outputs
+================  ===  =====  ====  =========  ==================================================
+
+The scan ports are present in the RTL. Before scan insertion ``scan_in`` is
+not read and ``scan_out`` is driven low. ``scan_en`` drives the test enable
+of every clock gate from the RTL on.
+
+3. Clocks and resets
+====================
+
+3.1 Clock domains
+-----------------
+
+Every functional port is timed on the clock given in section 2. The ring
+domain and the main domain exchange data only through the two mirrors of
+section 4.4.
+
+3.2 Reset behaviour
+-------------------
+
+Both resets are asserted asynchronously at the pin and act in their own
+domain after a two-flop synchroniser, so they take effect within three
+cycles of their own clock. Neither reset needs the other clock to run.
+
+The minimum reset lengths are given in the following table. They cover a
+full round trip of either mirror with margin, so that a sender never takes
+a stale acknowledge for a new one.
+
+==========  =============  ======================  ===============================
+Reset       Domain         Minimum length          Clock that must run during it
+==========  =============  ======================  ===============================
+rst_n       clk            64 clk cycles (43 ns)   clk, and ring_clk if ring_rst_n is high
+ring_rst_n  ring_clk       16 ring_clk cycles      ring_clk, and clk if rst_n is high
+==========  =============  ======================  ===============================
+
+While the main domain is in reset (from the cycle the synchronised rst_n is
+low until the cycle after it is released):
+
+* ``ingest_ready``, ``egress_valid`` and ``desc_valid`` are low, also with
+  ``egress_ready`` held low, and no line or descriptor is accepted or sent.
+* Every page slot, the line buffers, the egress FIFO and the output register
+  are emptied. Pages in flight are lost and get no descriptor.
+* The egress line count that forms descriptor offsets, the page sequence
+  number, the status counters and the sticky status bits return to zero.
+* The main-domain configuration copy returns to its reset values and is
+  marked not received. ``ingest_ready`` stays low until the configuration
+  mirror has completed a transfer after the reset ends.
+
+While the ring domain is in reset:
+
+* ``ring_out_valid`` is low and flits arriving on ``ring_in`` are dropped.
+* The staging and committed configuration registers return to their reset
+  values (section 4.3). The configuration mirror then sends those values to
+  the main domain, where they take effect as described in section 4.4.
+* The ring-side status copy is marked not valid until the status mirror has
+  completed a transfer after the reset ends.
+* After the reset ends, the node ignores every flit until the first flit
+  with ``ring_in_start`` high.
+
+A reset of one domain alone never corrupts the other domain's state. Traffic
+on ingest and egress continues through a ring reset, with the configuration
+returned to its reset values.
+
+The first cycle after either reset ends is an ordinary cycle. An ingest line
+offered in that cycle waits for ``ingest_ready`` as usual, and a ring flit
+received in the first ring_clk cycle after ring_rst_n is released is
+handled by the rule above.
+
+4. Register ring
+================
+
+4.1 Packets
+-----------
+
+The ring is a daisy chain of nodes that pass 16-bit flits one ring_clk
+cycle per node. A packet is exactly two flits: a header with
+``ring_in_start`` high, then a data flit with it low. The header is laid out
+as the following table shows.
+
+======  ============  =================================================
+Bits    Field         Meaning
+======  ============  =================================================
+15      write         1 for a write, 0 for a read
+14      answered      set by the node that executed the packet
+13      status_valid  set by the executing node on a read, from its status copy
+12:8    hop           nodes still to pass before the target (0: this node)
+7:0     address       register address in the target node
+======  ============  =================================================
+
+Each node forwards every flit it keeps with one ring_clk cycle of latency:
+
+* A header with ``answered`` set is forwarded unchanged.
+* A header with ``hop`` above zero is forwarded with ``hop`` decremented.
+* A header with ``hop`` equal to zero is executed by this node and forwarded
+  with ``answered`` set and, for a read, ``status_valid`` set to the status
+  copy's valid bit.
+* The data flit of an executed write is forwarded unchanged and written to
+  the addressed register. The data flit of an executed read is replaced by
+  the register's value.
+
+Framing is restored by the start bit. A header that arrives while a packet
+is incomplete ends that packet, and a write whose data flit never arrived
+writes nothing. A flit with the start bit low that does not complete a
+packet is dropped and not forwarded. After a ring reset a node drops flits
+until the first start. A packet that returns to the ring master with
+``answered`` clear found no target.
+
+4.2 Register map
+----------------
+
+The registers are listed in the following table. Addresses not listed read
+as zero and ignore writes.
+
+=======  ===========  ======  ======  =========================================================
+Address  Name         Access  Reset   Contents
+=======  ===========  ======  ======  =========================================================
+0x00     BASE_LO      RW      0x0000  staging region base, bits 15:0
+0x01     BASE_HI      RW      0x0000  staging region base, bits 27:16 in bits 11:0
+0x02     LOG_SEL      RW      0x0000  staging extent-log index in bits 5:0
+0x03     COMMIT       W       -       any write copies the staging registers to the committed ones
+0x04     ACT_BASE_LO  R       0x0000  committed region base, bits 15:0
+0x05     ACT_BASE_HI  R       0x0000  committed region base, bits 27:16 in bits 11:0
+0x06     ACT_LOG_SEL  R       0x0000  committed extent-log index in bits 5:0
+0x10     STATUS       R       0x0000  flags (table below); snapshot
+0x11     PAGES_IN     R       0x0000  pages closed at ingest, bits 15:0; snapshot
+0x12     PAGES_IN_HI  R       0x0000  pages closed at ingest, bits 31:16
+0x13     PAGES_OUT    R       0x0000  descriptors sent, bits 15:0; snapshot
+0x14     PAGES_OUT_HI R       0x0000  descriptors sent, bits 31:16
+0x15     LINES_OUT    R       0x0000  egress lines accepted, bits 15:0; snapshot
+0x16     LINES_OUT_HI R       0x0000  egress lines accepted, bits 31:16
+0x17     DISCARDS     R       0x0000  pages discarded (section 6.3), modulo 2^16; snapshot
+0x18     LOG_OFF_LO   R       0x0000  record offset, bits 15:0; snapshot
+0x19     LOG_OFF_HI   R       0x0000  record offset, bits 27:16 in bits 11:0
+0x1A     LOG_TAG      R       0x0000  record page tag
+0x1B     LOG_INFO     R       0x0000  record index (5:0), zero planes (11:6), error (12)
+=======  ===========  ======  ======  =========================================================
+
+Bits not named read as zero and ignore writes. Reserved bits of a staging
+register are not stored.
+
+The STATUS flags are listed in the following table. The sticky bits clear
+only with rst_n.
+
+====  ===============  ==================================================
+Bit   Name             Meaning
+====  ===============  ==================================================
+0     ingest_open      the main domain has received its first configuration
+1     line_error       sticky: a page carried the error flag (section 6.2)
+2     discard          sticky: a truncated page was discarded (section 6.3)
+====  ===============  ==================================================
+
+4.3 Configuration
+-----------------
+
+Ring writes go to the staging registers. A write to COMMIT copies all
+staging registers to the committed registers in one ring_clk cycle, so a
+value wider than 16 bits is never seen half written. The committed
+registers are what the configuration mirror sends to the main domain.
+Staging and committed registers return to zero with ring_rst_n.
+
+The region base is applied to descriptors as described in section 5.2. The
+log selector picks the extent-log record that the status mirror returns.
+
+4.4 Mirrors
+-----------
+
+The configuration mirror copies the committed registers into the main
+domain, and the status mirror copies the main domain's status into the ring
+node. Each is a four-phase request and acknowledge handshake whose data is
+held stable while request or acknowledge is high. Each sender starts a new
+transfer as soon as the previous one has completed and its synchronised
+acknowledge is low, also after its own reset. A copy is therefore renewed
+about every 40 ns, and a value that crosses is always taken whole.
+
+The main-domain configuration copy takes a new value at the end of each
+transfer. Because transfers repeat, a commit of the same value twice is not
+seen as an event.
+
+4.5 Status reads and snapshots
+------------------------------
+
+Status registers are read from a snapshot register in the ring node. A read
+whose address is marked snapshot in the register map copies the whole
+ring-side status copy into the snapshot when its header is executed, and
+returns the word from the new snapshot. The other words are read from the
+snapshot as it stands. Software reads a 32-bit counter as the low word and
+then the high word, and an extent-log record as LOG_OFF_LO first, so each
+value comes from one transfer.
+
+The status copy lags the main domain by up to two mirror transfers (about
+80 ns). The extent-log record in the copy carries the index that was
+actually read (LOG_INFO bits 5:0). After a change of LOG_SEL, software
+repeats the read of the record until that index matches the selected one.
+
+Every read answer carries ``status_valid`` in its header. It is low from a
+ring reset until the first complete status transfer after it.
+
+5. Descriptor and extent log
+============================
+
+5.1 Descriptor
+--------------
+
+A descriptor is sent for every page that is not discarded, in page order,
+once the page's last egress line has been accepted. ``desc_valid`` rises
+between 2 and 8 clk cycles after that acceptance and stays high for exactly
+one cycle, and descriptors of consecutive pages may follow in consecutive
+cycles. The fields are given in the following table.
+
+=====  ===============================================================
+Bits   Field
+=====  ===============================================================
+15:0   page tag
+43:16  first egress line offset (section 5.2)
+50:44  egress lines of the page, 1 to 65
+56:51  zero planes after the XOR step, 0 to 32
+62:57  extent-log index, the page sequence number modulo 64
+63     error flag (section 6.2)
+=====  ===============================================================
+
+5.2 Offset
+----------
+
+The offset of page k is the committed region base plus the number of egress
+lines of every earlier page since rst_n, modulo 2^28. The base is sampled
+from the main-domain configuration copy when the page's record is formed,
+after its header is complete. A commit never restarts the line count, and a
+ring reset alone returns the base to zero for the pages formed after it.
+Pages whose records are formed while a new base crosses the mirror may take
+either the old or the new base, and once a page has taken the new base
+every later page takes it too.
+
+5.3 Extent log
+--------------
+
+The extent log keeps the record of each of the last 64 pages, indexed by the
+page sequence number modulo 64. A record holds offset, tag, zero planes and
+error flag. Three requests can meet at the log in one cycle: the close read
+of the descriptor, the record write of a newly completed header, and the
+read for the ring. They are served in that order. The record write waits in
+a holding register until a cycle without a close read, and a close read
+whose index equals that of the held record takes the held record. A ring
+read waits for a cycle with neither. A record that has not been written
+since rst_n reads as an unspecified value.
+
+6. Page format
+==============
+
+6.1 Compressed page
+-------------------
+
+A page is 1024 words in 64 lines. Word i of the page is word ``i mod 16`` of
+line ``i div 16``. The delta ``d[i]`` is ``w[i] - w[i-1]`` modulo 2^32 for i
+from 1 to 1023, and ``d[0]`` is zero. Plane j (0 to 31) is the 1024-bit
+vector whose bit i is bit j of ``d[i]``. After the XOR step plane 31 is
+unchanged and plane j below it is ``plane j XOR plane j+1`` of the planes
+before the step.
+
+A compressed page is a bit stream, first bit in bit 0 of the first egress
+line, packed into 512-bit lines and padded with zeros to the end of its last
+line. It holds, in order:
+
+#. the base, ``w[0]``, 32 bits, least significant bit first;
+#. the header, which visits the planes from 31 down to 0. A maximal run of
+   n zero planes (1 to 32) is written as a 1 followed by n - 1 in five bits,
+   least significant bit first. A nonzero plane is written as a 0;
+#. each nonzero plane from 31 down to 0, 1024 bits each, bit 0 first.
+
+A page with z zero planes takes 2 x (32 - z) + 1 egress lines, from 1 to 65.
+``egress_last`` is high on its last line.
+
+6.2 Lines, page ends and errors
+-------------------------------
+
+Each accepted line is written to the slice given by its own
+``ingest_line``. A page ends with its line 63, or before a line that has
+index 0 or a tag other than the page's. The next page starts with the line
+that follows. A page is marked with the error flag, and the sticky
+line_error bit is set, when a line's index differs from the one expected
+(0 for the first line of a page, then one more than the last line's) or
+when the page ends before line 63. Its egress lines follow the usual format,
+but the contents of slices that were not written, and so its zero planes
+and line count, are not specified. Later pages are not affected.
+
+6.3 Truncated page with a full store
+------------------------------------
+
+When a page ends early and the store has no free slot for the next page,
+the truncated page is discarded: the new page takes its slot and its
+sequence number, no egress line or descriptor is sent for the truncated
+page, the DISCARDS count rises by one and the sticky discard bit is set. A
+page that ends with its line 63 is never discarded.
+
+7. Throughput and ordering
+==========================
+
+Pages leave in the order they entered, and descriptors in the same order.
+With ``egress_ready`` high and every page having at least one zero plane,
+the block accepts one ingest line per cycle at ``LANES`` = 16 (one every two
+cycles at 8), indefinitely and also after the store has been filled by a
+disturbance. A page with no zero plane takes 65 egress lines, so a stream
+of them runs at 64/65 of a line per cycle.
