@@ -333,9 +333,16 @@ index 0 or a tag other than the page's. The next page starts with the line
 that follows. A page is marked with the error flag, and the sticky
 line_error bit is set, when a line's index differs from the one expected
 (0 for the first line of a page, then one more than the last line's) or
-when the page ends before line 63. Its egress lines follow the usual format,
-but the contents of slices that were not written, and so its zero planes
-and line count, are not specified. Later pages are not affected.
+when the page ends before line 63. Its egress lines follow the usual format.
+A slice written twice keeps the later line. The delta of word 0 of a line
+is taken against word 15 of the line accepted before it in the same page,
+which for a page without errors is the line before it. Where a slice was
+never written, the page's content, zero planes and line count are not
+specified. Later pages are not affected.
+
+A page whose first line has index 63 is a one-line page with the error
+flag. A page that has not ended stays open until the line that ends it
+arrives.
 
 6.3 Truncated page with a full store
 ------------------------------------

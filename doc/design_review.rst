@@ -1,0 +1,112 @@
+..
+   ==========================================================================
+   design_review.rst : review findings and the tests that cover them
+   ==========================================================================
+
+===================
+rcmp design review
+===================
+
+1. Findings
+===========
+
+The plan was reviewed before design work by working concrete cases through
+it: ordinary operation, limits and errors, and the area, timing and power
+budgets. A second review of the plan added the cases R1 to R5. Each finding
+below changed the plan, and each names the testbench run (``+test=NAME``)
+or implementation run that covers it. Runs are listed in section 2.
+
+1.1 Ordinary operation
+----------------------
+
+The findings on ordinary operation are listed in the following table.
+
+===  =====================================================  ========  ===========================================================  ==========================
+No.  Failing case                                           Severity  Fix                                                          Covered by
+===  =====================================================  ========  ===========================================================  ==========================
+O1   Pages with one zero plane leave up to six line-buffer  high      Egress FIFO of at least 10 lines. The encoder starts a page  onezero_guard
+     reads when the next page's reads must start. A short             only when the repacker's remaining reads, the funnel and
+     egress stall there lets new plane data overwrite                 the tail line fit in the free FIFO entries.
+     unread planes, or costs 4% of throughput.
+O2   After the store has filled once, a slot reused only    high      The slot is released three cycles before its page's last     recovery
+     after its last read settles at 0.977 lines a cycle.              read is issued.
+O3   egress_ready 1, 1, 0, 1 mid-page loses a line if the   medium    egress_ready drives only the output register's clock gate    backpressure, scheduler
+     funnel advances on a registered ready, or overloads              and the FIFO read pointer. Everything else advances on the
+     the ready net if it advances on the raw one.                     registered acceptance.
+O4   A 32-bit counter read as two words across a mirror     medium    Commit register for configuration, snapshot of the whole     ring
+     refresh, or a base half written while a record is                status copy on the first word's read.
+     formed, is seen half updated.
+===  =====================================================  ========  ===========================================================  ==========================
+
+1.2 Limits, errors and mode changes
+-----------------------------------
+
+The findings at limits, errors and mode changes are listed in the following
+table.
+
+===  =====================================================  ========  ===========================================================  ==========================
+No.  Failing case                                           Severity  Fix                                                          Covered by
+===  =====================================================  ========  ===========================================================  ==========================
+L1   rst_n with egress_ready held low leaves a stale line   high      The output register also loads when empty or in reset,       reset_main, scheduler
+     offered through reset, and a scheduler that waits                through the clock gate's test enable.
+     for valid deadlocks.
+L2   Both resets at minimum length: pages close with the    high      ingest_ready stays low until the first configuration         reset_main, reset_min,
+     reset base, and a ring read right after ring reset               transfer after rst_n. The ring-side status copy carries a    reset_ring
+     shows sticky errors clear.                                       valid bit until its first transfer.
+L3   At 8 lanes slice 127 is written at edge 7 and the      medium    One spine stage fewer at 8 lanes, issue check over every     8-lane simulation in CI
+     read-issue check misses one slice, so reads meet                 slice of a line, four reads gathered before two line-buffer
+     writes.                                                          writes.
+L4   A lost line shifts every later page by one line.       medium    Each line goes to the slice of its own index. A page ends    errors
+                                                                      with line 63 or before line 0 or another tag, and carries
+                                                                      the error flag.
+L5   A short rst_n while the ring side acknowledges makes   medium    rst_n of at least 64 clk cycles. Each sender starts only     reset_min
+     the sender count a transfer that never happened.                 when its synchronised acknowledge is low.
+L6   One-line pages closing in consecutive cycles lose an   minor     The holding register keeps its record until a cycle          oneline_burst
+     extent-log write held for one cycle only.                        without a close read.
+===  =====================================================  ========  ===========================================================  ==========================
+
+1.3 Budgets
+-----------
+
+The findings on the budgets are listed in the following table.
+
+===  =====================================================  ========  ===========================================================  ==========================
+No.  Failing case                                           Severity  Fix                                                          Covered by
+===  =====================================================  ========  ===========================================================  ==========================
+B1   A 512-bit rotator in a 20 um west strip needs 95% of   high      Rotation inside each lane before the transpose. West strip   placement congestion and
+     the vertical tracks at mid-height.                               about 30 um.                                                 region utilization in runs/
+B2   egress_ready at 433 ps input delay fails by about      high      SLVT on the path, ready pin in the middle of the egress      placed slack on egress_ready
+     70 ps in RVT through the clock gate.                             pins, registered terms on the gate's test enable, output     paths in runs/
+                                                                      flops allowed 25 ps late.
+B3   One source point per bump reads 2.6 to 3.2% static    high      Bump pads of 16 um given as sets of source points on the     sign-off ir on the placed and
+     drop.                                                            M9 straps, widest M9 straps under the bumps.                 routed design
+B4   The east region fills 74% before growth in a          medium    Bank rows end at x 212 um, outline sized so the west and     region-utilization script
+     44,000 um2 outline.                                              east regions stay below 60% after growth.                    in CI
+B5   6 um bank pin channels get no taps, so registers      minor     Placement blockage over the pin channels, bank registers in  sign-off early tap rule on
+     placed there break the tap rule.                                 the spine.                                                   the placed design
+===  =====================================================  ========  ===========================================================  ==========================
+
+1.4 Second review
+-----------------
+
+The cases of the second review are listed in the following table.
+
+===  =====================================================  ========  ===========================================================  ==========================
+No.  Failing case                                           Severity  Fix                                                          Covered by
+===  =====================================================  ========  ===========================================================  ==========================
+R1   With every slot full, a page truncated upstream is     high      The truncated page is discarded, the new page takes its      discard
+     followed by line 0 of the next page, which has no                slot and sequence number, and a sticky bit and counter
+     slot but is already accepted.                                    report it.
+R2   A close read issued right after a burst of close       high      A close read whose index matches the held record takes the   oneline_burst
+     reads reads the extent-log entry before the held                 held record.
+     record has been written.
+R3   A ring read of a newly selected record returns the     medium    The index actually read travels with the record through      ring
+     previous record while the selector crosses the                   the status mirror and is returned with it.
+     mirrors, and nothing shows it.
+R4   A ring reset in mid-packet leaves the other nodes      high      Start-of-packet bit on the ring ports. A start ends an       reset_ring, ring
+     decoding data flits as headers.                                  incomplete packet, and a node ignores flits after reset
+                                                                      until the first start.
+R5   The effect of a base commit on the running offset     medium    Offset is the base sampled when the record is formed plus    ring, reset_ring
+     is undefined.                                                    the egress lines of all earlier pages since rst_n, modulo
+                                                                      2^28. A commit never restarts the count.
+===  =====================================================  ========  ===========================================================  ==========================
