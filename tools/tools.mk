@@ -1,0 +1,21 @@
+# ==============================================================================
+# tools.mk : tool paths and commands of the implementation flow
+# ==============================================================================
+
+TOOLS_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+
+# Tools
+GATESYN       ?= gatesyn
+LAYPNR        ?= /usr/local/bin/laypnr
+OPENROAD      ?= openroad
+FLOW_HOME     ?= /opt/orfs/flow
+
+# Synthesis
+# $(SYNTHESIZE) NETLIST SDC LANES RTL_FILES...
+SYNTHESIZE    = $(GATESYN) $(TOOLS_DIR)/synth.tcl
+
+# Layout
+# The flow's stages run in the P&R tool, which takes OpenROAD's commands.
+# OpenROAD itself draws the pictures, from DEF, since it can't read the P&R
+# tool's databases.
+OPENROAD_EXE  = $(LAYPNR)
