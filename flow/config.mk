@@ -1,0 +1,95 @@
+# ==============================================================================
+# config.mk : flow settings of rcmp on ASAP7
+# ==============================================================================
+
+FLOW_DIR                             := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR                          := $(abspath $(FLOW_DIR)/..)
+BUILD_DIR                            ?= $(PROJECT_DIR)/build/rcmp
+
+# ==============================================================================
+# Design
+# ==============================================================================
+
+export DESIGN_NAME                   = rcmp
+export DESIGN_NICKNAME               = rcmp
+export PLATFORM                      = asap7
+
+# ==============================================================================
+# Libraries and corners
+# ==============================================================================
+
+# LVT comes first, so the cells that the flow adds itself (ties, hold
+# buffers, taps and fill) are LVT.
+export ASAP7_USE_VT                  = LVT RVT SLVT
+export CORNER                        = WC
+
+MACRO_NAMES                          = fakeram7_256x32 fakeram7_64x256 fakeram7_64x28
+MACRO_LEFS                           = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lef/$(macro).lef)
+MACRO_LIBS                           = $(foreach macro,$(MACRO_NAMES),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+
+export ADDITIONAL_LEFS               = $(MACRO_LEFS)
+export ADDITIONAL_LIBS               = $(MACRO_LIBS)
+
+# The macros have a typical view only, so both corners read the same one.
+export CORNERS                       = slow fast
+export SLOW_LIB_FILES                = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export FAST_LIB_FILES                = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+
+# M8 and M9 carry only power and have no resistance in the platform's
+# values, which stops the flow's power-grid analysis.
+export LAYER_PARASITICS_FILE         = $(FLOW_DIR)/layer_rc.tcl
+
+# ==============================================================================
+# Synthesis
+# ==============================================================================
+
+export SYNTH_NETLIST_FILES           = $(BUILD_DIR)/synth/rcmp.v
+export SDC_FILE                      = $(BUILD_DIR)/synth/rcmp.sdc
+
+# ==============================================================================
+# Floorplan
+# ==============================================================================
+
+# Outline of about 2:1 with the bank rows flush with the core's top and
+# bottom rows
+export DIE_AREA                      = 0 0 336 160
+export CORE_AREA                     = 2.16 2.16 333.84 157.68
+
+export MACRO_PLACEMENT_TCL           = $(FLOW_DIR)/macro_place.tcl
+export IO_CONSTRAINTS                = $(FLOW_DIR)/pins.tcl
+export POST_FLOORPLAN_TCL            = $(FLOW_DIR)/scan_swap.tcl
+
+# Rows end 1 um short of a macro's sides and 2 um short of its top and
+# bottom. Row pieces narrower than 14 um get no tap, so they are removed.
+export MACRO_ROWS_HALO_X             = 1
+export MACRO_ROWS_HALO_Y             = 2
+export TAPCELL_TCL                   = $(FLOW_DIR)/tapcell.tcl
+export PDN_TCL                       = $(FLOW_DIR)/pdn.tcl
+
+export MIN_ROUTING_LAYER             = M2
+export MAX_ROUTING_LAYER             = M7
+
+# ==============================================================================
+# Placement
+# ==============================================================================
+
+export PLACE_DENSITY                 = 0.62
+export GPL_TIMING_DRIVEN             = 1
+export GPL_ROUTABILITY_DRIVEN        = 1
+
+# Scan chains are stitched by location after global placement.
+export POST_GLOBAL_PLACE_TCL         = $(wildcard $(FLOW_DIR)/scan_stitch.tcl)
+
+# ==============================================================================
+# Timing repair
+# ==============================================================================
+
+# Hold inside the block reads a few ps worse in flat timing at the top.
+export HOLD_SLACK_MARGIN             = 10
+export TNS_END_PERCENT               = 100
+
+# ==============================================================================
+# Reports
+# ==============================================================================
+
+export SKIP_REPORT_METRICS           = 1

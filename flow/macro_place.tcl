@@ -1,0 +1,137 @@
+# ==============================================================================
+# macro_place.tcl : plane store, line buffer and extent log placement
+# ==============================================================================
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set core  [$block getCoreArea]
+
+set core_bottom [expr {[$core yMin] / double($dbu)}]
+set core_right  [expr {[$core xMax] / double($dbu)}]
+set core_top    [expr {[$core yMax] / double($dbu)}]
+
+# Macro pins lie on M4 tracks when the origin is a multiple of the M4 pitch,
+# or half a pitch off that in a mirrored-in-y (MX, R180) copy. The banks
+# abut in pairs, so only the other macros start on a placement site.
+set m4_pitch   [expr {[[[ord::get_db_tech] findLayer M4] getPitch] / double($dbu)}]
+set site_width [expr {[[[lindex [$block getRows] 0] getSite] getWidth] / double($dbu)}]
+
+proc snap {value grid} {
+  expr {floor($value / $grid + 1e-6) * $grid}
+}
+
+# Width and height of a master in microns
+proc master_size {master_name} {
+  set master [[ord::get_db] findMaster $master_name]
+  set dbu    [[ord::get_db_block] getDbUnitsPerMicron]
+  list [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]
+}
+
+# Macros of one master, sorted by the indexes in their names
+proc macros_of {master_name} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend found [list [string map {\\ ""} [$inst getName]] $inst]
+    }
+  }
+  lsort -dictionary -index 0 $found
+}
+
+proc place {inst x y orientation} {
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+  $inst setPlacementStatus LOCKED
+}
+
+proc block_placement {x1 y1 x2 y2} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  odb::dbBlockage_create [ord::get_db_block] \
+    [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
+    [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
+}
+
+# ==============================================================================
+# Plane store
+# ==============================================================================
+
+# Half 0 is the north row and half 1 the south row, banks 0 to 15 from west
+# to east, flush with the core's top and bottom rows. Bank 2k is mirrored
+# (MY) and bank 2k+1 is not, so each pair turns its pins to one channel. The
+# south row mirrors the north row about the spine, so bank b of both halves
+# stands in one write column.
+lassign [master_size fakeram7_256x32] bank_width bank_height
+set bank_channel    6.0
+set bank_row_left   30.0
+set bank_pair_width [expr {2 * $bank_width + $bank_channel}]
+
+set north_y [snap [expr {$core_top - $bank_height}] $m4_pitch]
+set south_y [expr {[snap $core_bottom $m4_pitch] + $m4_pitch / 2}]
+
+foreach entry [macros_of fakeram7_256x32] {
+  lassign $entry name inst
+  regexp {g_half\[(\d+)\]\.g_bank\[(\d+)\]} $name -> half bank
+  set pair [expr {$bank / 2}]
+  set x [expr {$bank_row_left + $pair * $bank_pair_width + ($bank % 2) * ($bank_width + $bank_channel)}]
+  if {$half == 0} {
+    set y $north_y
+    set orientation [expr {$bank % 2 ? "R0" : "MY"}]
+  } else {
+    set y $south_y
+    set orientation [expr {$bank % 2 ? "MX" : "R180"}]
+  }
+  place $inst $x $y $orientation
+}
+
+set bank_pairs [expr {[llength [macros_of fakeram7_256x32]] / 4}]
+set bank_row_right [expr {$bank_row_left + $bank_pairs * $bank_pair_width}]
+
+# Pin channels
+# At 6 um the rows there are too short for taps, so they carry wires only.
+for {set pair 0} {$pair < $bank_pairs} {incr pair} {
+  set x1 [expr {$bank_row_left + $pair * $bank_pair_width + $bank_width}]
+  set x2 [expr {$x1 + $bank_channel}]
+  block_placement $x1 $north_y $x2 [expr {$north_y + $bank_height}]
+  block_placement $x1 $south_y $x2 [expr {$south_y + $bank_height}]
+}
+
+# ==============================================================================
+# Line buffers
+# ==============================================================================
+
+# A 2 x 2 block east of the bank rows, centred on the spine. Pair 0 (buffers
+# 0 and 1) is the north row, pair 1 the south row. The west column is
+# mirrored (MY), so all four face one channel between the columns, where the
+# encoder's write bus and the repacker's read bus meet. The channel and the
+# gap to the bank rows hold rows of at least 14 um inside the 2 um halos.
+lassign [master_size fakeram7_64x256] linebuf_width linebuf_height
+set linebuf_gap     18.0
+set linebuf_channel 18.0
+
+set spine_middle [expr {($south_y + $bank_height + $north_y) / 2}]
+set linebuf_left [snap [expr {$bank_row_right + $linebuf_gap}] $site_width]
+set linebuf_y    [snap $spine_middle $m4_pitch]
+
+foreach entry [macros_of fakeram7_64x256] {
+  lassign $entry name inst
+  regexp {\[(\d+)\]} $name -> index
+  set pair [expr {$index / 2}]
+  set x [expr {$linebuf_left + ($index % 2) * ($linebuf_width + $linebuf_channel)}]
+  set y [expr {$linebuf_y - $pair * $linebuf_height}]
+  place $inst $x $y [expr {$index % 2 ? "R0" : "MY"}]
+}
+
+# ==============================================================================
+# Extent log
+# ==============================================================================
+
+# Stacked in the south-east corner, pins to the west, below the descriptor
+# pins and flush with the core's edges.
+lassign [master_size fakeram7_64x28] log_width log_height
+set log_x [snap [expr {$core_right - $log_width}] $site_width]
+set log_y [snap $core_bottom $m4_pitch]
+
+foreach entry [macros_of fakeram7_64x28] {
+  lassign $entry name inst
+  place $inst $log_x $log_y R0
+  set log_y [expr {$log_y + $log_height}]
+}
