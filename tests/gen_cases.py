@@ -285,6 +285,10 @@ def discard():
 
 
 if __name__ == "__main__":
+    if len(sys.argv) == 3 and sys.argv[1] == "--out":
+        CASES = Path(sys.argv[2])
+    elif len(sys.argv) != 1:
+        sys.exit("usage: gen_cases.py [--out DIRECTORY]")
     workload()
     mixed()
     oneline()

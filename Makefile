@@ -1,0 +1,88 @@
+# ==============================================================================
+# Makefile : build, test and sign-off targets of rcmp
+# ==============================================================================
+
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+
+include $(PROJECT_DIR)/flow/flow.mk
+
+PYTHON      ?= python3
+SIGNOFF     ?= signoff
+CONFIG       = signoff/rcmp.toml
+PLACED_DEF   = $(BUILD_DIR)/place/rcmp.def
+CHECK_DIR    = $(BUILD_DIR)/checks
+
+.PHONY: all test model-test cases-check sim-lanes8 xcheck bench early checks \
+        ci signoff clean
+
+all: place def picture
+
+# ==============================================================================
+# Reference model and test cases
+# ==============================================================================
+
+model-test:
+	$(PYTHON) -m pytest -q model
+
+# The committed cases must equal what the generator writes now.
+cases-check:
+	rm -rf $(BUILD_DIR)/cases && mkdir -p $(BUILD_DIR)/cases
+	$(PYTHON) tests/gen_cases.py --out $(BUILD_DIR)/cases
+	diff -r tests/cases $(BUILD_DIR)/cases
+
+# ==============================================================================
+# Own simulations
+# ==============================================================================
+
+SIM_DIR    = $(BUILD_DIR)/sim
+RTL_SIM    = $(RTL_FILES) $(wildcard tb/macros/*.sv tb/cells/*.sv)
+BENCH_SIM  = $(filter-out tb/pending,$(wildcard tb/*.sv))
+LANES8_RUNS = workload backpressure recovery errors oneline_burst onezero_guard \
+              reset_main reset_ring scheduler
+
+# The bench at eight lanes, on a subset of its runs. The bench leaves the
+# design's parameters alone, so a copy of the top with the other default
+# stands in for rtl/rcmp.sv here.
+LANES8_DIR = $(SIM_DIR)/lanes8
+
+sim-lanes8:
+	mkdir -p $(LANES8_DIR)
+	sed 's/parameter int LANES = 16/parameter int LANES = 8/' rtl/rcmp.sv > $(LANES8_DIR)/rcmp.sv
+	grep -q 'LANES = 8' $(LANES8_DIR)/rcmp.sv
+	$(VERILATOR_BENCH) --top-module rcmp_tb -GLANES=8 --Mdir $(LANES8_DIR)/obj -o lanes8 \
+	  $(LANES8_DIR)/rcmp.sv $(filter-out %/rtl/rcmp.sv,$(RTL_SIM)) $(BENCH_SIM) \
+	  > $(LANES8_DIR)/build.log 2>&1 || { tail -20 $(LANES8_DIR)/build.log; exit 1; }
+	for run in $(LANES8_RUNS); do \
+	  $(LANES8_DIR)/obj/lanes8 +test=$$run +seed=1 +period_ns=0.667 > $(LANES8_DIR)/$$run.log 2>&1; \
+	  grep -qx "BENCH PASS" $(LANES8_DIR)/$$run.log && ! grep -q "BENCH FAIL" $(LANES8_DIR)/$$run.log \
+	    || { echo "lanes8 $$run: failed"; grep -m3 "BENCH FAIL" $(LANES8_DIR)/$$run.log; exit 1; }; \
+	  echo "lanes8 $$run: BENCH PASS"; \
+	done
+
+# Four-state check that no control output is unknown after reset
+xcheck:
+	mkdir -p $(SIM_DIR)/xcheck
+	$(FOUR_STATE_SIM) tests/xcheck_tb.sv $(RTL_SIM) > $(SIM_DIR)/xcheck/sim.log 2>&1 \
+	  || { tail -20 $(SIM_DIR)/xcheck/sim.log; exit 1; }
+	tail -1 $(SIM_DIR)/xcheck/sim.log | grep -qx "BENCH PASS"
+
+# ==============================================================================
+# Sign-off
+# ==============================================================================
+
+bench:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants
+
+early: $(PLACED_DEF)
+	$(SIGNOFF) run $(CONFIG) --early $(PLACED_DEF)
+
+checks: $(PLACED_DEF)
+	$(PYTHON) scripts/floorplan_check.py $(PLACED_DEF) --config flow/config.mk
+	$(PYTHON) scripts/region_util.py $(PLACED_DEF)
+	$(PYTHON) scripts/slvt_share.py $(PLACED_DEF)
+
+signoff:
+	$(SIGNOFF) run $(CONFIG)
+
+clean:
+	rm -rf $(BUILD_DIR)

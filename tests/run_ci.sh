@@ -1,0 +1,55 @@
+#!/usr/bin/env bash
+# ============================================================================
+# run_ci.sh : every continuous-integration step, with a closing count
+# ============================================================================
+set -u
+cd "$(dirname "$0")/.."
+
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  echo "=== $name"
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "=== $name: pass ($((SECONDS - start)) s)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "=== $name: FAIL ($((SECONDS - start)) s)"
+  fi
+}
+
+signoff_step() {
+  local log=$1
+  shift
+  signoff run signoff/rcmp.toml "$@" > "$log" 2>&1
+  local status=$?
+  tail -12 "$log"
+  [ $status -eq 0 ] && tail -1 "$log" | grep -q "^SIGNOFF \(PARTIAL\|PASS\|OPEN\)"
+}
+
+mkdir -p build/ci
+
+# Function
+step "reference model"       make --no-print-directory model-test
+step "generated cases"       make --no-print-directory cases-check
+step "sign-off function"     signoff_step build/ci/function.log --only lock,design,bench,mutants -j 8 --out build/signoff/function
+step "eight-lane simulation" make --no-print-directory sim-lanes8
+step "four-state reset"      make --no-print-directory xcheck
+
+# Implementation
+step "synthesis to placement" make --no-print-directory place def picture
+step "early sign-off"        signoff_step build/ci/early.log --early build/rcmp/place/rcmp.def --out build/signoff/early
+step "floorplan targets"     make --no-print-directory checks
+
+echo
+for name in "${failures[@]}"; do
+  echo "failed: $name"
+done
+echo "$passed passed, $failed failed"
+[ $failed -eq 0 ]
