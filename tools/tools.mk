@@ -19,3 +19,9 @@ SYNTHESIZE    = $(GATESYN) $(TOOLS_DIR)/synth.tcl
 # OpenROAD itself draws the pictures, from DEF, since it can't read the P&R
 # tool's databases.
 OPENROAD_EXE  = $(LAYPNR)
+
+# Simulation
+# Two-state builds of the testbench for own runs, and the four-state
+# simulator for the reset check.
+VERILATOR_BENCH = verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4
+FOUR_STATE_SIM  = poppy sim --top xcheck_tb --seed 1
