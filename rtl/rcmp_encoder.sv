@@ -355,34 +355,42 @@ module rcmp_encoder #(
     header_pair_3 <= header_pair_2;
   end
 
-  // Index of the highest nonzero plane at or below each plane, with a flag
-  // for none, so a run that starts at plane j is j minus that index long.
-  function automatic logic [31:0][5:0] highest_below(input logic [31:0] flags);
-    logic [31:0]      found;
-    logic [31:0][4:0] index;
-    logic [31:0]      merged_found;
-    logic [31:0][4:0] merged_index;
-    logic [31:0][5:0] result;
-    found = flags;
+  // Zero planes in a row from each plane downward, built over windows of
+  // 1, 2, 4, 8 and 16 planes. A full window adds its own size, so each level
+  // is a mux and no adder is needed.
+  function automatic logic [31:0][5:0] zero_run(input logic [31:0] flags);
+    logic [31:0]      full;
+    logic [31:0][5:0] count;
+    logic [31:0]      next_full;
+    logic [31:0][5:0] next_count;
+    logic             lower_full;
+    logic [5:0]       lower_count;
     for (int plane = 0; plane < 32; plane++) begin
-      index[plane] = 5'(plane);
+      full[plane]  = ~flags[plane];
+      count[plane] = {5'd0, ~flags[plane]};
     end
     for (int level = 0; level < 5; level++) begin
-      merged_found = found;
-      merged_index = index;
-      for (int plane = (1 << level); plane < 32; plane++) begin
-        if (!found[plane]) begin
-          merged_found[plane] = found[plane - (1 << level)];
-          merged_index[plane] = index[plane - (1 << level)];
+      for (int plane = 0; plane < 32; plane++) begin
+        if (plane >= (1 << level)) begin
+          lower_full  = full[plane - (1 << level)];
+          lower_count = count[plane - (1 << level)];
+        end else begin
+          lower_full  = 1'b0;
+          lower_count = 6'd0;
+        end
+        next_full[plane] = full[plane] & lower_full;
+        if (!full[plane]) begin
+          next_count[plane] = count[plane];
+        end else if (lower_full) begin
+          next_count[plane] = 6'(2 << level);
+        end else begin
+          next_count[plane] = 6'(1 << level) | lower_count;
         end
       end
-      found = merged_found;
-      index = merged_index;
+      full  = next_full;
+      count = next_count;
     end
-    for (int plane = 0; plane < 32; plane++) begin
-      result[plane] = {found[plane], index[plane]};
-    end
-    return result;
+    return count;
   endfunction
 
   function automatic logic [3:0] count_eight(input logic [7:0] bits);
@@ -398,19 +406,16 @@ module rcmp_encoder #(
   endfunction
 
   logic [31:0]      run_start;
-  logic [31:0][5:0] below_set;
+  logic [31:0][5:0] zeros_from;
   logic [31:0][4:0] run_minus_one;
 
-  assign below_set = highest_below(page_flags);
+  assign zeros_from = zero_run(page_flags);
 
-  // No nonzero plane below leaves a run down to plane 0, j + 1 planes long
+  // A run that starts at plane j is one longer than the run from j - 1
   always_comb begin
-    for (int plane = 0; plane < 32; plane++) begin
-      if (below_set[plane][5]) begin
-        run_minus_one[plane] = 5'(plane) - below_set[plane][4:0] - 5'd1;
-      end else begin
-        run_minus_one[plane] = 5'(plane);
-      end
+    run_minus_one[0] = 5'd0;
+    for (int plane = 1; plane < 32; plane++) begin
+      run_minus_one[plane] = zeros_from[plane-1][4:0];
     end
     run_start[31] = ~page_flags[31];
     for (int plane = 0; plane < 31; plane++) begin

@@ -34,16 +34,20 @@ module rcmp_repacker #(
   localparam int INDEX_BITS = $clog2(FIFO_DEPTH);
   localparam int COUNT_BITS = $clog2(FIFO_DEPTH + 1) + 1;
 
-  function automatic logic [3:0] count_eight(input logic [7:0] bits);
-    logic [3:0][1:0] pairs;
-    logic [1:0][2:0] quads;
-    for (int index = 0; index < 4; index++) begin
+  function automatic logic [4:0] count_sixteen(input logic [15:0] bits);
+    logic [7:0][1:0] pairs;
+    logic [3:0][2:0] quads;
+    logic [1:0][3:0] eights;
+    for (int index = 0; index < 8; index++) begin
       pairs[index] = 2'(bits[2*index]) + 2'(bits[2*index+1]);
     end
-    for (int index = 0; index < 2; index++) begin
+    for (int index = 0; index < 4; index++) begin
       quads[index] = 3'(pairs[2*index]) + 3'(pairs[2*index+1]);
     end
-    return 4'(quads[0]) + 4'(quads[1]);
+    for (int index = 0; index < 2; index++) begin
+      eights[index] = 4'(quads[2*index]) + 4'(quads[2*index+1]);
+    end
+    return 5'(eights[0]) + 5'(eights[1]);
   endfunction
 
   // ==========================================================================
@@ -61,6 +65,7 @@ module rcmp_repacker #(
   logic                  popped_previous;
   logic [COUNT_BITS-1:0] committed;
   logic                  stage1_valid;
+  logic                  read_valid;
   logic                  stage1_first;
   logic                  stage1_tail;
   logic                  stage2_valid;
@@ -86,7 +91,7 @@ module rcmp_repacker #(
   logic        current_valid;
   logic        current_half;
   logic [31:0] current_mask;
-  logic [5:0]  reads_left;
+  logic [5:0]  reads_owed;
   logic [1:0]  pair_waiting;
 
   logic        page_available;
@@ -99,10 +104,11 @@ module rcmp_repacker #(
   logic [31:0] plane_above;
   logic [31:0] top_plane;
   logic [4:0]  top_index;
-  logic [1:0][3:0][3:0] pair_parts;
-  logic [5:0]  reads_total;
+  logic [1:0][4:0] pair_low;
+  logic [1:0][4:0] pair_high_less_one;
+  logic [4:0]  planes_less_one;
   logic        reload;
-  logic        young;
+  logic        just_started;
 
   assign page_available = pair_waiting[active_pair] | (page_ready & (page_ready_pair == active_pair));
   assign starting       = ~current_valid & page_available;
@@ -164,38 +170,32 @@ module rcmp_repacker #(
     current_top = current_mask & ~current_above;
   end
 
+  // Mask and half are don't-care after a tail decision
   always_ff @(posedge clk) begin
-    if (decide_read) begin
+    if (decide) begin
       current_half <= ~half_now;
     end
-    if (decide_read && starting) begin
+    if (decide && starting) begin
       current_mask <= pair_nonzero[active_pair];
-    end else if (decide_read && current_half) begin
+    end else if (decide && current_half) begin
       current_mask <= current_mask & ~current_top;
     end
   end
 
-  // Reads owed by the current page, loaded the cycle after it starts from
-  // registered counts of its nonzero planes
-  always_comb begin
-    reads_total = 6'(pair_parts[active_pair][0]) + 6'(pair_parts[active_pair][1])
-                + 6'(pair_parts[active_pair][2]) + 6'(pair_parts[active_pair][3]);
-  end
+  // Reads of the current page not yet sent to the macros: the decision
+  // registered in read_valid is still counted. Loaded in the cycle after the
+  // page starts with 2P - 1 for P nonzero planes, {P - 1, 1}.
+  assign planes_less_one = pair_low[active_pair] + pair_high_less_one[active_pair];
 
   always_ff @(posedge clk) begin
     for (int pair = 0; pair < 2; pair++) begin
-      for (int part = 0; part < 4; part++) begin
-        pair_parts[pair][part] <= count_eight(pair_nonzero[pair][8*part +: 8]);
-      end
+      pair_low[pair]       <= count_sixteen(pair_nonzero[pair][15:0]);
+      pair_high_less_one[pair] <= count_sixteen(pair_nonzero[pair][31:16]) - 5'd1;
     end
     if (reload) begin
-      if (decide_read) begin
-        reads_left <= 6'({reads_total, 1'b0} - 7'd2);
-      end else begin
-        reads_left <= 6'({reads_total, 1'b0} - 7'd1);
-      end
-    end else if (decide_read) begin
-      reads_left <= reads_left - 6'd1;
+      reads_owed <= {planes_less_one, 1'b1};
+    end else if (read_valid) begin
+      reads_owed <= reads_owed - 6'd1;
     end
   end
 
@@ -208,6 +208,7 @@ module rcmp_repacker #(
   logic       owed_within;
   logic       owed_beyond;
   logic       owed_fits;
+  logic       deadline_met;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -234,19 +235,21 @@ module rcmp_repacker #(
     end
   end
 
-  // owed is the reads left plus committed lines as of the previous cycle.
-  // A read decision moves one from the first to the second, so only pops
-  // change the sum while a page is being read, and its compares can be
-  // registered. They are not valid in the first two cycles of a page.
-  assign owed   = 7'(reads_left) + 7'(committed);
+  // owed is the reads left to decide plus committed lines, as of the
+  // previous cycle. A read decision moves one from the first to the second,
+  // so only pops change the sum while a page is being read, and its compares
+  // can be registered. They are not valid in the first two cycles of a page.
+  assign owed   = 7'(reads_owed) - 7'(read_valid) + 7'(committed);
   assign reload = stage1_valid & stage1_first & ~stage1_tail;
-  assign young  = reload | (stage2_valid & stage2_first);
+  assign just_started  = reload | (stage2_valid & stage2_first);
 
   always_ff @(posedge clk) begin
     owed_below  <= owed < 7'(FIFO_DEPTH);
     owed_within <= owed < 7'(FIFO_DEPTH + 1);
     owed_beyond <= owed < 7'(FIFO_DEPTH + 2);
   end
+
+  assign deadline_met = reads_owed <= (read_valid ? 6'(READ_DEADLINE + 1) : 6'(READ_DEADLINE));
 
   always_comb begin
     case ({popped_previous, popped})
@@ -266,8 +269,8 @@ module rcmp_repacker #(
       pair_release[pair] = ~pair_waiting[pair]
                          | (current_valid
                             & (active_pair == pair[0])
-                            & ~young
-                            & (reads_left <= 6'(READ_DEADLINE))
+                            & ~just_started
+                            & deadline_met
                             & owed_fits);
     end
   end
@@ -276,7 +279,6 @@ module rcmp_repacker #(
   // Stage 1: line-buffer read
   // ==========================================================================
 
-  logic           read_valid;
   logic           read_pair;
   logic [1:0][5:0] read_address;
   logic           stage1_swap;

@@ -177,6 +177,21 @@ module rcmp_store_ctrl #(
 
   assign issue_index = active ? read_index : '0;
 
+  // Read order
+  // At 16 lanes the group is the outer count and the pair the inner one. At
+  // 8 lanes four consecutive groups of one pair come innermost, so that the
+  // encoder gathers a quarter of four planes before writing a line buffer.
+  logic [PAIR_BITS-1:0]  issue_pair;
+  logic [GROUP_BITS-1:0] issue_group;
+
+  if (GROUP_BITS > 2) begin : g_order_gather
+    assign issue_pair  = ~issue_index[PAIR_BITS+1:2];
+    assign issue_group = {issue_index[SLICE_BITS-1:PAIR_BITS+2], issue_index[1:0]};
+  end else begin : g_order_plain
+    assign issue_pair  = ~issue_index[PAIR_BITS-1:0];
+    assign issue_group = issue_index[SLICE_BITS-1:PAIR_BITS];
+  end
+
   always_ff @(posedge clk) begin
     if (rst) begin
       request_valid   <= 1'b0;
@@ -187,8 +202,8 @@ module rcmp_store_ctrl #(
     end
     request_half  <= active ? current_half : read_half;
     request_slot  <= active ? current_slot : read_pointer[read_half];
-    request_pair  <= ~issue_index[PAIR_BITS-1:0];
-    request_group <= issue_index[SLICE_BITS-1:PAIR_BITS];
+    request_pair  <= issue_pair;
+    request_group <= issue_group;
     request_first <= start;
     request_last  <= active & issue_last;
   end
