@@ -1,0 +1,381 @@
+..
+   ==========================================================================
+   spec.rst : rcmp specification, floorplan and clocking
+   ==========================================================================
+
+======================================
+rcmp bit-plane page recompressor
+======================================
+
+1. Design
+=========
+
+rcmp is the page recompressor of one memory channel of a GPU memory
+expander. It is one flat ASAP7 block clocked at 1.5 GHz, with 38 SRAM
+macros: 32 plane-store banks, four line buffers and two extent-log macros.
+Pages of 4 KiB arrive on the west edge as 64 lines of sixteen 32-bit words.
+Each word is replaced by its difference from the previous word, each line is
+transposed into bit-plane fragments, and the fragments are written, rotated
+by line index, into a banked plane store. The encoder reads every page back
+one plane pair at a time, XORs neighbouring planes, codes runs of zero
+planes into a header and passes nonzero planes unchanged. The repacker
+aligns base, header and planes into 512-bit lines that leave on the east
+edge, and a 64-bit descriptor for each page leaves beside them once the
+page's last line has been accepted. Configuration and status travel on a
+16-bit register ring that enters on the north edge.
+
+The block sustains one ingest line per cycle (one page per 64 cycles) for
+every page with at least one zero plane after the XOR step, with
+``egress_ready`` high, and returns to that rate after any disturbance. The
+ports, registers, formats and reset behaviour are specified in the rcmp
+interface document. This document gives the implementation: units,
+pipeline, memories, floorplan, clocking and budgets.
+
+The parameter ``LANES`` (8 or 16) sets the word lanes and the banks of each
+plane-store half. It is 16 (section 10).
+
+2. Clocks, resets and modes
+===========================
+
+The block has two clocks, each with its own reset. Their properties are
+given in the following table.
+
+==========  ===========  ============  ===========  ==========================
+Clock       Period func  Period shift  Reset        Minimum reset length
+==========  ===========  ============  ===========  ==========================
+clk         0.667 ns     10 ns         rst_n        64 clk cycles (43 ns)
+ring_clk    5.0 ns       10 ns         ring_rst_n   16 ring_clk cycles (80 ns)
+==========  ===========  ============  ===========  ==========================
+
+Setup uncertainty is 20 ps and hold uncertainty 8 ps on both clocks in both
+modes. Timing is signed off at SS 0.63 V 100 C and FF 0.77 V 0 C with 5%
+OCV, and 10% on the SRAM macros, which have a typical view only.
+
+Each reset pin is sampled by a two-flop synchroniser in its own domain
+(``rcmp_reset_sync``), because no ASAP7 scan flop has an asynchronous
+reset. Every other flop has a synchronous reset or none. The minimum rst_n
+length is set by the status mirror: after rst_n is asserted the ring side
+may hold its acknowledge for up to two synchroniser delays and one ring_clk
+cycle (15 ns), and the main side must see it low before its own
+synchroniser is released. 64 cycles (43 ns) cover that round trip with
+margin. The ring reset covers the same round trip of the configuration
+mirror in ring_clk cycles.
+
+Two modes are signed off. In func, scan_en is low and both clocks run at
+their functional periods. In shift, scan_en is high and both clocks run at
+10 ns. Every flop is a scan flop, including the synchronisers. Chains 0 to
+14 hold clk flops and chain 15 the ring_clk flops, so no chain crosses a
+clock. No chain ends on the first stage of a synchroniser. scan_en drives
+the test enable of every clock gate.
+
+3. Units
+========
+
+The RTL is written by hand, one module per file, with SRAMs, clock gates and
+synchronisers behind wrappers. The units are listed in the following table.
+
+=================  ============================================================
+Module             Function
+=================  ============================================================
+rcmp               top level, reset synchronisers
+rcmp_store         plane-store side: ingest to de-skewed plane data
+rcmp_ingest        handshake, slot allocation, tag and index checks, base
+rcmp_delta         sixteen lane subtractors, modulo 2^32
+rcmp_write_xbar    rotation inside each lane, transpose, two spine stages
+rcmp_bank          bank input register, SRAM wrapper, output register
+rcmp_read_xbar     half select, two spine stages, inverse rotation
+rcmp_store_ctrl    slot states, read issue, ingest-priority arbitration
+rcmp_encoder       neighbour XOR, zero detection, header, line-buffer writes
+rcmp_repacker      line-buffer reads, funnel shift, egress FIFO, output stage
+rcmp_extent_log    extent log, descriptor, offset count
+rcmp_ring          ring node, both mirrors and the status counters
+rcmp_ring_node     ring protocol, registers, snapshot
+rcmp_mirror        four-phase mirror between the clocks
+rcmp_status        status counters and sticky bits
+rcmp_sram_*        SRAM wrappers
+rcmp_clock_gate    clock gate wrapper
+rcmp_sync          two-flop synchroniser
+rcmp_reset_sync    reset synchroniser
+=================  ============================================================
+
+4. Pipeline
+===========
+
+4.1 Write path
+--------------
+
+The write path has a fixed latency and never stalls once a line has been
+accepted. Its stages are listed in the following table, counted in clk
+edges after the edge that accepts the line.
+
+====  ==================================================  ============================
+Edge  Stage                                               Place
+====  ==================================================  ============================
+0     ingest register                                     west edge
+1     delta register                                      west strip
+2     rotation inside each lane, transpose                west end of the spine
+3     spine stage                                         first third of the spine
+4     spine stage                                         second third of the spine
+5     bank input register (data, address, write enable)   beside each bank column
+6     SRAM write                                          every bank
+====  ==================================================  ============================
+
+4.2 Read path
+-------------
+
+The read path also has a fixed latency and never stalls. Its stages are
+listed in the following table.
+
+====  ==================================================  ============================
+Edge  Stage                                               Place
+====  ==================================================  ============================
+0     read request (half, slot, pair, group)              store control
+1     spine stage                                         middle of the spine
+2     bank input register, bank address                   beside each bank column
+3     SRAM read                                           every bank
+4     bank output register                                beside each bank column
+5     half select, spine stage                            spine
+6     spine stage                                         east end of the spine
+7     inverse rotation register, de-skewed data           encoder
+====  ==================================================  ============================
+
+Every bank has the same latency, 6 cycles for a write and 7 for a read, so
+one arbitration point serves both halves. At 8 lanes a line is two slices,
+the spine has one stage fewer, and both slices of a line are written by
+edge 6.
+
+4.3 Plane store arbitration
+---------------------------
+
+Page k goes to half k mod 2, into the next free slot of that half. At full
+rate each half is written for 64 cycles and read for 64 cycles in every 128.
+The first read of page k is issued four cycles after its line 63 is
+accepted, so that it reaches the banks in the cycle after the last write.
+Ingest has priority at a half: a read that would meet a write in the same
+half is not issued, which store control knows from the lines accepted three
+cycles earlier.
+
+A slot is released to ingest three cycles before the last read of its page
+is issued. ``ingest_ready`` is a register and the write path is three
+cycles longer than the read path to the banks, so this lets the next
+page's first write reach the banks in the cycle after that read. Without
+it a full store settles at 64 lines in 65.5 cycles (0.977 lines per cycle).
+
+4.4 Encoder and repacker
+------------------------
+
+The encoder reads a page as 64 plane-pair quarters, slice group ascending
+and pair descending, so that plane j+1 of a quarter is at hand when plane j
+is XORed. At 8 lanes a read brings a sixteenth of four planes, so four
+consecutive groups of one pair are read innermost and gathered into a
+quarter of each plane before the line-buffer write. The encoder writes the
+XORed quarters into line-buffer pair k mod 2 and
+completes the header after the last quarter. The repacker then reads only
+the nonzero planes, half a plane (512 bits) a cycle, and funnel-shifts
+every line by the base-and-header length S, which is constant within a
+page.
+
+A pair is written for 64 cycles and read for at most 62, with at most two
+idle cycles between, so the page rate holds for every page with a zero
+plane. The encoder must issue a page's first plane-store read about eight
+cycles before its first write reaches the pair, while the repacker may
+still have up to six reads left there. It issues only when those reads,
+the funnel pipeline and the page's tail line fit in the free entries of the
+egress FIFO, so that they complete whatever ``egress_ready`` does. With six
+reads, three funnel stages and one tail line, the FIFO needs at least ten
+entries.
+
+4.5 Egress output stage
+-----------------------
+
+``egress_ready`` arrives 433 ps into the 667 ps cycle. It drives only the
+enable of the output register's clock gate and the FIFO read pointer behind
+it. The output register also loads when it is empty and in reset; those
+registered terms enter on the gate's test enable, ORed with scan_en, off
+the ready path. The repacker and the page close advance on the registered
+acceptance.
+
+5. Memories
+===========
+
+The memories are listed in the following table.
+
+=============  ================  =====  ===============  =============================================
+Group          Macro             Count  Size (um)        Use
+=============  ================  =====  ===============  =============================================
+plane store    fakeram7_256x32   32     8.36 x 42.0      two halves of 16 banks, four page slots a half
+line buffers   fakeram7_64x256   4      33.25 x 46.8     two ping-pong pairs, one page of planes a pair
+extent log     fakeram7_64x28    2      14.63 x 6.0      64 page records: offset; tag, zeros, error
+=============  ================  =====  ===============  =============================================
+
+Bank word {plane 2p+1, plane 2p} of slice s is written to bank
+(p + s) mod 16 at address 64 x slot + s, so a slice writes every bank once.
+The rotation is done inside each lane before the transpose: lane f rotates
+the sixteen bit pairs of its word by s, and bank b then takes bit pair b of
+every lane by fixed wiring. The encoder reads pair p of slice group g from
+bank b at address 64 x slot + 16g + ((b - p) mod 16), so a read also
+touches every bank once, and the inverse rotation by p restores slice
+order. This is the skewed storage scheme of *Enhancing Multistage
+Interconnection Network Performance in Computer and Telecommunications
+Systems* (section 4.3.2, Skewed Storage Schemes), with a skew of one bank
+per row. The rotators are four-level logarithmic shifters, each of whose
+levels is one exchange stage of the shuffle-exchange network of *A
+high-performance ATM switch based on modified shuffle-exchange network*
+(section 2), which routes every cyclic shift without conflict.
+
+Quarter q of plane j goes to line-buffer macro (j + q) mod 2 of its pair at
+address 4 x (j div 2) + q, so a plane pair is written in one cycle to both
+macros and half of any plane is read in one cycle from both.
+
+The SRAM inputs need 50 ps of hold at every corner. The macro clock pins are
+clocked ahead of their bank registers by a planned offset (section 7), and
+the bank input register has about 460 ps to the macro.
+
+6. Floorplan
+============
+
+6.1 Outline
+-----------
+
+The block is a rectangle of 336 x 160 um, wide east-west. Data flows from
+west to east. The regions are listed in the following table.
+
+=================  ========================  =====================================================
+Region             Position (um)             Contents
+=================  ========================  =====================================================
+west strip         x 0 to 30                 ingest register, delta, lane rotation, ingest pins
+north bank row     x 30 to 212, y 116 to 158 half 0, banks 0 to 15 from west to east
+south bank row     x 30 to 212, y 2 to 44    half 1, banks 0 to 15 from west to east
+spine              x 30 to 212, y 44 to 116  spine stages of both crossbars, bank registers
+east region        x 212 to 336              encoder, line buffers, repacker, FIFO, extent log
+ring node          north edge of the east    ring registers and mirrors
+=================  ========================  =====================================================
+
+The outline is set by the macros rather than by the cell area. The two bank
+rows take 2 x 42 um of height and the spine about 70 um, so the core is
+about 156 um high. Eight mirrored bank pairs at a pitch of 22.72 um take
+182 um of width. The east region holds the 2 x 2 line-buffer block (two
+33.25 um macros with an 18 um shared channel, and 18 um of logic west of
+it, because row pieces narrower than 14 um get no taps) and a 20 um egress
+strip, 122 um in all. The 30 um west strip completes 336 um. The cells take
+about 9,900 um2 after placement, so this outline starts at 53% utilization
+(macros included) instead of the planned 58%, which would need an outline
+the macros do not fit.
+
+6.2 Macros
+----------
+
+Banks are placed in mirrored pairs, one of each pair flipped about the
+vertical axis, so that the pins of both face one 6 um channel. The
+channels carry wires only and lie under hard placement blockages, and the
+bank registers stand in the spine at their column. Bank b of half 0 stands
+directly over bank b of half 1, so one write column feeds both. The north
+row is flush with the top core row and the south row with the bottom one,
+so that the rows beside them are at least 14 um tall and get taps.
+
+The line buffers form a 2 x 2 block whose pins face an 18 um channel
+between its columns, where the encoder's write bus and the repacker's read
+bus meet. Pair 0 (buffers 0 and 1) is the upper pair. The two extent-log
+macros are stacked in the south-east corner.
+
+6.3 Pins
+--------
+
+Ingest pins follow the word lanes up the west edge, word 0 at the south,
+with the handshake, line index and tag between words 7 and 8. Egress data
+follows bit order up the east edge, with egress_valid, egress_ready and
+egress_last between bits 255 and 256, so that the ready net reaches both
+halves of the output register equally. The descriptor pins lie south of the
+egress data. The ring pins, ring_clk and ring_rst_n sit on the north edge of
+the east region, and clk, rst_n and the scan pins on the south edge near its
+middle. Signal pins are on M4 and M5.
+
+7. Clock, power and scan structure
+==================================
+
+7.1 Clock
+---------
+
+clk enters on the south edge and is balanced over about 17,500 flops.
+Registers on port paths lie within 30 ps of the mean arrival at every
+corner. The SRAM clock pins are taken off the tree builder's macro tree and
+driven from the register tree ahead of their bank registers, so that the
+50 ps hold into the SRAM inputs is met without long buffer chains. Clock
+gates with a test enable gate each wide pipeline register group on its
+valid. The egress output register's gate takes egress_ready on its enable
+and the registered terms on its test enable (section 4.5).
+
+7.2 Power
+---------
+
+Signals route on M1 to M7, and M8 and M9 carry power only. The grid has M1
+and M2 rails, M5 straps every 4.32 um, M6 and M7 straps every 10.8 um (M6
+kept sparse for the spine's buses), M8 straps every 8 um, and 10 um M9
+straps under the bump columns. Power enters from the expander's bump array,
+one bump every 40 um on each rail with VDD and VSS columns alternating
+every 20 um. Each bump is given to sign-off as nine source points on the M9
+strap under its 16 um landing pad, because a single point a bump crowds the
+current in the thin M9 and reads 2.6 to 3.2% of drop.
+
+7.3 Scan
+--------
+
+Every flop is swapped for its scan twin after the floorplan, and the chains
+are stitched by location after the first global placement. Chains 0 to 14
+hold clk flops, chain 15 the ring_clk flops. The ASAP7 scan flop has only an
+inverted output, so a chain inverts at every odd stage, which the shift
+simulation accounts for. scan_en has its own buffer tree.
+
+8. Budgets
+==========
+
+8.1 Ports
+---------
+
+The port budgets are counted from the mean clock arrival at the block's
+registers. Every input is driven by BUFx4_ASAP7_75t_R and every output
+drives 4 fF. They are given in the following table.
+
+==========  =====  =====  =====  ============================================
+Interface   Mode   In     Out    Left for internal logic
+==========  =====  =====  =====  ============================================
+ingest      func   300    300    367 ps
+egress      func   433    433    234 ps, about 210 ps after uncertainty and derate
+descriptor  func          270    397 ps
+ring        func   2500   2500   2500 ps of 5000
+every port  shift  30%    30%    4 ns of 10
+==========  =====  =====  =====  ============================================
+
+egress_ready is the hardest port path. After the outside BUFx4 (34 ps), the
+clock gate's enable setup (37 to 60 ps), uncertainty (20 ps) and derate
+(15 ps), about 90 ps remain for the ready net's buffer tree and wire, which
+holds only in SLVT.
+
+8.2 Area
+--------
+
+Synthesis at 16 lanes gives 46,535 cells and 17,482 flops, 7,640 um2 of
+standard cells and 17,636 um2 of macros. Placement with scan flops, taps
+and port buffers gives about 9,900 um2 of cells. These figures replace the
+plan's estimate of about 80,000 cells, which the function does not need:
+LANES is at its largest value, 16, and no logic is added to reach a size.
+
+8.3 Power
+---------
+
+Power is estimated at the typical corner and full rate. The macros take
+65.6 mW (1.5 mW per 256x32, 4 mW per 64x256, 0.8 mW per 64x28, typical-only
+models, so an estimate). Logic and clock are estimated at 50 to 80 mW. The
+static drop limit is 2% per rail (14 mV at 0.7 V).
+
+8.4 Reset lengths
+-----------------
+
+A full round trip of either mirror takes at most six ring_clk periods and
+six clk cycles (about 34 ns): each side needs up to three of its own
+periods to see a change through its synchroniser and act on it. rst_n must
+outlast the ring side's reaction to a request that drops at reset (about
+16 ns), and ring_rst_n the main side's (about 7 ns). The specified minimums
+of 64 clk cycles (43 ns) and 16 ring_clk cycles (80 ns) cover these with a
+margin of at least 2.6. Simulation showed stale acknowledges taken for new
+ones at 22 clk cycles and less.
