@@ -10,7 +10,7 @@ module rcmp_tb #(
   // Sizes, addresses and limits
   // ==========================================================================
 
-  localparam int MAX_INGEST = 8192;
+  localparam int MAX_INGEST = 16384;
   localparam int MAX_PAGES  = 256;
   localparam int MAX_EGRESS = 16384;
 
@@ -1058,6 +1058,33 @@ module rcmp_tb #(
       end
     endfunction
 
+    // A page that opens with line 63 and ends with it, with the error flag
+    // and unspecified content.
+    function automatic void queue_one_line_page();
+      page_t  page;
+      offer_t offer;
+
+      page.source          = 1;
+      page.number          = generated_pages;
+      page.tag             = random32();
+      page.zeros           = 0;
+      page.lines           = 0;
+      page.error           = 1'b1;
+      page.unspecified     = 1'b1;
+      page.egress_start    = 0;
+      page.sequence_number = 0;
+      page.first_accept    = 0;
+      generated_pages++;
+
+      offer.data   = random512();
+      offer.tag    = page.tag;
+      offer.line   = 6'd63;
+      offer.opens  = 1'b1;
+      offer.closes = 1;
+      offer.page   = page;
+      offer_q.push_back(offer);
+    endfunction
+
     // a stored page offered again, sharing its expected lines
     function automatic void requeue_page(input page_t page, input logic [511:0] lines [64]);
       offer_t offer;
@@ -1513,13 +1540,16 @@ module rcmp_tb #(
     endtask
 
     // Words not marked snapshot come from the snapshot as it stands, so a
-    // record stays readable after LOG_SEL has moved on, until LOG_OFF_LO.
+    // record stays readable after LOG_SEL has moved on, until this node
+    // executes a read of LOG_OFF_LO.
     task automatic check_log_snapshot();
       int          first;
       int          second;
       logic [15:0] tag;
       logic [15:0] info;
       bit          valid;
+      flit_t       send [$];
+      flit_t       expected [$];
 
       first = pick_log_index();
       if (first < 0) begin
@@ -1533,10 +1563,24 @@ module rcmp_tb #(
       ring_write(REG_LOG_SEL, 16'(second));
       ring_write(REG_COMMIT, random32());
       wait_cycles(int'(status_lag_cycles) * 2);
+
+      // reads of snapshot words that this node does not execute
+      send     = {header_flit(header(0, 1, REG_LOG_OFF_LO)), data_flit(16'h1234)};
+      expected = {header_flit(header(0, 0, REG_LOG_OFF_LO)), data_flit(16'h1234)};
+      ring_expect(send, expected, "snapshot read for the next node");
+      send     = {header_flit(header(0, 0, REG_STATUS) | 16'h4000), data_flit(16'h4321)};
+      expected = send;
+      ring_expect(send, expected, "answered snapshot read");
+      send     = {header_flit(header(0, 0, REG_LINES_OUT) | 16'h6000), data_flit(16'h5678)};
+      expected = send;
+      ring_expect(send, expected, "answered snapshot read with status_valid");
+      send     = {header_flit(header(0, 5, REG_PAGES_IN)), data_flit(16'h8765)};
+      expected = {header_flit(header(0, 4, REG_PAGES_IN)), data_flit(16'h8765)};
+      ring_expect(send, expected, "snapshot read for a far node");
       ring_read(REG_LOG_TAG, tag, valid);
       ring_read(REG_LOG_INFO, info, valid);
       if (tag !== log_record[first].tag || info[5:0] != 6'(first)) begin
-        fail($sformatf("LOG_TAG %04h and LOG_INFO %04h changed without a read of LOG_OFF_LO (record %0d still expected)",
+        fail($sformatf("LOG_TAG %04h and LOG_INFO %04h changed without an executed read of LOG_OFF_LO (record %0d still expected)",
                        tag, info, first));
       end
       check_log_record(second);
@@ -1748,26 +1792,39 @@ module rcmp_tb #(
       check_final_status(0);
     endtask
 
-    // a truncated page meets a full store and is discarded
+    // truncated pages meet a full store and are discarded, more than 255 of them
     task automatic test_discard();
+      int discards;
+
       load_case("discard");
       if (LANES != 16) begin
         fail("the discard case is built for the store of LANES = 16");
       end
+
+      // Every page of the case starts with line 0, and the discarded ones
+      // are not in its page list. Page 10 and the pages of a line 0 alone
+      // after it are discarded, the last one by line 0 of page 11.
+      discards = -case_page_count;
+      for (int i = 0; i < case_ingest_count; i++) begin
+        if (case_ingest[i][533:528] == 6'd0) begin
+          discards++;
+        end
+      end
+
       start_bench(100, 20);
       queue_case_sequential();
       egress_mode = EGRESS_LOW;
-      while (line_zero_accepts < 11) begin
+      while (line_zero_accepts < 10 + discards) begin
         @(negedge clk);
         if (ingest_stall_run > 2000) begin
           fail("ingest stopped before the line 0 of page 11: the store did not take ten pages");
         end
       end
       wait_cycles(16);
-      $display("discard: page 11 line 0 taken, ingest stalled for %0d cycles, egress released at cycle %0d", ingest_stall_run,
-               clock_cycle);
+      $display("discard: page 11 line 0 taken after %0d discards, ingest stalled for %0d cycles, egress released at cycle %0d",
+               discards, ingest_stall_run, clock_cycle);
       egress_mode = EGRESS_HIGH;
-      check_final_status(1);
+      check_final_status(discards);
     endtask
 
     // design review L6 and the holding register: one-line pages after stalls
@@ -1812,6 +1869,29 @@ module rcmp_tb #(
           end
         end
       join
+      check_final_status(0);
+
+      // Pages of one ingest line fill the store back to back behind
+      // compressible pages, with egress stopped. The store must stop taking
+      // lines once the half of the next page is full, whichever page filled it.
+      for (int leading = 0; leading < 12; leading++) begin
+        egress_mode = EGRESS_LOW;
+        for (int page = 0; page < leading; page++) begin
+          queue_generated_page(random_range(0, 12));
+        end
+        for (int page = 0; page < 6; page++) begin
+          queue_one_line_page();
+        end
+        for (int page = 0; page < 3; page++) begin
+          queue_generated_page(random_range(0, 12));
+        end
+        while (ingest_stall_run < 100 && offer_q.size() != 0) begin
+          @(negedge clk);
+        end
+        wait_cycles(50);
+        egress_mode = EGRESS_HIGH;
+        wait_drained();
+      end
       check_final_status(0);
     endtask
 

@@ -69,8 +69,11 @@ def one_zero(generator, plane):
 
 
 def zero_set(generator, zero_planes):
+    return given_zeros(generator, set(generator.sample(range(32), zero_planes)))
+
+
+def given_zeros(generator, zero):
     # Pick the planes after the XOR step directly, then undo the step.
-    zero = set(generator.sample(range(32), zero_planes))
     xored = []
     for j in range(32):
         if j in zero:
@@ -82,6 +85,10 @@ def zero_set(generator, zero_planes):
     return from_deltas(generator.getrandbits(32), delta)
 
 
+def zero_mask(generator, mask):
+    return given_zeros(generator, {j for j in range(32) if (mask >> j) & 1})
+
+
 def steady_tail(generator):
     # Word 15 of every line is equal, so the delta of each line's word 0 does not depend on line order.
     tail = generator.getrandbits(32)
@@ -89,6 +96,30 @@ def steady_tail(generator):
     for s in range(64):
         words[16 * s + 15] = tail
     return words
+
+
+# Zero planes after the XOR step, bit j for plane j. Every header bit that
+# can be 1 (bit 106 is the last) is 1 in one of the header masks. The run
+# masks place runs of 1 to 31 planes above nonzero planes at many depths,
+# down to plane 0, and pairs of nonzero planes at many distances.
+HEADER_MASKS = [
+    0xB77BB7BB, 0x1B6AA5EB, 0x6456E7A3, 0x4196A3CF, 0x05555555, 0x55555555, 0x35555555,
+    0xAA255555, 0xAD555555, 0xBD055155, 0xCA155555, 0x7FFFFFFF, 0x692AA855,
+]
+RUN_MASKS = [
+    0xF6E98679, 0xEBFA9A69, 0x7BFFCFB6, 0x3158699D, 0xEFDFBE3E, 0xDFFFFFFE, 0x7FFFFB23,
+    0xDF9FFFA4, 0x3FFFFFFE, 0xEFFFFFFE, 0xFDFFFFFE, 0xFBFFFFFE, 0xF7FFFFFE, 0x0FFF8FFF,
+    0xFDFFFDFF, 0xF7FFF7FF, 0xBFFFBFFF, 0x7FF3FFF4, 0x39F7FFEF, 0xA7EBFFFE, 0xDFEFFADF,
+    0x7FFFFFFE, 0xFFFDFFFE, 0xFFF7FFFE, 0xFFEFFFFE, 0xFFDFFFFE, 0xFFBFFFFE, 0xFF7FFFFE,
+    0xFEFFFFFE, 0xFFFDFFFD, 0xFFBFFFBF, 0xFF7FFF7F, 0xFEFFFEFF, 0xDCDE3DDF, 0x7FB5EA52,
+    0x3CFBF4E4, 0x2C4F35BD, 0xFFEFFFF7, 0x3FC8B991, 0x9E17D7C5, 0x833F1F64, 0xFBFFFFFB,
+    0xDFFFDFFF, 0x73AFF22C, 0x9FC3FFA7, 0x2FA7FF75, 0x7CBDFEAB, 0xBFFFFFFD, 0xFBFFFBFF,
+    0xB9F8BF71, 0xCFFF192C, 0x97FE1671, 0xF7FFFFFB, 0xFFDFFFDF, 0xEFFFFFDF, 0xFDFFFBFF,
+    0xFFBFF7FF, 0xFF7FEFFF, 0xFEFFDFFF, 0xBFF7FFFF, 0x62DCEDF3, 0x637C60EF, 0xB7F74255,
+    0x53ADFF29, 0x75C7CFF8, 0xFFBFFFFD, 0xFEFFFFDF, 0x7FE5AC22, 0x2FF289EE, 0xFBFF6892,
+    0x2BF17169, 0x65FC4DDC, 0x2AC7E915, 0xFC9FF87E, 0xFFEFFFFD, 0xFF7FFFFB, 0xBFFFFFDF,
+    0xFDFFEFFF, 0xDFFFEFFF,
+]
 
 
 def ordinary(generator):
@@ -207,7 +238,20 @@ def mixed():
     stream = []
     for k, kind in enumerate(kinds):
         stream += ingest(0x2000 + k, kind(generator))
-    write_case("mixed", stream)
+
+    # Header masks twice in a row, so that each line-buffer pair takes every
+    # one of them, then a single nonzero plane at each position, then runs.
+    masks = [mask for mask in HEADER_MASKS for _ in range(2)]
+    masks += [0xFFFFFFFF ^ (1 << j) for j in range(32)]
+    masks += RUN_MASKS
+    patterns = random.Random(212)
+    for k, mask in enumerate(masks):
+        stream += ingest(0x2100 + k, zero_mask(patterns, mask))
+    out = write_case("mixed", stream)
+    if any(page.compressed.zero_planes != bin(mask).count("1") for page, mask in zip(out[len(kinds):], masks)):
+        raise ValueError("mixed: a page does not have the zero planes of its mask")
+    if not any(len(page.compressed.header) >= 100 for page in out):
+        raise ValueError("mixed: no page with a header of 100 bits or more")
 
 
 def oneline():
@@ -271,17 +315,27 @@ def errors():
     write_case("errors", stream)
 
 
+LONE_STARTS = 299
+
+
 def discard():
     generator = random.Random(606)
     stream = []
     for tag in range(1, 10):
         stream += ingest(tag, incompressible(generator))
     stream += ingest(10, incompressible(generator), range(41))
+
+    # Pages of a line 0 alone while the store stays full, each discarded by
+    # the next, so that the discard count passes 255
+    lone = random.Random(616)
+    for k in range(LONE_STARTS):
+        stream += ingest(0x100 + k, incompressible(lone), [0])
+
     stream += ingest(11, incompressible(generator))
     stream += ingest(12, ordinary(generator))
     stream += ingest(13, one_zero(generator, 7))
     stream += ingest(14, constant(generator))
-    write_case("discard", stream, discard={9})
+    write_case("discard", stream, discard=set(range(9, 10 + LONE_STARTS)))
 
 
 if __name__ == "__main__":
