@@ -447,10 +447,11 @@ module rcmp_encoder #(
     end
   end
 
-  logic [31:0][4:0] run_minus_one_1;
+  logic [31:0][5:0] leaf_value_1;
   logic [15:0][2:0] leaf_length_1;
   logic [7:0][2:0]  level1_length_1;
-  logic [7:0][3:0]  level2_length_1;
+  logic [3:0][3:0]  level2_length_1;
+  logic [3:0][4:0]  level3_length_1;
   logic [3:0][3:0]  nonzero_part_1;
   logic             header_clk_1;
 
@@ -461,14 +462,32 @@ module rcmp_encoder #(
     .clk_gated   (header_clk_1)
   );
 
+  // A run start is 1 then the run length less one, other planes add no ones.
+  // A run from plane j down is at most j + 1 long, so only the bits that
+  // can be set are registered.
+  for (genvar leaf = 0; leaf < 32; leaf++) begin : g_leaf_value
+    localparam int PLANE = 31 - leaf;
+    localparam int WIDTH = $clog2(PLANE + 1) + 1;
+
+    logic [WIDTH-1:0] value;
+
+    always_ff @(posedge header_clk_1) begin
+      value <= WIDTH'(run_start[PLANE] ? {run_minus_one[PLANE], 1'b1} : 6'd0);
+    end
+
+    assign leaf_value_1[leaf] = 6'(value);
+  end
+
   always_ff @(posedge header_clk_1) begin
-    run_minus_one_1 <= run_minus_one;
-    level2_length_1 <= level2_length;
     for (int node = 0; node < 16; node++) begin
       leaf_length_1[node] <= leaf_length[2*node];
     end
     for (int node = 0; node < 8; node++) begin
       level1_length_1[node] <= level1_length[2*node];
+    end
+    for (int node = 0; node < 4; node++) begin
+      level2_length_1[node] <= level2_length[2*node];
+      level3_length_1[node] <= 5'(level2_length[2*node]) + 5'(level2_length[2*node+1]);
     end
     for (int part = 0; part < 4; part++) begin
       nonzero_part_1[part] <= count_eight(page_flags[8*part +: 8]);
@@ -479,32 +498,25 @@ module rcmp_encoder #(
   // Header, stage 2: codes merged in fours, shift amount, record
   // ==========================================================================
 
-  // A run start is 1 then the run length less one, other planes add no ones.
-  // page_flags and the stage 1 registers hold until the next page ends, at
-  // least 64 reads later.
-  logic [31:0][5:0] leaf_value;
+  // The stage 1 registers hold until the next page ends, at least 64 reads
+  // later.
   logic [15:0][6:0] level1_value;
   logic [7:0][13:0] level2_value;
   logic [3:0][27:0] level3_value;
-  logic [3:0][4:0]  level3_length;
   logic [6:0]       header_length;
   logic [5:0]       nonzero_count;
 
   always_comb begin
-    for (int leaf = 0; leaf < 32; leaf++) begin
-      leaf_value[leaf] = run_start[31-leaf] ? {run_minus_one_1[31-leaf], 1'b1} : 6'd0;
-    end
     for (int node = 0; node < 16; node++) begin
-      level1_value[node] = 7'(leaf_value[2*node]) | (7'(leaf_value[2*node+1]) << leaf_length_1[node]);
+      level1_value[node] = 7'(leaf_value_1[2*node]) | (7'(leaf_value_1[2*node+1]) << leaf_length_1[node]);
     end
     for (int node = 0; node < 8; node++) begin
       level2_value[node] = 14'(level1_value[2*node]) | (14'(level1_value[2*node+1]) << level1_length_1[node]);
     end
     for (int node = 0; node < 4; node++) begin
-      level3_value[node]  = 28'(level2_value[2*node]) | (28'(level2_value[2*node+1]) << level2_length_1[2*node]);
-      level3_length[node] = 5'(level2_length_1[2*node]) + 5'(level2_length_1[2*node+1]);
+      level3_value[node] = 28'(level2_value[2*node]) | (28'(level2_value[2*node+1]) << level2_length_1[node]);
     end
-    header_length = 7'(level3_length[0]) + 7'(level3_length[1]) + 7'(level3_length[2]) + 7'(level3_length[3]);
+    header_length = (7'(level3_length_1[0]) + 7'(level3_length_1[1])) + (7'(level3_length_1[2]) + 7'(level3_length_1[3]));
     nonzero_count = 6'(nonzero_part_1[0]) + 6'(nonzero_part_1[1]) + 6'(nonzero_part_1[2]) + 6'(nonzero_part_1[3]);
   end
 
@@ -522,9 +534,9 @@ module rcmp_encoder #(
 
   always_ff @(posedge header_clk_2) begin
     level3_value_2     <= level3_value;
-    level3_length_2[0] <= level3_length[0];
-    level3_length_2[1] <= level3_length[2];
-    level4_length_2    <= 6'(level3_length[0]) + 6'(level3_length[1]);
+    level3_length_2[0] <= level3_length_1[0];
+    level3_length_2[1] <= level3_length_1[2];
+    level4_length_2    <= 6'(level3_length_1[0]) + 6'(level3_length_1[1]);
     record_zeros       <= 6'd32 - nonzero_count;
   end
 

@@ -62,8 +62,15 @@ module rcmp_extent_log (
   assign ring_now   = ~close_now & ~held_valid;
   assign bypass_now = close_now & held_valid & (held_index == close_index);
 
-  // Records are a page apart, so the offset of the next one can be summed
-  // a cycle ahead, keeping the 28-bit add off the record path.
+  // Records are a page apart, so the line total is summed in four 7-bit
+  // parts whose carries move up one part a cycle, and the offset of the next
+  // record is summed ahead of it. Both settle within six cycles.
+  logic [6:0]      count_lines;
+  logic [3:0][6:0] total_part;
+  logic [3:1]      total_carry;
+
+  assign line_total = total_part;
+
   always_ff @(posedge clk) begin
     next_offset <= cfg_base + line_total;
   end
@@ -71,13 +78,19 @@ module rcmp_extent_log (
   always_ff @(posedge clk) begin
     if (rst) begin
       record_index <= '0;
-      line_total   <= '0;
+      count_lines  <= '0;
+      total_part   <= '0;
+      total_carry  <= '0;
       held_valid   <= 1'b0;
       close_index  <= '0;
     end else begin
+      count_lines                     <= record_valid ? page_lines(record_zeros) : 7'd0;
+      {total_carry[1], total_part[0]} <= {1'b0, total_part[0]} + {1'b0, count_lines};
+      {total_carry[2], total_part[1]} <= {1'b0, total_part[1]} + 8'(total_carry[1]);
+      {total_carry[3], total_part[2]} <= {1'b0, total_part[2]} + 8'(total_carry[2]);
+      total_part[3]                   <= total_part[3] + 7'(total_carry[3]);
       if (record_valid) begin
         record_index <= record_index + 6'd1;
-        line_total   <= line_total + 28'(page_lines(record_zeros));
         held_valid   <= 1'b1;
       end else if (write_now) begin
         held_valid <= 1'b0;

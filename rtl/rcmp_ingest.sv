@@ -55,7 +55,10 @@ module rcmp_ingest #(
   // An open page always carries the tag of the last accepted line, so the
   // incoming tag is compared with the line register once, at the port.
   logic        accept;
+  logic        ready_register;
+  logic        ready_port;
   logic        incoming_same_line;
+  logic        incoming_zero;
   logic        line_clock;
   logic        line_valid;
   logic        line_second;
@@ -65,8 +68,9 @@ module rcmp_ingest #(
   logic        line_zero;
   logic        line_last;
 
-  assign accept             = ingest_valid & ingest_ready;
+  assign accept             = ingest_valid & ready_register & ~rst;
   assign incoming_same_line = ingest_tag == line_tag;
+  assign incoming_zero      = ingest_line == 6'd0;
 
   rcmp_clock_gate u_line_gate (
     .clk         (clk),
@@ -80,7 +84,7 @@ module rcmp_ingest #(
     line_tag      <= ingest_tag;
     line_index    <= ingest_line;
     line_same_tag <= incoming_same_line;
-    line_zero     <= ingest_line == 6'd0;
+    line_zero     <= incoming_zero;
     line_last     <= ingest_line == 6'd63;
   end
 
@@ -112,7 +116,8 @@ module rcmp_ingest #(
 
   // Page decisions for the registered line
   // A new page with no free slot in its half takes the slot and sequence
-  // number of the open page, which is then discarded.
+  // number of the open page, which is then discarded. The allocation itself
+  // is decided a cycle ahead (below), so that it comes from a flop.
   logic                 line_starts;
   logic                 line_continues;
   logic                 ends_early;
@@ -126,7 +131,6 @@ module rcmp_ingest #(
   assign line_continues = line_valid & ~line_starts;
   assign ends_early     = line_starts & page_open;
   assign discard        = ends_early & ~slot_free[next_half];
-  assign allocate       = line_starts & ~discard;
   assign line_half      = allocate ? next_half : page_half;
   assign line_slot      = allocate ? slot_pointer[next_half] : page_slot;
   assign line_error     = line_continues ? line_index != page_expected : ~line_zero;
@@ -139,16 +143,20 @@ module rcmp_ingest #(
   logic                       page_open_next;
   logic                       next_half_next;
   logic [1:0]                 taken;
+  logic [1:0][COUNT_BITS-1:0] slot_left;
   logic [1:0][COUNT_BITS-1:0] slot_count_next;
   logic [1:0][SLOT_BITS-1:0]  slot_pointer_next;
 
   assign page_open_next = line_valid ? ~line_last : page_open;
   assign next_half_next = next_half ^ allocate;
 
+  // The count after releases is formed first, and the allocation only picks
+  // it or one more.
   for (genvar h = 0; h < 2; h++) begin : g_count
-    assign taken[h]              = allocate & (next_half == h[0]);
-    assign slot_count_next[h]    = slot_count[h] + COUNT_BITS'(taken[h]) - COUNT_BITS'(release_delayed[h]);
-    assign slot_pointer_next[h]  = slot_pointer[h] + SLOT_BITS'(taken[h]);
+    assign taken[h]             = allocate & (next_half == h[0]);
+    assign slot_left[h]         = slot_count[h] - COUNT_BITS'(release_delayed[h]);
+    assign slot_count_next[h]   = taken[h] ? slot_left[h] + COUNT_BITS'(1) : slot_left[h];
+    assign slot_pointer_next[h] = slot_pointer[h] + SLOT_BITS'(taken[h]);
   end
 
   always_ff @(posedge clk) begin
@@ -270,22 +278,79 @@ module rcmp_ingest #(
     end
   end
 
+  // Page state copy at the port
+  // The ready and allocation flops sit at the port, far from the slot logic
+  // that the read issue also reads, so the page state they need is kept a
+  // second time beside them. Instead of the count and the delayed release,
+  // the copy keeps their difference, the slots of a half still in use once
+  // the releases already seen have reached the count.
+  logic                       allocate_copy;
+  logic                       page_open_copy;
+  logic                       next_half_copy;
+  logic [1:0][COUNT_BITS-1:0] left_copy;
+  logic                       open_next_copy;
+  logic                       half_next_copy;
+
+  assign open_next_copy = line_valid ? ~line_last : page_open_copy;
+  assign half_next_copy = next_half_copy ^ allocate_copy;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      page_open_copy <= 1'b0;
+      next_half_copy <= 1'b0;
+      left_copy      <= '0;
+    end else begin
+      page_open_copy <= open_next_copy;
+      next_half_copy <= half_next_copy;
+      for (int h = 0; h < 2; h++) begin
+        left_copy[h] <= left_copy[h] + COUNT_BITS'(allocate_copy && next_half_copy == h[0]) - COUNT_BITS'(slot_release[h]);
+      end
+    end
+  end
+
+  // Allocation ahead
+  // Equal to line_starts & ~discard of the line in the register, formed
+  // while that line is at the port from the next page state. The slot count
+  // of the next half is the count after releases, because a half that takes
+  // a page is never the next half after it.
+  logic free_ahead;
+  logic allocate_ahead;
+
+  assign free_ahead     = left_copy[half_next_copy] < COUNT_BITS'(SLOTS);
+  assign allocate_ahead = accept
+                        & (~open_next_copy | incoming_zero | ~incoming_same_line)
+                        & (~open_next_copy | free_ahead);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      allocate      <= 1'b0;
+      allocate_copy <= 1'b0;
+    end else begin
+      allocate      <= allocate_ahead;
+      allocate_copy <= allocate_ahead;
+    end
+  end
+
   // Free slots two edges ahead
   // A release reaches the allocation two edges after its pulse, so that no
   // line accepted in the next cycle can take the slot, but the ready flop may
   // count on it at once.
-  logic [1:0] free_later;
+  logic [1:0] free_kept;
+  logic [1:0] free_taken;
+  logic       other_half;
+  logic       free_next;
+  logic       free_other;
 
   for (genvar h = 0; h < 2; h++) begin : g_free_later
-    logic [COUNT_BITS-1:0] count_left;
-    logic                  free_if_kept;
-    logic                  free_if_taken;
-
-    assign count_left    = slot_count[h] - COUNT_BITS'(release_delayed[h]);
-    assign free_if_kept  = count_left < COUNT_BITS'(SLOTS);
-    assign free_if_taken = count_left < COUNT_BITS'(SLOTS - 1);
-    assign free_later[h] = (taken[h] ? free_if_taken : free_if_kept) | slot_release[h];
+    assign free_kept[h]  = (left_copy[h] < COUNT_BITS'(SLOTS)) | slot_release[h];
+    assign free_taken[h] = (left_copy[h] < COUNT_BITS'(SLOTS - 1)) | slot_release[h];
   end
+
+  // Half that the next page takes, and the other one, after this cycle's
+  // allocation
+  assign other_half = ~next_half_copy;
+  assign free_next  = free_kept[half_next_copy];
+  assign free_other = allocate_copy ? free_taken[next_half_copy] : free_kept[other_half];
 
   // Ready
   // The ready flop must also cover the line that may be accepted at the next
@@ -293,39 +358,55 @@ module rcmp_ingest #(
   // tag decides which half needs a free slot.
   logic incoming;
   logic incoming_last;
-  logic incoming_same;
-  logic ready_ok;
+  logic ready_idle;
+  logic ready_other_page;
+  logic ready_same_page;
+  logic ready_next;
 
-  assign incoming      = ingest_valid & ingest_ready;
+  assign incoming      = ingest_valid & ready_register;
   assign incoming_last = ingest_line == 6'd63;
-  assign incoming_same = page_open_next & incoming_same_line;
+
+  assign ready_idle       = cfg_received & (open_next_copy | free_next);
+  assign ready_other_page = cfg_received & free_other & (free_next | ~open_next_copy);
+  assign ready_same_page  = open_next_copy ? cfg_received & free_next : ready_other_page;
+
+  // Outcomes for an incoming tag equal to the open page's and for another
+  // one. The same page never needs more free slots than another, so the tag
+  // compare from the port enters only the last gate.
+  logic ready_if_same;
+  logic ready_if_other;
 
   always_comb begin
     if (!incoming) begin
-      ready_ok = page_open_next | free_later[next_half_next];
+      ready_if_same  = ready_idle;
+      ready_if_other = ready_idle;
     end else if (TWO_PHASES) begin
-      ready_ok = 1'b0;
-    end else if (!incoming_last) begin
-      ready_ok = 1'b1;
-    end else if (incoming_same) begin
-      ready_ok = free_later[next_half_next];
+      ready_if_same  = 1'b0;
+      ready_if_other = 1'b0;
+    end else if (incoming_last) begin
+      ready_if_same  = ready_same_page;
+      ready_if_other = ready_other_page;
     end else begin
-      ready_ok = free_later[~next_half_next] & (free_later[next_half_next] | ~page_open_next);
+      ready_if_same  = cfg_received;
+      ready_if_other = cfg_received;
     end
   end
 
-  // The ready flop was loaded before the first reset cycle, so the reset
-  // also masks it at the port and no line is taken in that cycle.
-  logic ready_register;
+  assign ready_next = ready_if_other | (ready_if_same & incoming_same_line);
 
+  // The ready flop was loaded before the first reset cycle, so the reset
+  // also masks it at the port and no line is taken in that cycle. The port
+  // has a copy of its own, so that it can be placed at the pin.
   always_ff @(posedge clk) begin
     if (rst) begin
       ready_register <= 1'b0;
+      ready_port     <= 1'b0;
     end else begin
-      ready_register <= cfg_received & ready_ok;
+      ready_register <= ready_next;
+      ready_port     <= ready_next;
     end
   end
 
-  assign ingest_ready = ready_register & ~rst;
+  assign ingest_ready = ready_port & ~rst;
 
 endmodule

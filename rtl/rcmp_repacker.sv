@@ -34,20 +34,16 @@ module rcmp_repacker #(
   localparam int INDEX_BITS = $clog2(FIFO_DEPTH);
   localparam int COUNT_BITS = $clog2(FIFO_DEPTH + 1) + 1;
 
-  function automatic logic [4:0] count_sixteen(input logic [15:0] bits);
-    logic [7:0][1:0] pairs;
-    logic [3:0][2:0] quads;
-    logic [1:0][3:0] eights;
-    for (int index = 0; index < 8; index++) begin
+  function automatic logic [3:0] count_eight(input logic [7:0] bits);
+    logic [3:0][1:0] pairs;
+    logic [1:0][2:0] quads;
+    for (int index = 0; index < 4; index++) begin
       pairs[index] = 2'(bits[2*index]) + 2'(bits[2*index+1]);
     end
-    for (int index = 0; index < 4; index++) begin
+    for (int index = 0; index < 2; index++) begin
       quads[index] = 3'(pairs[2*index]) + 3'(pairs[2*index+1]);
     end
-    for (int index = 0; index < 2; index++) begin
-      eights[index] = 4'(quads[2*index]) + 4'(quads[2*index+1]);
-    end
-    return 5'(eights[0]) + 5'(eights[1]);
+    return 4'(quads[0]) + 4'(quads[1]);
   endfunction
 
   // ==========================================================================
@@ -88,6 +84,7 @@ module rcmp_repacker #(
   // ==========================================================================
 
   logic        active_pair;
+  logic        read_pair;
   logic        current_valid;
   logic        current_half;
   logic [31:0] current_mask;
@@ -104,8 +101,7 @@ module rcmp_repacker #(
   logic [31:0] plane_above;
   logic [31:0] top_plane;
   logic [4:0]  top_index;
-  logic [1:0][4:0] pair_low;
-  logic [1:0][4:0] pair_high_less_one;
+  logic [1:0][3:0][4:0] pair_part;
   logic [4:0]  planes_less_one;
   logic        reload;
   logic        just_started;
@@ -184,13 +180,18 @@ module rcmp_repacker #(
 
   // Reads of the current page not yet sent to the macros: the decision
   // registered in read_valid is still counted. Loaded in the cycle after the
-  // page starts with 2P - 1 for P nonzero planes, {P - 1, 1}.
-  assign planes_less_one = pair_low[active_pair] + pair_high_less_one[active_pair];
+  // page starts with 2P - 1 for P nonzero planes, {P - 1, 1}. P is counted
+  // in parts of eight planes, the top part less one, and the parts are
+  // summed modulo 32 at the load, since the masks settle only a cycle
+  // before it.
+  assign planes_less_one = (pair_part[read_pair][0] + pair_part[read_pair][1]) + (pair_part[read_pair][2] + pair_part[read_pair][3]);
 
   always_ff @(posedge clk) begin
     for (int pair = 0; pair < 2; pair++) begin
-      pair_low[pair]       <= count_sixteen(pair_nonzero[pair][15:0]);
-      pair_high_less_one[pair] <= count_sixteen(pair_nonzero[pair][31:16]) - 5'd1;
+      for (int part = 0; part < 3; part++) begin
+        pair_part[pair][part] <= 5'(count_eight(pair_nonzero[pair][8*part +: 8]));
+      end
+      pair_part[pair][3] <= 5'(count_eight(pair_nonzero[pair][31:24])) - 5'd1;
     end
     if (reload) begin
       reads_owed <= {planes_less_one, 1'b1};
@@ -279,9 +280,8 @@ module rcmp_repacker #(
   // Stage 1: line-buffer read
   // ==========================================================================
 
-  logic           read_pair;
   logic [1:0][5:0] read_address;
-  logic           stage1_swap;
+  logic            stage1_swap;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -325,12 +325,19 @@ module rcmp_repacker #(
   // Stage 2: read data into the funnel register
   // ==========================================================================
 
-  logic         stage2_tail;
-  logic         stage2_swap;
-  logic         stage2_pair;
-  logic [511:0] pair_data;
-  logic [511:0] half_data;
-  logic         half_clk;
+  // Each 16-bit part of the funnel register has its own one-hot source
+  // select, so no select net drives more than 16 mux inputs. Bits below 256
+  // come from buffer {pair, swap} and the others from buffer {pair, ~swap},
+  // at the same place within the macro word.
+  localparam int SOURCE_WIDTH = 16;
+  localparam int SOURCE_PARTS = 512 / SOURCE_WIDTH;
+
+  logic                         stage2_tail;
+  logic                         stage2_pair;
+  logic [SOURCE_PARTS-1:0][3:0] stage2_source;
+  logic [511:0]                 half_next;
+  logic [511:0]                 half_data;
+  logic                         half_clk;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -340,11 +347,23 @@ module rcmp_repacker #(
     end
     stage2_tail  <= stage1_tail;
     stage2_first <= stage1_first;
-    stage2_swap  <= stage1_swap;
     stage2_pair  <= read_pair;
+    for (int part = 0; part < SOURCE_PARTS; part++) begin
+      for (int buffer = 0; buffer < 4; buffer++) begin
+        stage2_source[part][buffer] <= {read_pair, stage1_swap ^ 1'(part / (SOURCE_PARTS / 2))} == 2'(buffer);
+      end
+    end
   end
 
-  assign pair_data = stage2_pair ? {buffer_read_data[3], buffer_read_data[2]} : {buffer_read_data[1], buffer_read_data[0]};
+  always_comb begin
+    for (int part = 0; part < SOURCE_PARTS; part++) begin
+      half_next[part*SOURCE_WIDTH +: SOURCE_WIDTH] = '0;
+      for (int buffer = 0; buffer < 4; buffer++) begin
+        half_next[part*SOURCE_WIDTH +: SOURCE_WIDTH] = half_next[part*SOURCE_WIDTH +: SOURCE_WIDTH]
+          | (buffer_read_data[buffer][(part%(SOURCE_PARTS/2))*SOURCE_WIDTH +: SOURCE_WIDTH] & {SOURCE_WIDTH{stage2_source[part][buffer]}});
+      end
+    end
+  end
 
   rcmp_clock_gate u_half_gate (
     .clk         (clk),
@@ -354,27 +373,30 @@ module rcmp_repacker #(
   );
 
   always_ff @(posedge half_clk) begin
-    if (stage2_swap) begin
-      half_data <= {pair_data[255:0], pair_data[511:256]};
-    end else begin
-      half_data <= pair_data;
-    end
+    half_data <= half_next;
   end
 
   // ==========================================================================
   // Stage 3: funnel shift by S and FIFO write
   // ==========================================================================
 
-  logic         stage3_valid;
-  logic         stage3_tail;
-  logic         stage3_first;
-  logic         stage3_pair;
-  logic [6:0]   stage3_shift;
-  logic [655:0] funnel;
-  logic [143:0] carry;
-  logic [143:0] carry_in;
-  logic [511:0] line;
-  logic         carry_clk;
+  // The shift amount, tail flag and carry source are copied for each 64-bit
+  // slice of the funnel, for the same reason as the stage 2 selects.
+  localparam int SLICES        = 8;
+  localparam int FUNNEL_WIDTH  = 656;
+  localparam int FUNNEL_SLICES = (FUNNEL_WIDTH + 63) / 64;
+  localparam int CARRY_SLICES  = (144 + 63) / 64;
+
+  logic                          stage3_valid;
+  logic                          stage3_tail;
+  logic [FUNNEL_SLICES-1:0][6:0] stage3_shift;
+  logic [SLICES-1:0]             stage3_keep;
+  logic [CARRY_SLICES-1:0][2:0]  stage3_carry_source;
+  logic [FUNNEL_WIDTH-1:0]       funnel;
+  logic [143:0]                  carry;
+  logic [143:0]                  carry_in;
+  logic [511:0]                  line;
+  logic                          carry_clk;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -382,27 +404,49 @@ module rcmp_repacker #(
     end else begin
       stage3_valid <= stage2_valid;
     end
-    stage3_tail  <= stage2_tail;
-    stage3_first <= stage2_first;
-    stage3_pair  <= stage2_pair;
-    stage3_shift <= pair_shift[stage2_pair];
+    stage3_tail <= stage2_tail;
+    for (int slice = 0; slice < FUNNEL_SLICES; slice++) begin
+      stage3_shift[slice] <= pair_shift[stage2_pair];
+    end
+    for (int slice = 0; slice < SLICES; slice++) begin
+      stage3_keep[slice] <= ~stage2_tail;
+    end
+    for (int slice = 0; slice < CARRY_SLICES; slice++) begin
+      stage3_carry_source[slice][0] <= stage2_first & ~stage2_pair;
+      stage3_carry_source[slice][1] <= stage2_first & stage2_pair;
+      stage3_carry_source[slice][2] <= ~stage2_first;
+    end
   end
 
   // S is 38 plus the shift amount. The bits pushed past bit 511 are the
   // start of the next line. The encoder's shift amount and prefix settle two
   // and three cycles after page_ready, just in time for a first decision
-  // taken in the page_ready cycle to reach stages 2 and 3.
+  // taken in the page_ready cycle to reach stages 2 and 3. Positions are
+  // visited downward, so each one reads the previous level.
   always_comb begin
-    funnel = {144'd0, half_data} << 38;
+    funnel = FUNNEL_WIDTH'(half_data) << 38;
     for (int level = 0; level < 7; level++) begin
-      if (stage3_shift[level]) begin
-        funnel = funnel << (1 << level);
+      for (int position = FUNNEL_WIDTH - 1; position >= 0; position--) begin
+        if (stage3_shift[position/64][level]) begin
+          funnel[position] = (position >= (1 << level)) ? funnel[position-(1<<level)] : 1'b0;
+        end
       end
     end
   end
 
-  assign carry_in = stage3_first ? pair_prefix[stage3_pair] : carry;
-  assign line     = (stage3_tail ? 512'd0 : funnel[511:0]) | 512'(carry_in);
+  // The first line of a page takes the prefix of its pair, later lines the
+  // bits carried from the line before.
+  always_comb begin
+    for (int index = 0; index < 144; index++) begin
+      carry_in[index] = (pair_prefix[0][index] & stage3_carry_source[index/64][0])
+                      | (pair_prefix[1][index] & stage3_carry_source[index/64][1])
+                      | (carry[index] & stage3_carry_source[index/64][2]);
+    end
+    for (int slice = 0; slice < SLICES; slice++) begin
+      line[slice*64 +: 64] = funnel[slice*64 +: 64] & {64{stage3_keep[slice]}};
+    end
+    line[143:0] = line[143:0] | carry_in;
+  end
 
   rcmp_clock_gate u_carry_gate (
     .clk         (clk),
@@ -462,9 +506,32 @@ module rcmp_repacker #(
   // Egress output register
   // ==========================================================================
 
-  logic output_clk;
-  logic accept_toggle;
-  logic close_toggle;
+  // The ports are driven by their flops alone. output_valid and output_last
+  // are internal copies for the logic behind the port, and read_select is a
+  // one-hot copy of read_index for each 16-bit part of the read mux.
+  localparam int READ_WIDTH = 16;
+  localparam int READ_PARTS = 512 / READ_WIDTH;
+
+  logic                                  output_clk;
+  logic                                  output_valid;
+  logic                                  output_last;
+  logic [READ_PARTS-1:0][FIFO_DEPTH-1:0] read_select;
+  logic [511:0]                          read_data;
+  logic                                  read_last;
+  logic                                  accept_toggle;
+  logic                                  close_toggle;
+
+  always_comb begin
+    for (int part = 0; part < READ_PARTS; part++) begin
+      read_data[part*READ_WIDTH +: READ_WIDTH] = '0;
+      for (int entry = 0; entry < FIFO_DEPTH; entry++) begin
+        read_data[part*READ_WIDTH +: READ_WIDTH] = read_data[part*READ_WIDTH +: READ_WIDTH]
+          | (fifo_data[entry][part*READ_WIDTH +: READ_WIDTH] & {READ_WIDTH{read_select[part][entry]}});
+      end
+    end
+  end
+
+  assign read_last = |(fifo_last & read_select[0]);
 
   // egress_ready arrives late, so it drives only this gate's enable. Empty
   // and reset come from flops on the test enable, so the register also loads
@@ -472,7 +539,7 @@ module rcmp_repacker #(
   rcmp_clock_gate u_output_gate (
     .clk         (clk),
     .enable      (egress_ready),
-    .test_enable (scan_en | ~egress_valid | rst),
+    .test_enable (scan_en | ~output_valid | rst),
     .clk_gated   (output_clk)
   );
 
@@ -480,16 +547,23 @@ module rcmp_repacker #(
     if (rst) begin
       egress_valid  <= 1'b0;
       egress_last   <= 1'b0;
+      output_valid  <= 1'b0;
+      output_last   <= 1'b0;
       read_index    <= '0;
       read_wrap     <= 1'b0;
       accept_toggle <= 1'b0;
       close_toggle  <= 1'b0;
       pop_toggle    <= 1'b0;
+      for (int part = 0; part < READ_PARTS; part++) begin
+        read_select[part] <= FIFO_DEPTH'(1);
+      end
     end else begin
       egress_valid  <= fifo_nonempty;
-      egress_last   <= fifo_nonempty & fifo_last[read_index];
-      accept_toggle <= accept_toggle ^ egress_valid;
-      close_toggle  <= close_toggle ^ egress_last;
+      egress_last   <= fifo_nonempty & read_last;
+      output_valid  <= fifo_nonempty;
+      output_last   <= fifo_nonempty & read_last;
+      accept_toggle <= accept_toggle ^ output_valid;
+      close_toggle  <= close_toggle ^ output_last;
       pop_toggle    <= pop_toggle ^ fifo_nonempty;
       if (fifo_nonempty) begin
         if (read_index == INDEX_BITS'(FIFO_DEPTH - 1)) begin
@@ -498,9 +572,12 @@ module rcmp_repacker #(
         end else begin
           read_index <= read_index + INDEX_BITS'(1);
         end
+        for (int part = 0; part < READ_PARTS; part++) begin
+          read_select[part] <= {read_select[part][FIFO_DEPTH-2:0], read_select[part][FIFO_DEPTH-1]};
+        end
       end
     end
-    egress_data <= fifo_data[read_index];
+    egress_data <= read_data;
   end
 
   // ==========================================================================

@@ -75,13 +75,28 @@ module rcmp_status (
     end
   end
 
+  // The discard count is kept in two bytes, the upper one stepping on a
+  // registered flag that the lower byte is all ones, to keep the carry
+  // chain short.
+  logic [7:0] discards_low;
+  logic [7:0] discards_high;
+  logic       discards_low_full;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      discards <= '0;
+      discards_low      <= '0;
+      discards_high     <= '0;
+      discards_low_full <= 1'b0;
     end else if (discard_event) begin
-      discards <= discards + 16'd1;
+      discards_low      <= discards_low + 8'd1;
+      discards_low_full <= discards_low == 8'hFE;
+      if (discards_low_full) begin
+        discards_high <= discards_high + 8'd1;
+      end
     end
   end
+
+  assign discards = {discards_high, discards_low};
 
   // sticky bits
   always_ff @(posedge clk) begin
