@@ -20,6 +20,11 @@ SYNTHESIZE    = $(GATESYN) $(TOOLS_DIR)/synth.tcl
 # tool's databases.
 OPENROAD_EXE  = $(LAYPNR)
 
+# Clock tree
+# laypnr's tree builder spends skew on timing unless -max_skew bounds it;
+# flow/config.mk appends these options to CTS_ARGS.
+export CTS_TOOL_ARGS = -max_skew 20
+
 # Simulation
 # Two-state builds of the testbench for own runs, and the four-state
 # simulator for the reset check.
