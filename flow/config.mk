@@ -79,6 +79,7 @@ export GPL_ROUTABILITY_DRIVEN        = 1
 
 # Scan chains are stitched by location after global placement.
 export POST_GLOBAL_PLACE_TCL         = $(wildcard $(FLOW_DIR)/scan_stitch.tcl)
+export SCAN_CHAINS_FILE              = $(BUILD_DIR)/scan/chains.txt
 
 # ==============================================================================
 # Timing repair
@@ -93,3 +94,26 @@ export TNS_END_PERCENT               = 100
 # ==============================================================================
 
 export SKIP_REPORT_METRICS           = 1
+
+# ==============================================================================
+# Clock tree
+# ==============================================================================
+
+# The hook takes the SRAM clock pins off the net and splits clock gates with
+# a late enable before the tree, and after it hangs the SRAMs on the tree
+# ahead of their registers, reads the constraints again for the built tree
+# and repairs timing, so the flow's own repair there is skipped.
+export PRE_CTS_TCL                   = $(FLOW_DIR)/cts.tcl
+export POST_CTS_TCL                  = $(FLOW_DIR)/cts.tcl
+export SKIP_CTS_REPAIR_TIMING        = 1
+export RCMP_SDC_FILE                 = $(BUILD_DIR)/synth/rcmp.sdc
+
+# LVT buffers only, under a wide root
+export CTS_ARGS                      = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+                                       -root_buf BUFx16f_ASAP7_75t_L $(CTS_TOOL_ARGS)
+
+# ==============================================================================
+# Routing
+# ==============================================================================
+
+export PRE_GLOBAL_ROUTE_TCL          = $(FLOW_DIR)/global_route.tcl

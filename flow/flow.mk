@@ -1,5 +1,5 @@
 # ==============================================================================
-# flow.mk : synthesis, floorplan and placement of rcmp
+# flow.mk : synthesis, floorplan, placement, clock tree and routing
 # ==============================================================================
 
 FLOW_DIR    := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
@@ -17,7 +17,7 @@ RTL_FILES   ?= $(addprefix $(PROJECT_DIR)/,$(shell python3 -c 'import json, sys;
 RCMP_SDC    ?= $(PROJECT_DIR)/sdc/rcmp_func.sdc
 NUM_CORES   ?= 8
 
-.PHONY: synth floorplan place picture def timing FORCE
+.PHONY: synth floorplan place cts route final picture route-picture def timing clock-report FORCE
 FORCE:
 
 # ==============================================================================
@@ -32,11 +32,21 @@ define write_stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
 endef
 
+# Slack at both corners after a stage, from the stage's own database
+define slack_summary
+	@$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/timing_summary.tcl RUN_LOG_NAME_STEM=$(1)_slack \
+	  TIMING_STAGE=$(1) > /dev/null
+	@grep '^stage\|^slow \|^fast ' $(BUILD_DIR)/logs/$(1)_slack.log
+endef
+
 SYNTH_INPUTS     = $(RTL_FILES) $(RCMP_SDC) $(TOOLS_DIR)/synth.tcl $(TOOLS_DIR)/tools.mk
 FLOORPLAN_INPUTS = $(SYNTH_DIR)/rcmp.v $(SYNTH_DIR)/rcmp.sdc $(FLOW_DIR)/config.mk $(FLOW_DIR)/layer_rc.tcl \
                    $(FLOW_DIR)/macro_place.tcl $(FLOW_DIR)/pins.tcl \
                    $(FLOW_DIR)/scan_swap.tcl $(FLOW_DIR)/tapcell.tcl $(FLOW_DIR)/pdn.tcl
 PLACE_INPUTS     = $(STAMPS)/floorplan $(wildcard $(FLOW_DIR)/scan_stitch.tcl)
+CTS_INPUTS       = $(STAMPS)/place $(FLOW_DIR)/cts.tcl $(TOOLS_DIR)/tools.mk
+ROUTE_INPUTS     = $(STAMPS)/cts $(FLOW_DIR)/global_route.tcl
+FINAL_INPUTS     = $(STAMPS)/route
 
 $(STAMPS)/synth: FORCE
 	$(call write_stamp,$(LANES) $(RTL_FILES),$(SYNTH_INPUTS))
@@ -46,6 +56,15 @@ $(STAMPS)/floorplan: $(SYNTH_DIR)/rcmp.v FORCE
 
 $(STAMPS)/place: $(RESULTS)/2_floorplan.odb FORCE
 	$(call write_stamp,,$(PLACE_INPUTS))
+
+$(STAMPS)/cts: $(RESULTS)/3_place.odb FORCE
+	$(call write_stamp,,$(CTS_INPUTS))
+
+$(STAMPS)/route: $(RESULTS)/4_cts.odb FORCE
+	$(call write_stamp,,$(ROUTE_INPUTS))
+
+$(STAMPS)/final: $(RESULTS)/5_route.odb FORCE
+	$(call write_stamp,,$(FINAL_INPUTS))
 
 # ==============================================================================
 # Synthesis
@@ -65,8 +84,9 @@ $(SYNTH_DIR)/rcmp.v: $(STAMPS)/synth
 # ==============================================================================
 
 # The platform sets DONT_USE_CELLS with '=', so only the command line can
-# change it. Scan flops and clock gates stay free for sizing.
-FLOW_DONT_USE = DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* *x1p*_ASAP7* *xp*_ASAP7*
+# change it. Scan flops and clock gates stay free for sizing, except the DC
+# clock gates, whose enable needs 20 to 30 ps more setup than the others.
+FLOW_DONT_USE = DFFHQx4_* DFFLQ* DFFASRHQN* DHL* DLL* *x1p*_ASAP7* *xp*_ASAP7* ICGx*DC_*
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(FLOW_DIR)/config.mk \
@@ -93,9 +113,45 @@ $(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan
 
 $(RESULTS)/3_place.odb: $(STAMPS)/place
 	$(ORFS) do-place
+	$(call slack_summary,3_place)
 
 # ==============================================================================
-# Views of the placed design
+# Clock tree and routing
+# ==============================================================================
+
+ROUTE_DIR = $(BUILD_DIR)/route
+FINAL_DIR = $(BUILD_DIR)/final
+
+cts: $(RESULTS)/4_cts.odb
+route: $(ROUTE_DIR)/final.def
+final: $(ROUTE_DIR)/final.def $(FINAL_DIR)/rcmp.gds
+
+$(RESULTS)/4_cts.odb: $(STAMPS)/cts
+	$(ORFS) do-cts
+	$(call slack_summary,4_cts)
+
+# Global routing, its repairs and antenna repair, detailed routing and
+# filler cells. The global routes are timed before detailed routing.
+$(RESULTS)/5_route.odb: $(STAMPS)/route
+	$(ORFS) do-5_1_grt
+	$(call slack_summary,5_1_grt)
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call slack_summary,5_route)
+
+# Sign-off reads the routed design as DEF.
+$(ROUTE_DIR)/final.def: $(RESULTS)/5_route.odb
+	@mkdir -p $(ROUTE_DIR)
+	$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/write_def.tcl RUN_LOG_NAME_STEM=5_write_def \
+	  DEF_STAGE=5_route DEF_FILE=$@ > /dev/null
+
+# Final report, netlist and the GDS merge
+$(FINAL_DIR)/rcmp.gds: $(STAMPS)/final
+	@mkdir -p $(FINAL_DIR)
+	$(ORFS) do-finish do-gds
+	cp $(RESULTS)/6_final.gds $@
+
+# ==============================================================================
+# Views and reports
 # ==============================================================================
 
 PLACE_DIR = $(BUILD_DIR)/place
@@ -113,6 +169,21 @@ $(PLACE_DIR)/layout.png: $(PLACE_DIR)/rcmp.def
 	$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/picture.tcl RUN_LOG_NAME_STEM=3_picture \
 	  OPENROAD_EXE=$(OPENROAD) DEF_FILE=$< IMAGE_FILE=$@
 
-# Slack at the slow corner after placement
-timing: $(RESULTS)/3_place.odb
-	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/timing_summary.tcl RUN_LOG_NAME_STEM=3_timing_summary
+# Slack and worst paths of a stage, by default the placed design
+TIMING_STAGE ?= 3_place
+
+timing:
+	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/timing_summary.tcl RUN_LOG_NAME_STEM=$(TIMING_STAGE)_timing \
+	  TIMING_STAGE=$(TIMING_STAGE)
+
+# Picture of the routed design
+route-picture: $(ROUTE_DIR)/layout.png
+
+$(ROUTE_DIR)/layout.png: $(ROUTE_DIR)/final.def
+	$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/picture.tcl RUN_LOG_NAME_STEM=5_picture \
+	  OPENROAD_EXE=$(OPENROAD) DEF_FILE=$< IMAGE_FILE=$@
+
+# Skew, insertion and SRAM offsets of the routed design
+clock-report: $(FINAL_DIR)/rcmp.gds
+	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=6_clock_report \
+	  TIMING_STAGE=6_final

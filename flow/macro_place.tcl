@@ -98,40 +98,73 @@ for {set pair 0} {$pair < $bank_pairs} {incr pair} {
 # Line buffers
 # ==============================================================================
 
-# A 2 x 2 block east of the bank rows, centred on the spine. Pair 0 (buffers
-# 0 and 1) is the north row, pair 1 the south row. The west column is
-# mirrored (MY), so all four face one channel between the columns, where the
-# encoder's write bus and the repacker's read bus meet. The channel and the
-# gap to the bank rows hold rows of at least 14 um inside the 2 um halos.
+# A 2 x 2 block east of the bank rows, about the spine's middle. Pair 0
+# (buffers 0 and 1) is the north row, pair 1 the south row. The west column
+# is mirrored (MY), so all four face one channel between the columns, where
+# the encoder's write bus and the repacker's read bus meet. The channel and
+# the gap to the bank rows hold rows of at least 14 um inside the 2 um halos.
+# The channel is 20 um wide, since the pins' wires leave it lengthwise.
 lassign [master_size fakeram7_64x256] linebuf_width linebuf_height
 set linebuf_gap     18.0
-set linebuf_channel 18.0
+set linebuf_channel 20.0
+
+# Gap between the pairs
+# It is the only way across the block below M6, so it is 80 M4 tracks
+# (3.84 um) high, which holds no row inside the 2 um halos, and it lies
+# midway between two of the power grid's horizontal M6 straps (every 10.8 um
+# from 2.7 um above the core's bottom edge), so that no strap takes its
+# tracks. The macros' clock pins sit at their top corners, so the south pair
+# is mirrored in y (MX, R180) and no pin faces the gap.
+set linebuf_pairs_gap [expr {80 * $m4_pitch}]
+set m6_strap_pitch    10.8
+set m6_strap_offset   2.7
 
 set spine_middle [expr {($south_y + $bank_height + $north_y) / 2}]
+set strap_below  [expr {$core_bottom + $m6_strap_offset + \
+  floor(($spine_middle - $core_bottom - $m6_strap_offset) / $m6_strap_pitch) * $m6_strap_pitch}]
 set linebuf_left [snap [expr {$bank_row_right + $linebuf_gap}] $site_width]
-set linebuf_y    [snap $spine_middle $m4_pitch]
+set linebuf_y    [snap [expr {$strap_below + $m6_strap_pitch / 2}] $m4_pitch]
 
 foreach entry [macros_of fakeram7_64x256] {
   lassign $entry name inst
   regexp {\[(\d+)\]} $name -> index
   set pair [expr {$index / 2}]
   set x [expr {$linebuf_left + ($index % 2) * ($linebuf_width + $linebuf_channel)}]
-  set y [expr {$linebuf_y - $pair * $linebuf_height}]
-  place $inst $x $y [expr {$index % 2 ? "R0" : "MY"}]
+  if {$pair == 0} {
+    set y [expr {$linebuf_y + $linebuf_pairs_gap / 2}]
+    set orientation [expr {$index % 2 ? "R0" : "MY"}]
+  } else {
+    set y [expr {$linebuf_y - $linebuf_pairs_gap / 2 - $linebuf_height - $m4_pitch / 2}]
+    set orientation [expr {$index % 2 ? "MX" : "R180"}]
+  }
+  place $inst $x $y $orientation
 }
+
+# Channel between the columns
+# About 520 pins stand on each macro's channel side, two M4 tracks apart,
+# and their wires take all of the channel's tracks, so a soft blockage keeps
+# the placer's cells out of it. Repair buffers may still go there.
+set channel [block_placement [expr {$linebuf_left + $linebuf_width}] \
+  [expr {$linebuf_y - $linebuf_pairs_gap / 2 - $linebuf_height}] \
+  [expr {$linebuf_left + $linebuf_width + $linebuf_channel}] \
+  [expr {$linebuf_y + $linebuf_pairs_gap / 2 + $linebuf_height}]]
+$channel setSoft
 
 # ==============================================================================
 # Extent log
 # ==============================================================================
 
 # Stacked in the south-east corner, pins to the west, below the descriptor
-# pins and flush with the core's edges.
+# pins and flush with the core's edges. They stand 80 M4 tracks (3.84 um)
+# apart, because the pins at their top corners need tracks that an abutting
+# neighbour would cover, and no row fits in the gap inside the 2 um halos.
 lassign [master_size fakeram7_64x28] log_width log_height
+set log_gap [expr {80 * $m4_pitch}]
 set log_x [snap [expr {$core_right - $log_width}] $site_width]
 set log_y [snap $core_bottom $m4_pitch]
 
 foreach entry [macros_of fakeram7_64x28] {
   lassign $entry name inst
   place $inst $log_x $log_y R0
-  set log_y [expr {$log_y + $log_height}]
+  set log_y [expr {$log_y + $log_height + $log_gap}]
 }

@@ -1,5 +1,5 @@
 # ==============================================================================
-# picture.tcl : layout picture of the placed design
+# picture.tcl : layout picture from a DEF
 # ==============================================================================
 
 read_lef $::env(TECH_LEF)
