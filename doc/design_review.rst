@@ -110,3 +110,31 @@ R5   The effect of a base commit on the running offset     medium    Offset is t
      is undefined.                                                    the egress lines of all earlier pages since rst_n, modulo
                                                                       2^28. A commit never restarts the count.
 ===  =====================================================  ========  ===========================================================  ==========================
+
+2. Runs that cover the findings
+===============================
+
+The testbench runs named above are listed in the following table. Each is
+one entry of the testbench's run list and passes at 16 lanes. The 8-lane
+simulation repeats nine of them at 8 lanes.
+
+==============  ============================================================
+Run             What it drives
+==============  ============================================================
+workload        40 compressible pages with egress_ready high, rate figure
+backpressure    mixed pages with random ready and valid, and 1, 1, 0, 1
+recovery        a long egress stall that fills the store, then full rate
+errors          lost, repeated and reordered lines, tag change, late start
+discard         truncated pages while the store is full
+oneline_burst   one-line pages released right after stalls
+onezero_guard   one-zero-plane pages with ready low across the guard window
+ring            every register, commits in traffic, snapshots, log reads
+reset_main      rst_n in traffic, with ready held low, first-cycle access
+reset_ring      ring_rst_n in traffic and mid-packet, first-cycle flit
+reset_min       both resets at minimum length, rst_n across a mirror transfer
+scheduler       a scheduler that raises ready only after valid
+==============  ============================================================
+
+B1, B2, B4 and B5 are covered by the placement records in runs/ and the
+region and floorplan scripts in CI. B3 needs the routed grid and the
+sign-off IR check, which have not been run yet.

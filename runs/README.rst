@@ -1,0 +1,21 @@
+..
+   ==========================================================================
+   README.rst : table of implementation runs
+   ==========================================================================
+
+=====================
+rcmp run table
+=====================
+
+Every run that decided something is listed in the following table, with
+its record. Slack is at the slow corner (SS 0.63 V 100 C) in ps.
+
+=========  ==============  =========  =========  ======  ========  =====  ================
+Run        Stage reached   WNS        TNS        Hold    Overflow  DRC    Core area (um2)
+=========  ==============  =========  =========  ======  ========  =====  ================
+place_01   placement       -46.4      -259.3     n/a     0.0999    n/a    51,581
+place_02   placement       -33.4      -405.4     n/a     n/a       n/a    51,581
+=========  ==============  =========  =========  ======  ========  =====  ================
+
+Overflow is the global placement's. Hold and DRC are not measured before the
+clock tree and routing.
