@@ -13,31 +13,42 @@ and status.
 
 ![Placed layout](runs/layout.png)
 
-The placed block (336 x 160 um): bank rows north and south of the spine,
+Placed layout at commit efb3a77 (336 x 160 um): bank rows north and south of the spine,
 line buffers and extent log in the east region, ingest logic in the west
 strip.
 
 ## Status
 
-The block is **not signed off**. Figures below are from commit `COMMIT`
-unless a row names another run.
+The block is **not signed off**: no whole sign-off run has been made yet.
+The figures below come from commit `efb3a77` (the CI flow through
+placement), unless a row names another run. Slack figures rest on the
+typical-only SRAM models and are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Main clock at SS 0.63 V 100 C, placed, before repair | 667 ps | WNS WNS_PLACE ps | runs/place_02.rst |
-| Sustained ingest rate, compressible pages | 1.0 line/cycle | 1.0004 | bench +test=workload |
-| Rate after the store has filled | 1.0 line/cycle | 1.0008 | bench +test=recovery |
-| SLVT share of cells | at most 32% | SLVT_SHARE | scripts/slvt_share.py |
-| Region utilization (west, bank field, east) | below 60% | REGIONS | scripts/region_util.py |
-| Cells at synthesis (LANES = 16) | about 80,000 planned | 46,535 | synthesis |
-| Mutants caught | 26 of 30, 14 of 20 | pass | sign-off mutants |
-| Ring clock, IR drop, hold at FF, routed slack, DRC, LVS | see spec | not yet run | |
+| Main clock, placed, SS 0.63 V 100 C, scan flops, OCV, uncertainty, before repair | WNS within about -33 ps of 667 ps | -33.4 ps (TNS -405 ps, 13 endpoints) | runs/place_02.rst |
+| Hold at FF, placed, before the clock tree | 0 | -6.5 ps (extent-log SRAM inputs) | runs/place_02.rst |
+| Sustained ingest rate, compressible pages | 1.0 line/cycle | 1.0004 | bench workload |
+| Rate after the store has filled | 1.0 line/cycle | 1.0008 | bench recovery |
+| SLVT share of standard cells | at most 32% | 6.5% | scripts/slvt_share.py |
+| Cell utilization, west / bank field / east | below 60% | 21.1% / 36.9% / 42.5% | scripts/region_util.py |
+| Core utilization at placement | 58% planned | 54.1% (outline set by the macros) | scripts/floorplan_check.py |
+| Cells at synthesis, LANES = 16 | about 80,000 planned | 47,910 | synthesis |
+| Testbench, 12 runs at 16 lanes, 9 at 8 lanes | pass | pass | sign-off bench, make sim-lanes8 |
+| Mutants | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 | sign-off mutants |
+| Early sign-off (SDC, constraints, exceptions, taps) on the placed DEF | pass | pass | CI |
+| Ring clock, routed slack, hold, clock tree, IR drop, DRC, LVS, per-bank latency | see the specification | not yet measured | |
 
-Closed: specification and interface, reference model, full RTL at 16 lanes,
-testbench (twelve runs, passing), mutants, constraints for func and shift,
-floorplan and placement at full size with scan flops.
+Closed: specification, interface and design review; reference model;
+full RTL at 16 lanes (8 elaborates and passes nine runs); testbench and
+mutants; constraints for func and shift; floorplan, pins, power grid and
+placement at full size with scan flops, within the placed timing bar.
 
-Open: see `signoff/pending` and the list in section 9 of the specification.
+Open: clock tree, routing, GDS and the whole sign-off run in both modes;
+the scan shift simulation; IR drop from the bump pads; the per-bank latency
+table; coverage; the outline freeze. The placed figure of -33.4 ps sits at
+the edge of the bar, and two placements of nearly the same RTL differed by
+20 ps (runs/place_02.rst).
 
 ## Layout of the repository
 
