@@ -15,7 +15,7 @@ Run        Stage reached   WNS        TNS        Hold    Overflow  DRC    Core a
 =========  ==============  =========  =========  ======  ========  =====  ================
 place_01   placement       -46.4      -259.3     n/a     0.0999    n/a    51,581
 place_02   placement       -33.4      -405.4     n/a     n/a       n/a    51,581
-route_01   detailed route  -36.1      n/a        -13.8   n/a       0      51,581
+route_01   detailed route  -36.2      -179.5     +4.7     n/a       0      51,581
 =========  ==============  =========  =========  ======  ========  =====  ================
 
 Overflow is the global placement's. Hold and DRC are not measured before the
