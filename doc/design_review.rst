@@ -30,9 +30,9 @@ O1   Pages with one zero plane leave up to six line-buffer  high      Egress FIF
      unread planes, or costs 4% of throughput.
 O2   After the store has filled once, a slot reused only    high      The slot is released three cycles before its page's last     recovery
      after its last read settles at 0.977 lines a cycle.              read is issued.
-O3   egress_ready 1, 1, 0, 1 mid-page loses a line if the   medium    egress_ready drives only the output register's clock gate    backpressure, scheduler
-     funnel advances on a registered ready, or overloads              and the FIFO read pointer. Everything else advances on the
-     the ready net if it advances on the raw one.                     registered acceptance.
+O3   egress_ready 1, 1, 0, 1 mid-page loses a line if the   medium    egress_ready drives only the output register's clock gate.   backpressure, scheduler
+     funnel advances on a registered ready, or overloads              Two head entries, filled on clk, feed it. Everything else
+     the ready net if it advances on the raw one.                     advances on the registered acceptance.
 O4   A 32-bit counter read as two words across a mirror     medium    Commit register for configuration, snapshot of the whole     ring
      refresh, or a base half written while a record is                status copy on the first word's read.
      formed, is seen half updated.
@@ -75,9 +75,12 @@ No.  Failing case                                           Severity  Fix       
 ===  =====================================================  ========  ===========================================================  ==========================
 B1   A 512-bit rotator in a 20 um west strip needs 95% of   high      Rotation inside each lane before the transpose. West strip   placement congestion and
      the vertical tracks at mid-height.                               about 30 um.                                                 region utilization in runs/
-B2   egress_ready at 433 ps input delay fails by about      high      SLVT on the path, ready pin in the middle of the egress      placed slack on egress_ready
-     70 ps in RVT through the clock gate.                             pins, registered terms on the gate's test enable, output     paths in runs/
-                                                                      flops allowed 25 ps late.
+B2   egress_ready at 433 ps input delay fails by about      high      SLVT on the path, ready pin in the middle of the egress      routed slack on egress_ready
+     70 ps in RVT through the clock gate.                             pins, registered terms on the gate's test enable, output     paths in runs/ (route_02)
+                                                                      flops allowed 25 ps late. Output register in a region at
+                                                                      the east edge, its gate copies at leaf level.
+                                                                      A first routed trial missed by 36 ps with the read pointer
+                                                                      behind the gate (route_01).
 B3   One source point per bump reads 2.6 to 3.2% static    high      Bump pads of 16 um given as sets of source points on the     sign-off ir on the placed and
      drop.                                                            M9 straps, widest M9 straps under the bumps.                 routed design
 B4   The east region fills 74% before growth in a          medium    Bank rows end at x 212 um, outline sized so the west and     region-utilization script

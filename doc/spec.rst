@@ -189,11 +189,26 @@ entries.
 -----------------------
 
 ``egress_ready`` arrives 433 ps into the 667 ps cycle. It drives only the
-enable of the output register's clock gate and the FIFO read pointer behind
-it. The output register also loads when it is empty and in reset; those
-registered terms enter on the gate's test enable, ORed with scan_en, off
-the ready path. The repacker and the page close advance on the registered
-acceptance.
+enable of the output register's clock gate. The output register also loads
+when it is empty and in reset; those registered terms enter on the gate's
+test enable, ORed with scan_en, off the ready path. The repacker and the
+page close advance on the registered acceptance.
+
+Two head entries sit between the FIFO and the output register. The FIFO
+read pointer fills them on clk alone, and the output register takes them
+in turn. The output register tells the head each line it takes through a
+toggle, which the head reads one edge later. That entry is then filled
+again on the same edge, and the output register, which takes the other
+entry meanwhile, sees no gap, so a line leaves every cycle while
+``egress_ready`` stays high. The head adds one cycle between the FIFO and
+the port. The FIFO's free entries count from the head fills, which keeps
+the credit rule of section 4.4 unchanged.
+
+With the read pointer behind the ready gate, the gated registers spread
+over the FIFO, 100 um from the east edge, and the ready net could not reach
+them within its budget. With the head, the gated group is the 520 flops of
+the output register alone, held by a placement region within 10 um of the
+east edge.
 
 5. Memories
 ===========
@@ -305,6 +320,16 @@ gates with a test enable gate each wide pipeline register group on its
 valid. The egress output register's gate takes egress_ready on its enable
 and the registered terms on its test enable (section 4.5).
 
+The tree builder puts one or two buffer levels below every clock gate, so
+a gate's clock pin sits 60 to 140 ps ahead of its registers, and an enable
+that comes from a port loses that much setup. The clock gates of the
+egress output register and of the ingest line register are therefore
+copied until each copy drives at most 32 registers, and after the tree is
+built each copy drives its registers directly and takes its clock from the
+tree level that puts them about 20 ps after the mean arrival at the port
+registers, within the 25 ps that section 8.1 allows. Their enables get a
+two-level buffer tree of their own.
+
 7.2 Power
 ---------
 
@@ -349,7 +374,9 @@ every port  shift  30%    30%    4 ns of 10
 egress_ready is the hardest port path. After the outside BUFx4 (34 ps), the
 clock gate's enable setup (37 to 60 ps), uncertainty (20 ps) and derate
 (15 ps), about 90 ps remain for the ready net's buffer tree and wire, which
-holds only in SLVT.
+holds only in SLVT. The gate's clock pin comes earlier than its registers
+by the gate's own delay (about 40 ps at 32 loads), which the registers
+make up by running up to 25 ps after the mean arrival.
 
 8.2 Area
 --------

@@ -503,23 +503,30 @@ module rcmp_repacker #(
   end
 
   // ==========================================================================
-  // Egress output register
+  // FIFO read and egress head
   // ==========================================================================
 
-  // The ports are driven by their flops alone. output_valid and output_last
-  // are internal copies for the logic behind the port, and read_select is a
-  // one-hot copy of read_index for each 16-bit part of the read mux.
+  // Two head entries hold the next lines ahead of the output register, so
+  // the FIFO read pointer advances on the main clock and only the output
+  // register sits behind egress_ready. read_select is a one-hot copy of
+  // read_index for each 16-bit part of the read mux.
   localparam int READ_WIDTH = 16;
   localparam int READ_PARTS = 512 / READ_WIDTH;
 
-  logic                                  output_clk;
-  logic                                  output_valid;
-  logic                                  output_last;
   logic [READ_PARTS-1:0][FIFO_DEPTH-1:0] read_select;
   logic [511:0]                          read_data;
   logic                                  read_last;
-  logic                                  accept_toggle;
-  logic                                  close_toggle;
+  logic                                  read_clk;
+  logic [1:0]                            head_valid;
+  logic [1:0][511:0]                     head_data;
+  logic [1:0]                            head_last;
+  logic [1:0]                            head_free;
+  logic                                  fill_slot;
+  logic                                  drain_slot;
+  logic                                  fill;
+  logic                                  taken;
+  logic                                  take_toggle;
+  logic                                  take_seen;
 
   always_comb begin
     for (int part = 0; part < READ_PARTS; part++) begin
@@ -533,9 +540,116 @@ module rcmp_repacker #(
 
   assign read_last = |(fifo_last & read_select[0]);
 
+  // The output register took the head entry at drain_slot on the last edge.
+  // That entry is free now, although its valid bit clears only on this edge.
+  assign taken = take_toggle ^ take_seen;
+
+  always_comb begin
+    for (int slot = 0; slot < 2; slot++) begin
+      head_free[slot] = ~head_valid[slot] | (taken & (drain_slot == 1'(slot)));
+    end
+  end
+
+  assign fill = fifo_nonempty & head_free[fill_slot];
+
+  // Read pointer
+  rcmp_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (fill | rst),
+    .test_enable (scan_en),
+    .clk_gated   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    if (rst) begin
+      read_index <= '0;
+      read_wrap  <= 1'b0;
+      pop_toggle <= 1'b0;
+      for (int part = 0; part < READ_PARTS; part++) begin
+        read_select[part] <= FIFO_DEPTH'(1);
+      end
+    end else begin
+      pop_toggle <= ~pop_toggle;
+      if (read_index == INDEX_BITS'(FIFO_DEPTH - 1)) begin
+        read_index <= '0;
+        read_wrap  <= ~read_wrap;
+      end else begin
+        read_index <= read_index + INDEX_BITS'(1);
+      end
+      for (int part = 0; part < READ_PARTS; part++) begin
+        read_select[part] <= {read_select[part][FIFO_DEPTH-2:0], read_select[part][FIFO_DEPTH-1]};
+      end
+    end
+  end
+
+  // Head entries
+  for (genvar slot = 0; slot < 2; slot++) begin : g_head
+    logic head_clk;
+
+    rcmp_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (fill & (fill_slot == 1'(slot))),
+      .test_enable (scan_en),
+      .clk_gated   (head_clk)
+    );
+
+    logic [511:0] data;
+    logic         last;
+
+    always_ff @(posedge head_clk) begin
+      data <= read_data;
+      last <= read_last;
+    end
+
+    assign head_data[slot] = data;
+    assign head_last[slot] = last;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head_valid <= '0;
+      fill_slot  <= 1'b0;
+      drain_slot <= 1'b0;
+      take_seen  <= 1'b0;
+    end else begin
+      take_seen <= take_toggle;
+      if (taken) begin
+        drain_slot <= ~drain_slot;
+      end
+      if (fill) begin
+        fill_slot <= ~fill_slot;
+      end
+      for (int slot = 0; slot < 2; slot++) begin
+        if (fill && fill_slot == 1'(slot)) begin
+          head_valid[slot] <= 1'b1;
+        end else if (taken && drain_slot == 1'(slot)) begin
+          head_valid[slot] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Egress output register
+  // ==========================================================================
+
+  // The ports are driven by their flops alone. output_valid and output_last
+  // are internal copies for the logic behind the port.
+  logic output_clk;
+  logic output_valid;
+  logic output_last;
+  logic take_slot;
+  logic head_ready;
+  logic accept_toggle;
+  logic close_toggle;
+
+  // take_slot was never taken on the edge before, so its valid bit is
+  // current here.
+  assign head_ready = head_valid[take_slot];
+
   // egress_ready arrives late, so it drives only this gate's enable. Empty
   // and reset come from flops on the test enable, so the register also loads
-  // while egress_ready is low. The read pointer shares the gated clock.
+  // while egress_ready is low.
   rcmp_clock_gate u_output_gate (
     .clk         (clk),
     .enable      (egress_ready),
@@ -549,35 +663,23 @@ module rcmp_repacker #(
       egress_last   <= 1'b0;
       output_valid  <= 1'b0;
       output_last   <= 1'b0;
-      read_index    <= '0;
-      read_wrap     <= 1'b0;
+      take_slot     <= 1'b0;
+      take_toggle   <= 1'b0;
       accept_toggle <= 1'b0;
       close_toggle  <= 1'b0;
-      pop_toggle    <= 1'b0;
-      for (int part = 0; part < READ_PARTS; part++) begin
-        read_select[part] <= FIFO_DEPTH'(1);
-      end
     end else begin
-      egress_valid  <= fifo_nonempty;
-      egress_last   <= fifo_nonempty & read_last;
-      output_valid  <= fifo_nonempty;
-      output_last   <= fifo_nonempty & read_last;
+      egress_valid  <= head_ready;
+      egress_last   <= head_ready & head_last[take_slot];
+      output_valid  <= head_ready;
+      output_last   <= head_ready & head_last[take_slot];
       accept_toggle <= accept_toggle ^ output_valid;
       close_toggle  <= close_toggle ^ output_last;
-      pop_toggle    <= pop_toggle ^ fifo_nonempty;
-      if (fifo_nonempty) begin
-        if (read_index == INDEX_BITS'(FIFO_DEPTH - 1)) begin
-          read_index <= '0;
-          read_wrap  <= ~read_wrap;
-        end else begin
-          read_index <= read_index + INDEX_BITS'(1);
-        end
-        for (int part = 0; part < READ_PARTS; part++) begin
-          read_select[part] <= {read_select[part][FIFO_DEPTH-2:0], read_select[part][FIFO_DEPTH-1]};
-        end
+      if (head_ready) begin
+        take_slot   <= ~take_slot;
+        take_toggle <= ~take_toggle;
       end
     end
-    egress_data <= read_data;
+    egress_data <= head_data[take_slot];
   end
 
   // ==========================================================================
