@@ -1827,7 +1827,7 @@ module rcmp_tb #(
       check_final_status(discards);
     endtask
 
-    // design review L6 and the holding register: one-line pages after stalls
+    // one-line pages released after stalls, with extent-log reads
     task automatic test_oneline_burst();
       bit running;
       int index;
@@ -1891,6 +1891,34 @@ module rcmp_tb #(
         wait_cycles(50);
         egress_mode = EGRESS_HIGH;
         wait_drained();
+      end
+      check_final_status(0);
+    endtask
+
+    // design review R2 and L6: close reads in every cycle around a new record
+    task automatic test_close_bypass();
+      // Constant pages take one egress line each. They wait behind egress
+      // while egress_ready is low and close in consecutive cycles once it
+      // rises. The rise is swept over 40 cycles after the last ingest line,
+      // so that in some rounds a page's record forms during that burst and
+      // its own close read comes while the record is still held.
+      start_bench(100, 20);
+      for (int release_delay = 0; release_delay < 40; release_delay++) begin
+        egress_mode = EGRESS_LOW;
+        for (int page = 0; page < 10; page++) begin
+          queue_generated_page(0);
+        end
+        while (offer_q.size() != 0) begin
+          @(negedge clk);
+        end
+        wait_cycles(release_delay);
+        egress_mode = EGRESS_HIGH;
+        wait_drained();
+
+        // records of the late pages, written after their close reads
+        for (longint page = sequence_next - 3; page < sequence_next; page++) begin
+          check_log_record(int'(page % 64));
+        end
       end
       check_final_status(0);
     endtask
@@ -2536,6 +2564,9 @@ module rcmp_tb #(
       end
       "oneline_burst": begin
         steps.test_oneline_burst();
+      end
+      "close_bypass": begin
+        steps.test_close_bypass();
       end
       "onezero_guard": begin
         steps.test_onezero_guard();
