@@ -10,6 +10,9 @@ LAYPNR        ?= /usr/local/bin/laypnr
 OPENROAD      ?= openroad
 FLOW_HOME     ?= /opt/orfs/flow
 
+# Equivalence check
+EQCHECK       ?= eqcheck
+
 # Synthesis
 # $(SYNTHESIZE) NETLIST SDC LANES RTL_FILES...
 SYNTHESIZE    = $(GATESYN) $(TOOLS_DIR)/synth.tcl
@@ -30,3 +33,11 @@ export CTS_TOOL_ARGS = -max_skew 20
 # simulator for the reset check.
 VERILATOR_BENCH = verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4
 FOUR_STATE_SIM  = poppy sim --top xcheck_tb --seed 1
+
+# Flush test of the scan chains on the routed netlist, four-state, with the
+# kit's cell models and no timing
+SCAN_SIM        = poppy sim --top scan_flush_tb --seed 1 -nospecify --threads 2 --build-threads 2
+
+# Routed design
+# The P&R tool's own repair on extracted wires runs after detailed routing.
+export ECO_TCL  = $(TOOLS_DIR)/eco.tcl
