@@ -12,10 +12,10 @@ CONFIG       = signoff/rcmp.toml
 PLACED_DEF   = $(BUILD_DIR)/place/rcmp.def
 CHECK_DIR    = $(BUILD_DIR)/checks
 
-.PHONY: all test model-test cases-check sim-lanes8 xcheck bench early checks \
-        ci signoff clean
+.PHONY: all test model-test cases-check sim-lanes8 xcheck bench coverage early checks \
+        routed-checks scan-flush signoff clean
 
-all: place def picture
+all: def picture handoff route-picture
 
 # ==============================================================================
 # Reference model and test cases
@@ -37,7 +37,7 @@ cases-check:
 SIM_DIR    = $(BUILD_DIR)/sim
 RTL_SIM    = $(RTL_FILES) $(wildcard tb/macros/*.sv tb/cells/*.sv)
 BENCH_SIM  = $(filter-out tb/pending,$(wildcard tb/*.sv))
-LANES8_RUNS = workload backpressure recovery errors oneline_burst onezero_guard \
+LANES8_RUNS = workload backpressure recovery errors oneline_burst close_bypass onezero_guard \
               reset_main reset_ring scheduler
 
 # The bench at eight lanes, on a subset of its runs. The bench leaves the
@@ -67,11 +67,27 @@ xcheck:
 	tail -1 $(SIM_DIR)/xcheck/sim.log | grep -qx "BENCH PASS"
 
 # ==============================================================================
+# Scan
+# ==============================================================================
+
+# Flush test of every scan chain in the routed netlist
+SCAN_DIR = $(BUILD_DIR)/scan
+
+scan-flush: $(FINAL_DIR)/rcmp.gds
+	$(PYTHON) scripts/scan_flush.py --netlist $(RESULTS)/6_final.v --chains $(SCAN_DIR)/chains.txt \
+	  --cell-models $(FLOW_HOME)/platforms/asap7/verilog/stdcell \
+	  --sources tests/scan_flush_tb.sv $(wildcard tb/macros/*.sv) \
+	  --simulator "$(SCAN_SIM)" --out $(SCAN_DIR)/flush
+
+# ==============================================================================
 # Sign-off
 # ==============================================================================
 
 bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants
+
+coverage:
+	$(SIGNOFF) run $(CONFIG) --only coverage -j 4 --out $(PROJECT_DIR)/build/signoff/coverage
 
 early: $(PLACED_DEF)
 	$(SIGNOFF) run $(CONFIG) --early $(PLACED_DEF)
@@ -80,6 +96,13 @@ checks: $(PLACED_DEF)
 	$(PYTHON) scripts/floorplan_check.py $(PLACED_DEF) --config flow/config.mk
 	$(PYTHON) scripts/region_util.py $(PLACED_DEF)
 	$(PYTHON) scripts/slvt_share.py $(PLACED_DEF)
+
+# Cell shares on the routed design
+ROUTED_DEF = $(ROUTE_DIR)/final.def
+
+routed-checks: $(ROUTED_DEF)
+	$(PYTHON) scripts/region_util.py $(ROUTED_DEF)
+	$(PYTHON) scripts/slvt_share.py $(ROUTED_DEF)
 
 signoff:
 	$(SIGNOFF) run $(CONFIG)

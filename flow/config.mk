@@ -77,6 +77,9 @@ export PLACE_DENSITY                 = 0.62
 export GPL_TIMING_DRIVEN             = 1
 export GPL_ROUTABILITY_DRIVEN        = 1
 
+# The egress output register is held beside its pins.
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL  = $(FLOW_DIR)/port_regions.tcl
+
 # Scan chains are stitched by location after global placement.
 export POST_GLOBAL_PLACE_TCL         = $(wildcard $(FLOW_DIR)/scan_stitch.tcl)
 export SCAN_CHAINS_FILE              = $(BUILD_DIR)/scan/chains.txt
@@ -117,3 +120,6 @@ export CTS_ARGS                      = -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_
 # ==============================================================================
 
 export PRE_GLOBAL_ROUTE_TCL          = $(FLOW_DIR)/global_route.tcl
+
+# Timing repair on the extracted routed design, ahead of filler cells
+export POST_DETAIL_ROUTE_TCL         = $(ECO_TCL)

@@ -35,9 +35,11 @@ if {![info exists ::sram_clock_pins]} {
   # subtree's latency, about 200 ps at the slow corner under 500 registers.
   # A gate whose enable has less slack than that with ideal clocks is copied
   # until each copy drives at most gate_split_loads registers, grouped by
-  # place, so that the copies sit near their leaves.
+  # place, so that the copies sit near their leaves. After the tree, these
+  # copies drive their registers directly and are hung at leaf level.
   set gate_split_slack 200.0
-  set gate_split_loads 64
+  set gate_split_loads 32
+  set ::late_gates {}
 
   proc split_by_place {entries size} {
     if {[llength $entries] <= $size} {
@@ -94,6 +96,7 @@ if {![info exists ::sram_clock_pins]} {
       set ys [lmap entry $group { lindex $entry 2 }]
       $twin setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
       $twin setPlacementStatus PLACED
+      lappend ::late_gates [$twin getName]
       incr copy
     }
     utl::info FLW 924 [format "%s: enable slack %.1f ps, %d registers, split into %d gates." \
@@ -120,10 +123,14 @@ estimate_parasitics -placement
 # that drive its inputs (fast corner, early derate). At the fast corner the
 # registers' clock-to-output is about 40 ps, and the SRAMs ask 50 ps of hold
 # with 8 ps of uncertainty, so 25 ps ahead meets hold with few buffers. A
-# level of the tree takes 20 to 40 ps, and the offset can overshoot by that
-# much, which the write path's 460 ps to the SRAM can spare.
-set sram_clock_offset 25.0
-set sram_clock_cell   BUFx8_ASAP7_75t_L
+# level of the tree takes 20 to 40 ps, so a level that overshoots past
+# sram_clock_offset_max gives way to the one below it, as long as that one
+# is not behind the registers. The SRAMs' typical-only view keeps its 218 ps
+# clock-to-output at the slow corner, where the offset grows with the tree,
+# and the read path's hold there needs the offset below about 150 ps.
+set sram_clock_offset     25.0
+set sram_clock_offset_max 55.0
+set sram_clock_cell       BUFx8_ASAP7_75t_L
 
 proc inside {box x y} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
@@ -230,7 +237,7 @@ foreach entry $::sram_clock_pins {
   set buffer [odb::dbInst_create $block $master sram_clock_buffer_$index]
   set tap    [odb::dbInst_create $block $master sram_clock_tap_$index]
   set net    [odb::dbNet_create $block sram_clock_$index]
-  set link   [odb::dbNet_create $block sram_clock_tap_$index]
+  set link   [odb::dbNet_create $block sram_clock_link_$index]
   $net setSigType CLOCK
   $link setSigType CLOCK
   $buffer setLocation {*}[buffer_site $inst $clock]
@@ -241,14 +248,22 @@ foreach entry $::sram_clock_pins {
   [$tap findITerm Y] connect $link
   $clock connect $net
 
-  set best_offset -1e9
+  # The two top nets of the tree are left out. A tap there passes the whole
+  # tree by, and its long wire puts the SRAM further ahead than the estimate
+  # shows.
+  set path [ungated_path $nearest]
+  if {[llength $path] > 2} {
+    set path [lrange $path 0 end-2]
+  }
   set best_tap    ""
-  foreach tree_tap [ungated_path $nearest] {
+  set best_offset -1e9
+  foreach tree_tap $path {
     set offset [expr {$mean - [sram_arrival $name $tap $tree_tap]}]
-    if {$offset > $best_offset} {
-      set best_offset $offset
-      set best_tap    $tree_tap
+    if {$offset >= $sram_clock_offset && $offset > $sram_clock_offset_max && $best_offset >= 0} {
+      break
     }
+    set best_offset $offset
+    set best_tap    $tree_tap
     if {$offset >= $sram_clock_offset} {
       break
     }
@@ -264,6 +279,165 @@ global_connect
 detailed_placement
 
 # ==============================================================================
+# Late-enable gates at leaf level
+# ==============================================================================
+
+# The tree builder puts one or two buffer levels below every gate, so a gate
+# clock pin sits 60 to 140 ps ahead of the registers, and an enable from a
+# port (egress_ready at 433 ps) loses that much setup. Each copy of a
+# late-enable gate drives its 32 registers itself instead, and its clock pin
+# moves to the tree net that puts them late_gate_offset after the mean
+# arrival at the port registers, within late_gate_window of it. The egress
+# output register may run up to 25 ps late by plan. The copies' enables get
+# a two-level buffer tree of their own, which repair leaves alone, since
+# repair strung seven inverters on it.
+set late_gate_offset 20.0
+set late_gate_window 25.0
+set late_gate_cell   ICGx5_ASAP7_75t_SL
+set enable_buffer    BUFx6f_ASAP7_75t_SL
+set enable_loads     8
+
+proc clock_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]] && [$iterm getMTerm] eq [[$inst getMaster] findMTerm A]} {
+      lappend sinks {*}[clock_sinks [[$inst findITerm Y] getNet]]
+    } else {
+      lappend sinks $iterm
+    }
+  }
+  return $sinks
+}
+
+proc clock_buffers {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isOutputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+      lappend found $inst {*}[clock_buffers [[$inst findITerm Y] getNet]]
+    }
+  }
+  return $found
+}
+
+proc mean_arrival {pins} {
+  set arrivals [lmap pin $pins { get_property [get_pins $pin] arrival_max_rise }]
+  expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}
+}
+
+# Reference: the mean arrival at the registers on port paths, the gated ones
+# aside
+set late_sinks {}
+foreach name $::late_gates {
+  set gate [$block findInst $name]
+  foreach iterm [clock_sinks [[$gate findITerm GCLK] getNet]] {
+    dict set late_sinks "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" 1
+  }
+}
+set port_clock_pins {}
+set inputs [lsearch -all -inline -not [lmap port [all_inputs -no_clocks] { get_full_name $port }] scan_en]
+foreach pin [concat [get_fanout -from [get_ports $inputs] -endpoints_only -flat] \
+                    [get_fanin -to [all_outputs] -startpoints_only -flat]] {
+  set cell [get_cells -of_objects $pin]
+  set clock_pin [get_pins -quiet [get_full_name $cell]/CLK]
+  if {$clock_pin ne "" && ![dict exists $late_sinks [get_full_name $clock_pin]]} {
+    dict set port_clock_pins [get_full_name $clock_pin] 1
+  }
+}
+set port_clock_pins [dict keys $port_clock_pins]
+estimate_parasitics -placement
+set reference [mean_arrival $port_clock_pins]
+utl::info FLW 925 [format "Mean clock arrival at %d port registers: %.1f ps." [llength $port_clock_pins] $reference]
+
+set ungated_clock_pins [lmap pin $port_clock_pins { $block findITerm $pin }]
+set master [[ord::get_db] findMaster $late_gate_cell]
+foreach name $::late_gates {
+  set gate  [$block findInst $name]
+  set gated [[$gate findITerm GCLK] getNet]
+  set sinks [clock_sinks $gated]
+
+  # Registers straight on the gate
+  set buffers [clock_buffers $gated]
+  foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $gated
+  }
+  foreach buffer $buffers {
+    set net [[$buffer findITerm Y] getNet]
+    odb::dbInst_destroy $buffer
+    if {[llength [$net getITerms]] == 0} {
+      odb::dbNet_destroy $net
+    }
+  }
+  $gate swapMaster $master
+  set pins [lmap iterm $sinks { format "%s/%s" [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]
+
+  # Tap from the clock path of the nearest ungated port register
+  lassign [centre_of $gate] gate_x gate_y
+  set nearest ""
+  set least   1e12
+  foreach iterm $ungated_clock_pins {
+    lassign [centre_of [$iterm getInst]] x y
+    set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
+    if {$distance < $least} {
+      set nearest $iterm
+      set least   $distance
+    }
+  }
+  set best_tap    ""
+  set best_offset 1e9
+  foreach tree_tap [lrange [ungated_path $nearest] 0 2] {
+    lassign $tree_tap tree_net cell
+    [$gate findITerm CLK] disconnect
+    [$gate findITerm CLK] connect $tree_net
+    estimate_parasitics -placement
+    set offset [expr {[mean_arrival $pins] - $reference}]
+    if {abs($offset - $late_gate_offset) < abs($best_offset - $late_gate_offset)} {
+      set best_offset $offset
+      set best_tap    $tree_tap
+    }
+  }
+  lassign $best_tap tree_net cell
+  [$gate findITerm CLK] disconnect
+  [$gate findITerm CLK] connect $tree_net
+  set level [expr {abs($best_offset) <= $late_gate_window ? "" : ", outside the window"}]
+  utl::info FLW 926 [format "%s: %d registers, %.1f ps after the mean from %s%s" \
+    $name [llength $sinks] $best_offset [$tree_net getName] $level]
+}
+
+# Enable trees
+set enable_nets {}
+foreach name $::late_gates {
+  dict lappend enable_nets [[[$block findInst $name] findITerm ENA] getNet] [$block findInst $name]
+}
+set master [[ord::get_db] findMaster $enable_buffer]
+set index 0
+dict for {net gates} $enable_nets {
+  set entries [lmap gate $gates { list [$gate findITerm ENA] {*}[centre_of $gate] }]
+  foreach group [split_by_place $entries $enable_loads] {
+    set buffer [odb::dbInst_create $block $master late_enable_buffer_$index]
+    set branch [odb::dbNet_create $block late_enable_$index]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $branch
+    foreach entry $group {
+      [lindex $entry 0] disconnect
+      [lindex $entry 0] connect $branch
+    }
+    set xs [lmap entry $group { lindex $entry 1 }]
+    set ys [lmap entry $group { lindex $entry 2 }]
+    $buffer setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    $buffer setPlacementStatus PLACED
+    incr index
+  }
+}
+global_connect
+detailed_placement
+
+# ==============================================================================
 # Constraints and repair with the built tree
 # ==============================================================================
 
@@ -272,8 +446,22 @@ set ::clock_tree_built 1
 set ::env(RCMP_CLOCK_TREE_BUILT) 1
 read_sdc $::env(RCMP_SDC_FILE)
 
+# Input hold guard band
+# Sign-off picks its own reference register for the port budgets, the one
+# nearest the mean arrival at three corners, and its early arrival at the
+# fast corner has come out up to 16 ps before the flow's choice. Input hold
+# is repaired against a second minimum input delay 15 ps below the budget's.
+# It stays in the flow's own constraints, and sign-off reads the SDC as
+# written.
+set guarded_inputs [get_ports {ingest_valid ingest_data* ingest_tag* ingest_line* egress_ready}]
+set_input_delay {*}[at_mean_arrival clk] -min -add_delay -15 $guarded_inputs
+
 estimate_parasitics -placement
+set late_enable_cells [get_cells late_enable_buffer_*]
+set_dont_touch $late_enable_cells
+set_dont_touch [get_nets -of_objects [get_pins -of_objects $late_enable_cells]]
 repair_timing_helper
+unset_dont_touch $late_enable_cells
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

@@ -17,7 +17,8 @@ RTL_FILES   ?= $(addprefix $(PROJECT_DIR)/,$(shell python3 -c 'import json, sys;
 RCMP_SDC    ?= $(PROJECT_DIR)/sdc/rcmp_func.sdc
 NUM_CORES   ?= 8
 
-.PHONY: synth floorplan place cts route final picture route-picture def timing clock-report FORCE
+.PHONY: synth floorplan place cts route final picture route-picture def timing clock-report \
+        bank-latency handoff FORCE
 FORCE:
 
 # ==============================================================================
@@ -43,9 +44,9 @@ SYNTH_INPUTS     = $(RTL_FILES) $(RCMP_SDC) $(TOOLS_DIR)/synth.tcl $(TOOLS_DIR)/
 FLOORPLAN_INPUTS = $(SYNTH_DIR)/rcmp.v $(SYNTH_DIR)/rcmp.sdc $(FLOW_DIR)/config.mk $(FLOW_DIR)/layer_rc.tcl \
                    $(FLOW_DIR)/macro_place.tcl $(FLOW_DIR)/pins.tcl \
                    $(FLOW_DIR)/scan_swap.tcl $(FLOW_DIR)/tapcell.tcl $(FLOW_DIR)/pdn.tcl
-PLACE_INPUTS     = $(STAMPS)/floorplan $(wildcard $(FLOW_DIR)/scan_stitch.tcl)
+PLACE_INPUTS     = $(STAMPS)/floorplan $(FLOW_DIR)/port_regions.tcl $(wildcard $(FLOW_DIR)/scan_stitch.tcl)
 CTS_INPUTS       = $(STAMPS)/place $(FLOW_DIR)/cts.tcl $(TOOLS_DIR)/tools.mk
-ROUTE_INPUTS     = $(STAMPS)/cts $(FLOW_DIR)/global_route.tcl
+ROUTE_INPUTS     = $(STAMPS)/cts $(FLOW_DIR)/global_route.tcl $(TOOLS_DIR)/eco.tcl
 FINAL_INPUTS     = $(STAMPS)/route
 
 $(STAMPS)/synth: FORCE
@@ -183,7 +184,55 @@ $(ROUTE_DIR)/layout.png: $(ROUTE_DIR)/final.def
 	$(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/picture.tcl RUN_LOG_NAME_STEM=5_picture \
 	  OPENROAD_EXE=$(OPENROAD) DEF_FILE=$< IMAGE_FILE=$@
 
-# Skew, insertion and SRAM offsets of the routed design
+# Skew, insertion and SRAM offsets of the routed design, and the port
+# registers' window around their mean arrival
 clock-report: $(FINAL_DIR)/rcmp.gds
 	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=6_clock_report \
 	  TIMING_STAGE=6_final
+
+# Write and read cycles of every bank beside its worst slack
+bank-latency: $(FINAL_DIR)/rcmp.gds
+	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/bank_latency.tcl RUN_LOG_NAME_STEM=6_bank_latency \
+	  TIMING_STAGE=6_final
+
+# ==============================================================================
+# Hand-off views
+# ==============================================================================
+
+HANDOFF_DIR     = $(BUILD_DIR)/handoff
+HANDOFF_NEW     = $(HANDOFF_DIR).new
+HANDOFF_CORNERS = SS TT FF
+HANDOFF_VIEWS   = rcmp.gds rcmp.lef rcmp.v rcmp.spef rcmp_func.sdc rcmp_shift.sdc pin_order.txt \
+                  bank_latency.rst chains.txt $(foreach corner,$(HANDOFF_CORNERS),rcmp_$(corner).lib)
+HANDOFF_RUN     = $(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/handoff.tcl HANDOFF_DIR=$(HANDOFF_NEW) HANDOFF_SDC=$(RCMP_SDC)
+
+# The views are collected in a folder of their own, which replaces the last
+# hand-off only once every view is there. Each corner's timing model is
+# written in a session of its own, since with several corners loaded the
+# fast model takes the slow clock-to-output.
+handoff: $(FINAL_DIR)/rcmp.gds bank-latency
+	rm -rf $(HANDOFF_NEW)
+	mkdir -p $(HANDOFF_NEW)
+	cp $(FINAL_DIR)/rcmp.gds $(HANDOFF_NEW)/rcmp.gds
+	cp $(RESULTS)/6_final.spef $(HANDOFF_NEW)/rcmp.spef
+	cp $(PROJECT_DIR)/sdc/rcmp_func.sdc $(PROJECT_DIR)/sdc/rcmp_shift.sdc $(HANDOFF_NEW)
+	cp $(BUILD_DIR)/reports/bank_latency.rst $(BUILD_DIR)/scan/chains.txt $(HANDOFF_NEW)
+	$(HANDOFF_RUN) RUN_LOG_NAME_STEM=6_handoff > /dev/null \
+	  || { tail -20 $(BUILD_DIR)/logs/6_handoff.log; exit 1; }
+	for corner in $(HANDOFF_CORNERS); do \
+	  $(HANDOFF_RUN) RUN_LOG_NAME_STEM=6_handoff_$$corner HANDOFF_CORNER=$$corner > /dev/null \
+	    || { tail -20 $(BUILD_DIR)/logs/6_handoff_$$corner.log; exit 1; }; \
+	done
+	python3 $(PROJECT_DIR)/scripts/pin_order.py $(RESULTS)/6_final.def --out $(HANDOFF_NEW)/pin_order.txt
+	@cd $(HANDOFF_NEW) && for view in $(HANDOFF_VIEWS); do \
+	  test -s $$view || { echo "handoff: $$view is missing or empty"; exit 1; }; \
+	done
+	@commit=$$(git -C $(PROJECT_DIR) rev-parse HEAD) || exit 1; \
+	changes=$$(git -C $(PROJECT_DIR) status --porcelain --untracked-files=no | wc -l); \
+	{ echo "rcmp hand-off views"; \
+	  echo "commit $$commit, $$changes tracked files changed in the work tree"; \
+	  echo; \
+	  cd $(HANDOFF_NEW) && stat -c '%-18n %12s bytes' $(HANDOFF_VIEWS); } > $(HANDOFF_NEW)/MANIFEST
+	rm -rf $(HANDOFF_DIR)
+	mv $(HANDOFF_NEW) $(HANDOFF_DIR)
+	@cat $(HANDOFF_DIR)/MANIFEST

@@ -318,7 +318,7 @@ while {[llength $entries] > $branch_loads} {
     set ys [lmap entry $group { lindex $entry 2 }]
     set x  [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
     set y  [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
-    set buffer [new_buffer $cell "scan_enable_${level}_$index" $x $y]
+    set buffer [new_buffer $cell "scan_enable_buffer_${level}_$index" $x $y]
     set net    [new_net "scan_enable_${level}_$index"]
     [$buffer findITerm Y] connect $net
     foreach entry $group {

@@ -8,6 +8,18 @@
 # with their offset ahead of the registers that drive their inputs.
 set stage [expr {[info exists ::env(TIMING_STAGE)] ? $::env(TIMING_STAGE) : "6_final"}]
 
+# Port registers must lie within PORT_SKEW_LIMIT of the mean of their clock's
+# port registers at every corner. PORT_SKEW_ALLOWED lists glob patterns of
+# registers that are placed late on purpose; they are reported, not failed.
+set port_skew_limit   [expr {[info exists ::env(PORT_SKEW_LIMIT)] ? $::env(PORT_SKEW_LIMIT) : 30.0}]
+set port_skew_allowed [expr {[info exists ::env(PORT_SKEW_ALLOWED)] ? $::env(PORT_SKEW_ALLOWED) : ""}]
+
+if {![info exists ::env(CORNERS)] || ![llength $::env(CORNERS)]} {
+  puts "clock report: FAIL: CORNERS names no corner"
+  exit 1
+}
+set corners $::env(CORNERS)
+
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $stage.odb $stage.sdc
 set_propagated_clock [all_clocks]
@@ -23,7 +35,7 @@ switch -glob $stage {
     # Timing sees extracted wires only through SPEF, read for each corner.
     extract_parasitics -ext_model_file $::env(RCX_RULES)
     write_spef $::env(RESULTS_DIR)/$stage.spef
-    foreach corner {slow fast} {
+    foreach corner $corners {
       read_spef -corner $corner $::env(RESULTS_DIR)/$stage.spef
     }
   }
@@ -40,6 +52,15 @@ proc latency {pin clock corner} {
 
 proc mean {values} {
   expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
+}
+
+proc allowed {register} {
+  foreach pattern $::port_skew_allowed {
+    if {[string match $pattern $register]} {
+      return 1
+    }
+  }
+  return 0
 }
 
 # ==============================================================================
@@ -77,8 +98,12 @@ foreach pin [all_registers -clock_pins] {
 # Report
 # ==============================================================================
 
+# Port registers with an arrival, by corner, and those off the window
+set port_timed  {}
+set port_faults {}
+
 foreach clock [lmap clock [all_clocks] { get_full_name $clock }] {
-  foreach corner {slow fast} {
+  foreach corner $corners {
     set times {}
     foreach pin $flops {
       set time [latency $pin $clock $corner]
@@ -87,21 +112,53 @@ foreach clock [lmap clock [all_clocks] { get_full_name $clock }] {
       }
     }
     if {![dict size $times]} {
-      continue
+      puts "clock report: FAIL: no clock arrival of $clock read at corner $corner"
+      exit 1
     }
     set values  [dict values $times]
     set average [mean $values]
     set low     [tcl::mathfunc::min {*}$values]
     set high    [tcl::mathfunc::max {*}$values]
+    puts [format "%-8s %-4s registers %5d  insertion mean %6.1f  min %6.1f  max %6.1f  skew %5.1f (ps)" \
+      $clock $corner [dict size $times] $average $low $high [expr {$high - $low}]]
 
-    set port_gap 0.0
-    dict for {register time} $times {
-      if {[dict exists $port_registers $register]} {
-        set port_gap [expr {max($port_gap, abs($time - $average))}]
+    # Port registers against their own mean
+    set port_times [dict filter $times script {register time} { dict exists $port_registers $register }]
+    if {[dict size $port_times]} {
+      set port_mean [mean [dict values $port_times]]
+      set worst     [list 0.0 none]
+      set late      [list 0.0 none]
+      set exempt    0
+      dict for {register time} $port_times {
+        dict set port_timed $corner $register 1
+        set gap [expr {$time - $port_mean}]
+        if {[allowed $register]} {
+          incr exempt
+          if {abs($gap) >= abs([lindex $late 0])} {
+            set late [list $gap $register]
+          }
+          continue
+        }
+        if {abs($gap) >= abs([lindex $worst 0])} {
+          set worst [list $gap $register]
+        }
+        if {abs($gap) > $port_skew_limit} {
+          lappend port_faults [list $gap $clock $corner $register]
+        }
+      }
+      puts [format "%-8s %-4s port registers %4d  mean %6.1f  worst %+6.1f at %s (ps)" \
+        $clock $corner [dict size $port_times] $port_mean {*}$worst]
+
+      # The port budgets count from the mean of all registers, which is
+      # shown beside the window but not checked.
+      set distance [lmap time [dict values $port_times] { expr {abs($time - $average)} }]
+      puts [format "%-8s %-4s port registers within %5.1f of the mean of all registers (ps)" \
+        $clock $corner [tcl::mathfunc::max {*}$distance]]
+      if {$exempt} {
+        puts [format "%-8s %-4s allowed port registers %4d  worst %+6.1f at %s (ps)" \
+          $clock $corner $exempt {*}$late]
       }
     }
-    puts [format "%-8s %-4s registers %5d  insertion mean %6.1f  min %6.1f  max %6.1f  skew %5.1f  port registers within %5.1f of the mean (ps)" \
-      $clock $corner [dict size $times] $average $low $high [expr {$high - $low}] $port_gap]
 
     # SRAM offsets ahead of their input registers
     set offsets {}
@@ -135,3 +192,45 @@ foreach clock [lmap clock [all_clocks] { get_full_name $clock }] {
 
 report_clock_skew -digits 1
 report_clock_skew -hold -digits 1
+
+# ==============================================================================
+# Port register window
+# ==============================================================================
+
+# A port register without an arrival at some corner means a report that did
+# not parse, so it fails as well.
+set port_flops {}
+foreach pin $flops {
+  set register [get_full_name [get_cells -of_objects $pin]]
+  if {[dict exists $port_registers $register]} {
+    lappend port_flops $register
+  }
+}
+if {![llength $port_flops]} {
+  puts "clock report: FAIL: no port register found"
+  exit 1
+}
+foreach corner $corners {
+  foreach register $port_flops {
+    if {![dict exists $port_timed $corner $register]} {
+      puts "clock report: FAIL: no clock arrival read for port register $register at corner $corner"
+      exit 1
+    }
+  }
+}
+
+if {[llength $port_faults]} {
+  set ranked [lsort -decreasing -index 0 -command {apply {{a b} {
+    expr {abs($a) < abs($b) ? -1 : (abs($a) > abs($b) ? 1 : 0)}
+  }}} $port_faults]
+  foreach fault [lrange $ranked 0 9] {
+    lassign $fault gap clock corner register
+    puts [format "    %-8s %-4s %+6.1f  %s" $clock $corner $gap $register]
+  }
+  lassign [lindex $ranked 0] gap clock corner register
+  puts [format "clock report: FAIL: %d port register arrivals outside %.1f ps of their port mean, worst %s at %+.1f ps (%s, %s)" \
+    [llength $port_faults] $port_skew_limit $register $gap $clock $corner]
+  exit 1
+}
+puts [format "clock report: PASS: %d port registers within %.1f ps of their clock's port mean at %s" \
+  [llength $port_flops] $port_skew_limit [join $corners " and "]]

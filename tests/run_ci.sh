@@ -38,14 +38,20 @@ mkdir -p build/ci
 # Function
 step "reference model"       make --no-print-directory model-test
 step "generated cases"       make --no-print-directory cases-check
-step "sign-off function"     signoff_step build/ci/function.log --only lock,design,bench,mutants -j 8 --out build/signoff/function
+step "sign-off function"     signoff_step build/ci/function.log --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/function
 step "eight-lane simulation" make --no-print-directory sim-lanes8
 step "four-state reset"      make --no-print-directory xcheck
 
 # Implementation
-step "synthesis to placement" make --no-print-directory place def picture
+step "synthesis to GDS"      make --no-print-directory final def picture
 step "early sign-off"        signoff_step build/ci/early.log --early build/rcmp/place/rcmp.def --out build/signoff/early
 step "floorplan targets"     make --no-print-directory checks
+step "routed cell shares"    make --no-print-directory routed-checks
+step "scan flush"            make --no-print-directory scan-flush
+step "port register window"  make --no-print-directory clock-report
+step "bank latency"          make --no-print-directory bank-latency
+step "hand-off views"        make --no-print-directory handoff
+step "routed timing"         signoff_step build/ci/timing.log --only slack,electrical -j 8 --out build/signoff/timing
 
 echo
 for name in "${failures[@]}"; do
