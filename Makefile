@@ -37,7 +37,7 @@ cases-check:
 SIM_DIR    = $(BUILD_DIR)/sim
 RTL_SIM    = $(RTL_FILES) $(wildcard tb/macros/*.sv tb/cells/*.sv)
 BENCH_SIM  = $(filter-out tb/pending,$(wildcard tb/*.sv))
-LANES8_RUNS = workload backpressure recovery errors oneline_burst close_bypass onezero_guard \
+LANES8_RUNS = workload backpressure recovery errors oneline_burst onezero_guard \
               reset_main reset_ring scheduler
 
 # The bench at eight lanes, on a subset of its runs. The bench leaves the

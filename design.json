@@ -69,8 +69,7 @@
       "+test=reset_main +seed=9",
       "+test=reset_ring +seed=10",
       "+test=reset_min +seed=11",
-      "+test=scheduler +seed=12",
-      "+test=close_bypass +seed=13"
+      "+test=scheduler +seed=12"
     ]
   },
   "spec": "doc/spec.rst",

@@ -61,7 +61,7 @@ L4   A lost line shifts every later page by one line.       medium    Each line 
                                                                       the error flag.
 L5   A short rst_n while the ring side acknowledges makes   medium    rst_n of at least 64 clk cycles. Each sender starts only     reset_min
      the sender count a transfer that never happened.                 when its synchronised acknowledge is low.
-L6   One-line pages closing in consecutive cycles lose an   minor     The holding register keeps its record until a cycle          close_bypass
+L6   One-line pages closing in consecutive cycles lose an   minor     The holding register keeps its record until a cycle          oneline_burst
      extent-log write held for one cycle only.                        without a close read.
 ===  =====================================================  ========  ===========================================================  ==========================
 
@@ -100,7 +100,7 @@ No.  Failing case                                           Severity  Fix       
 R1   With every slot full, a page truncated upstream is     high      The truncated page is discarded, the new page takes its      discard
      followed by line 0 of the next page, which has no                slot and sequence number, and a sticky bit and counter
      slot but is already accepted.                                    report it.
-R2   A close read issued right after a burst of close       high      A close read whose index matches the held record takes the   close_bypass
+R2   A close read issued right after a burst of close       high      A close read whose index matches the held record takes the   oneline_burst
      reads reads the extent-log entry before the held                 held record.
      record has been written.
 R3   A ring read of a newly selected record returns the     medium    The index actually read travels with the record through      ring
@@ -119,7 +119,7 @@ R5   The effect of a base commit on the running offset     medium    Offset is t
 
 The testbench runs named above are listed in the following table. Each is
 one entry of the testbench's run list and passes at 16 lanes. The 8-lane
-simulation repeats ten of them at 8 lanes.
+simulation repeats nine of them at 8 lanes.
 
 ==============  ============================================================
 Run             What it drives
@@ -129,8 +129,8 @@ backpressure    mixed pages with random ready and valid, and 1, 1, 0, 1
 recovery        a long egress stall that fills the store, then full rate
 errors          lost, repeated and reordered lines, tag change, late start
 discard         truncated pages while the store is full
-oneline_burst   one-line pages released after stalls, with extent-log reads
-close_bypass    one-line pages closing in a burst as a record forms, release swept
+oneline_burst   one-line pages released after stalls, with extent-log reads, then
+                one-line pages closing in a burst as a record forms, release swept
 onezero_guard   one-zero-plane pages with ready low across the guard window
 ring            every register, commits in traffic, snapshots, log reads
 reset_main      rst_n in traffic, with ready held low, first-cycle access

@@ -381,8 +381,9 @@ make up by running up to 25 ps after the mean arrival.
 8.2 Area
 --------
 
-Synthesis at 16 lanes gives 46,535 cells and 17,482 flops, 7,640 um2 of
-standard cells and 17,636 um2 of macros. Placement with scan flops, taps
+Synthesis at 16 lanes gives 49,435 cells and 19,320 flops, 8,345 um2 of
+standard cells and 17,636 um2 of macros (commit ce74c83, with the egress
+head entries). Placement with scan flops, taps
 and port buffers gives about 9,900 um2 of cells. These figures replace the
 plan's estimate of about 80,000 cells, which the function does not need:
 LANES is at its largest value, 16, and no logic is added to reach a size.
@@ -406,3 +407,38 @@ outlast the ring side's reaction to a request that drops at reset (about
 of 64 clk cycles (43 ns) and 16 ring_clk cycles (80 ns) cover these with a
 margin of at least 2.6. Simulation showed stale acknowledges taken for new
 ones at 22 clk cycles and less.
+
+9. Verification
+===============
+
+The reference model in ``model/`` computes the page format, descriptors,
+counters and extent-log records from the ingest stream, and generates the
+test cases in ``tests/cases/``. The testbench drives the ports at 1.5 GHz
+and 200 MHz and checks every egress line, descriptor, ring read and
+counter against its own encoder and the cases. Its runs are listed with the
+findings that they cover in the rcmp design review. The following table
+lists the checks on the RTL and on the routed netlist.
+
+=====================================  ==========================================================
+Check                                  Scope
+=====================================  ==========================================================
+testbench, 12 runs                     16 lanes, RTL, sign-off bench check
+testbench, 9 runs                      8 lanes, RTL, ``make sim-lanes8``
+four-state reset check                 no unknown control output after reset, RTL
+line and branch coverage               every bench run, sign-off coverage check (at least 90%)
+mutants                                30 over all modules and 20 in control logic
+scan flush                             all 16 chains of the routed netlist, ``make scan-flush``
+per-bank latency                       write and read cycles of all 32 banks, routed netlist
+gate-level bench, equivalence          sign-off gatesim, equiv and rtl checks
+=====================================  ==========================================================
+
+10. Sizing
+==========
+
+LANES is 16, its largest value, which gives 32 banks of 256 x 32 bits and
+a 512-bit line in one cycle. At 8 lanes the block takes a line every two
+cycles and misses the rate of section 1, so 16 is the only value that
+meets the specification; 8 is kept working and verified for a slower
+channel. The block then needs about 49,000 cells at synthesis and 64,000
+after scan, clock tree, repair and taps, against the plan's estimate of
+80,000. The outline is set by the macros, not by the logic (section 6.1).

@@ -1827,7 +1827,8 @@ module rcmp_tb #(
       check_final_status(discards);
     endtask
 
-    // one-line pages released after stalls, with extent-log reads
+    // one-line pages released after stalls, with extent-log reads, then
+    // the close-read bursts of close_bypass_rounds
     task automatic test_oneline_burst();
       bit running;
       int index;
@@ -1892,17 +1893,17 @@ module rcmp_tb #(
         egress_mode = EGRESS_HIGH;
         wait_drained();
       end
+      close_bypass_rounds();
       check_final_status(0);
     endtask
 
     // design review R2 and L6: close reads in every cycle around a new record
-    task automatic test_close_bypass();
+    task automatic close_bypass_rounds();
       // Constant pages take one egress line each. They wait behind egress
       // while egress_ready is low and close in consecutive cycles once it
       // rises. The rise is swept over 40 cycles after the last ingest line,
       // so that in some rounds a page's record forms during that burst and
       // its own close read comes while the record is still held.
-      start_bench(100, 20);
       for (int release_delay = 0; release_delay < 40; release_delay++) begin
         egress_mode = EGRESS_LOW;
         for (int page = 0; page < 10; page++) begin
@@ -1920,6 +1921,11 @@ module rcmp_tb #(
           check_log_record(int'(page % 64));
         end
       end
+    endtask
+
+    task automatic test_close_bypass();
+      start_bench(100, 20);
+      close_bypass_rounds();
       check_final_status(0);
     endtask
 
