@@ -7,7 +7,12 @@ lassign $argv netlist sdc lanes
 set sources [lrange $argv 3 end]
 set report_dir [file dirname $netlist]
 
-set_thread_count 8
+# Threads and inner stages for the equivalence check
+set threads 8
+if {[info exists ::env(SYNTH_THREADS)]} {
+  set threads $::env(SYNTH_THREADS)
+}
+set_thread_count $threads
 
 # Slow corner libraries
 # The first file sets the time unit (ps), so the macros come last.
@@ -48,7 +53,12 @@ read_rtl -top rcmp -parameter LANES=$lanes $sources
 # The constraints source the sign-off helper for the port budgets.
 read_sdc -read_dir /opt/signoff $sdc
 
-synthesize
+# The stages guide the equivalence checker and leave the netlist unchanged.
+if {[info exists ::env(SYNTH_STAGES_DIR)]} {
+  synthesize -stages $::env(SYNTH_STAGES_DIR)
+} else {
+  synthesize
+}
 report_results
 report_results > $report_dir/synth_results.txt
 report_cell_usage -flat > $report_dir/synth_cells.txt
