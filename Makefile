@@ -5,6 +5,7 @@
 PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 
 include $(PROJECT_DIR)/flow/flow.mk
+include $(PROJECT_DIR)/tools/eqcheck.mk
 
 PYTHON      ?= python3
 SIGNOFF     ?= signoff
