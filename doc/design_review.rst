@@ -82,7 +82,8 @@ B2   egress_ready at 433 ps input delay fails by about      high      SLVT on th
                                                                       A first routed trial missed by 36 ps with the read pointer
                                                                       behind the gate (route_01).
 B3   One source point per bump reads 2.6 to 3.2% static    high      Bump pads of 16 um given as sets of source points on the     sign-off ir on the placed and
-     drop.                                                            M9 straps, widest M9 straps under the bumps.                 routed design
+     drop.                                                            M9 straps, four 1.8 um M9 straps under each bump (the deck   routed design
+                                                                      allows M9 no wider than 2 um).
 B4   The east region fills 74% before growth in a          medium    Bank rows end at x 212 um, outline sized so the west and     region-utilization script
      44,000 um2 outline.                                              east regions stay below 60% after growth.                    in CI
 B5   6 um bank pin channels get no taps, so registers      minor     Placement blockage over the pin channels, bank registers in  sign-off early tap rule on

@@ -335,12 +335,13 @@ two-level buffer tree of their own.
 
 Signals route on M1 to M7, and M8 and M9 carry power only. The grid has M1
 and M2 rails, M5 straps every 4.32 um, M6 and M7 straps every 10.8 um (M6
-kept sparse for the spine's buses), M8 straps every 8 um, and 10 um M9
-straps under the bump columns. Power enters from the expander's bump array,
-one bump every 40 um on each rail with VDD and VSS columns alternating
-every 20 um. Each bump is given to sign-off as nine source points on the M9
-strap under its 16 um landing pad, because a single point a bump crowds the
-current in the thin M9 and reads 2.6 to 3.2% of drop.
+kept sparse for the spine's buses), M8 straps every 8 um, and four M9
+straps of 1.8 um under each bump column, because the deck allows M9 no
+wider than 2 um. Power enters from the expander's bump array, one bump
+every 40 um on each rail with VDD and VSS columns alternating every 20 um.
+Each bump is given to sign-off as three source points on each of the four
+straps under its 16 um landing pad, because a single point a bump crowds
+the current in the thin M9 and reads 2.6 to 3.2% of drop.
 
 7.3 Scan
 --------

@@ -30,18 +30,25 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 10.8 -offset 2.7
 
 # Power mesh
-# M9 is thin, so its widest straps run under the bumps, one every 40 um on
-# each rail: VDD at x = 20 + 40k and VSS at x = 40 + 40k (die coordinates),
-# each centred under a 16 um landing pad. Strap offsets count from the core
-# edge to the strap's centre.
+# M9 is thin, so its straps run under the bumps, one bump column every 40 um
+# on each rail: VDD at x = 20 + 40k and VSS at x = 40 + 40k (die
+# coordinates), each under a 16 um landing pad. The deck allows M9 no wider
+# than 2 um, so each pad sits on four 1.8 um straps at a 4 um pitch. The
+# grid generator left out every second strap at gaps of 1.7 um and less.
+# Strap offsets count from the core edge to the strap's centre.
 set bump_pitch     40.0
-set m9_width       10.0
+set m9_width       1.8
+set m9_pitch       4.0
+set m9_straps      4
 set first_vdd_bump 20.0
 
 add_pdn_stripe -grid core -layer M8 -width 1.6 -pitch 8.0 -offset 1.0
-add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch $bump_pitch \
-  -spacing [expr {$bump_pitch / 2 - $m9_width}] \
-  -offset [expr {$first_vdd_bump - $core_left}] -starts_with POWER
+for {set strap 0} {$strap < $m9_straps} {incr strap} {
+  set centre [expr {$first_vdd_bump + $m9_pitch * ($strap - ($m9_straps - 1) / 2.0)}]
+  add_pdn_stripe -grid core -layer M9 -width $m9_width -pitch $bump_pitch \
+    -spacing [expr {$bump_pitch / 2 - $m9_width}] \
+    -offset [expr {$centre - $core_left}] -starts_with POWER
+}
 
 # Vias
 # Above M6 the default via arrays break the cut spacing rules, so those

@@ -48,10 +48,10 @@ def main():
     parser.add_argument("--pad", type=float, default=16.0, help="bump landing pad edge")
     parser.add_argument("--margin", type=float, default=4.0, help="least distance from a pad to the die edge")
     parser.add_argument("--first-column", type=float, default=20.0, help="x of the first VDD bump column, as the grid script has it")
-    parser.add_argument("--strap-width", type=float, default=10.0, help="width of the M9 strap under each bump column")
-    parser.add_argument("--across", type=int, default=3, help="source points across the strap")
+    parser.add_argument("--strap-width", type=float, default=1.8, help="width of each M9 strap under a bump column")
+    parser.add_argument("--straps", type=int, default=4, help="M9 straps under each bump column, without --def")
+    parser.add_argument("--strap-pitch", type=float, default=4.0, help="pitch of the straps under a bump column, without --def")
     parser.add_argument("--along", type=int, default=3, help="source points along the strap")
-    parser.add_argument("--edge", type=float, default=1.5, help="least distance from a point to the strap edge")
     parser.add_argument("--span", type=float, default=12.0, help="distance from the first to the last point along the strap")
     parser.add_argument("--layer", default="M9")
     parser.add_argument("--nets", nargs=2, default=["VDD", "VSS"])
@@ -68,27 +68,35 @@ def main():
         else:
             raise ValueError("give --def, --config, or --width and --height")
 
-        # (x, net, strap width) of each bump column. Columns alternate
+        # (x, net, strap centres) of each bump column. Columns alternate
         # between the rails every half pitch, so each rail has a bump every
-        # pitch along both axes.
+        # pitch along both axes. The straps under one pad are narrower than
+        # the deck's 2 um limit on M9 and stand side by side.
         columns = []
         if options.layout:
             stripes = supply_stripes(options.layout, options.layer)
             for net in options.nets:
-                upright = {(round((x1 + x2) / 2, 3), round(x2 - x1, 3)) for x1, y1, x2, y2 in stripes.get(net, []) if y2 - y1 > height / 2}
-                columns += [(x, net, strap) for x, strap in upright]
+                upright = sorted({round((x1 + x2) / 2, 3) for x1, y1, x2, y2 in stripes.get(net, []) if y2 - y1 > height / 2})
+                groups = []
+                for x in upright:
+                    if groups and x - groups[-1][0] < options.pad:
+                        groups[-1].append(x)
+                    else:
+                        groups.append([x])
+                columns += [(round(sum(group) / len(group), 3), net, group) for group in groups]
             columns.sort()
         else:
             x = options.first_column
             while x <= width:
-                columns.append((x, options.nets[len(columns) % 2], options.strap_width))
+                straps = [x + options.strap_pitch * (index - (options.straps - 1) / 2) for index in range(options.straps)]
+                columns.append((x, options.nets[len(columns) % 2], straps))
                 x += options.pitch / 2
         columns = [column for column in columns if options.margin <= column[0] - options.pad / 2 and column[0] + options.pad / 2 <= width - options.margin]
         rows = centres(height, options.pitch, options.pad, options.margin)
         if {net for _, net, _ in columns} != set(options.nets):
             raise ValueError(f"no bump column for {' or '.join(set(options.nets) - {net for _, net, _ in columns})}")
-        if any(strap > options.pad or strap < 2 * options.edge for _, _, strap in columns) or options.span > options.pad:
-            raise ValueError("the points must stay on the strap and under the pad")
+        if any(abs(strap - column) > options.pad / 2 for column, _, straps in columns for strap in straps) or options.span > options.pad:
+            raise ValueError("the points must stay on the straps and under the pad")
     except (OSError, ValueError, LayoutError) as error:
         print(f"bump_sources: {error}", file=sys.stderr)
         return 1
@@ -98,10 +106,9 @@ def main():
     print(f"# scripts/bump_sources.py {source}: {len(columns)} bump columns, {len(rows)} rows")
     for net in options.nets:
         print(f"sources.{net} = [")
-        for column, _, strap in [column for column in columns if column[1] == net]:
-            offsets = spread(options.across, strap - 2 * options.edge)
+        for _, _, straps in [column for column in columns if column[1] == net]:
             for row in rows:
-                points = [f'["{options.layer}", {column + dx:.3f}, {row + dy:.3f}]' for dx in offsets for dy in along]
+                points = [f'["{options.layer}", {x:.3f}, {row + dy:.3f}]' for x in straps for dy in along]
                 print("  " + ", ".join(points) + ",")
         print("]")
     return 0

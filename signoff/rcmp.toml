@@ -100,75 +100,75 @@ reason = "the flops are swapped for scan flops after the floorplan and stitched 
 # alternate every 20 um, each over one 10 um M9 strap of its rail, and each
 # 16 um landing pad is fed at nine points on the strap under it, because a
 # single point would crowd the current in the thin M9. The lists are the
-# output of scripts/bump_sources.py --def on the placed design's DEF, pasted
+# output of scripts/bump_sources.py --def on the routed design's DEF, pasted
 # as printed; run it again when the outline or the M9 straps change.
 [power]
-# scripts/bump_sources.py --def build/rcmp/place/rcmp.def: 16 bump columns, 4 rows
+# scripts/bump_sources.py --def build/rcmp/route/final.def: 16 bump columns, 4 rows
 sources.VDD = [
-  ["M9", 11.500, 14.000], ["M9", 11.500, 20.000], ["M9", 11.500, 26.000], ["M9", 15.000, 14.000], ["M9", 15.000, 20.000], ["M9", 15.000, 26.000], ["M9", 18.500, 14.000], ["M9", 18.500, 20.000], ["M9", 18.500, 26.000],
-  ["M9", 11.500, 54.000], ["M9", 11.500, 60.000], ["M9", 11.500, 66.000], ["M9", 15.000, 54.000], ["M9", 15.000, 60.000], ["M9", 15.000, 66.000], ["M9", 18.500, 54.000], ["M9", 18.500, 60.000], ["M9", 18.500, 66.000],
-  ["M9", 11.500, 94.000], ["M9", 11.500, 100.000], ["M9", 11.500, 106.000], ["M9", 15.000, 94.000], ["M9", 15.000, 100.000], ["M9", 15.000, 106.000], ["M9", 18.500, 94.000], ["M9", 18.500, 100.000], ["M9", 18.500, 106.000],
-  ["M9", 11.500, 134.000], ["M9", 11.500, 140.000], ["M9", 11.500, 146.000], ["M9", 15.000, 134.000], ["M9", 15.000, 140.000], ["M9", 15.000, 146.000], ["M9", 18.500, 134.000], ["M9", 18.500, 140.000], ["M9", 18.500, 146.000],
-  ["M9", 51.500, 14.000], ["M9", 51.500, 20.000], ["M9", 51.500, 26.000], ["M9", 55.000, 14.000], ["M9", 55.000, 20.000], ["M9", 55.000, 26.000], ["M9", 58.500, 14.000], ["M9", 58.500, 20.000], ["M9", 58.500, 26.000],
-  ["M9", 51.500, 54.000], ["M9", 51.500, 60.000], ["M9", 51.500, 66.000], ["M9", 55.000, 54.000], ["M9", 55.000, 60.000], ["M9", 55.000, 66.000], ["M9", 58.500, 54.000], ["M9", 58.500, 60.000], ["M9", 58.500, 66.000],
-  ["M9", 51.500, 94.000], ["M9", 51.500, 100.000], ["M9", 51.500, 106.000], ["M9", 55.000, 94.000], ["M9", 55.000, 100.000], ["M9", 55.000, 106.000], ["M9", 58.500, 94.000], ["M9", 58.500, 100.000], ["M9", 58.500, 106.000],
-  ["M9", 51.500, 134.000], ["M9", 51.500, 140.000], ["M9", 51.500, 146.000], ["M9", 55.000, 134.000], ["M9", 55.000, 140.000], ["M9", 55.000, 146.000], ["M9", 58.500, 134.000], ["M9", 58.500, 140.000], ["M9", 58.500, 146.000],
-  ["M9", 91.500, 14.000], ["M9", 91.500, 20.000], ["M9", 91.500, 26.000], ["M9", 95.000, 14.000], ["M9", 95.000, 20.000], ["M9", 95.000, 26.000], ["M9", 98.500, 14.000], ["M9", 98.500, 20.000], ["M9", 98.500, 26.000],
-  ["M9", 91.500, 54.000], ["M9", 91.500, 60.000], ["M9", 91.500, 66.000], ["M9", 95.000, 54.000], ["M9", 95.000, 60.000], ["M9", 95.000, 66.000], ["M9", 98.500, 54.000], ["M9", 98.500, 60.000], ["M9", 98.500, 66.000],
-  ["M9", 91.500, 94.000], ["M9", 91.500, 100.000], ["M9", 91.500, 106.000], ["M9", 95.000, 94.000], ["M9", 95.000, 100.000], ["M9", 95.000, 106.000], ["M9", 98.500, 94.000], ["M9", 98.500, 100.000], ["M9", 98.500, 106.000],
-  ["M9", 91.500, 134.000], ["M9", 91.500, 140.000], ["M9", 91.500, 146.000], ["M9", 95.000, 134.000], ["M9", 95.000, 140.000], ["M9", 95.000, 146.000], ["M9", 98.500, 134.000], ["M9", 98.500, 140.000], ["M9", 98.500, 146.000],
-  ["M9", 131.500, 14.000], ["M9", 131.500, 20.000], ["M9", 131.500, 26.000], ["M9", 135.000, 14.000], ["M9", 135.000, 20.000], ["M9", 135.000, 26.000], ["M9", 138.500, 14.000], ["M9", 138.500, 20.000], ["M9", 138.500, 26.000],
-  ["M9", 131.500, 54.000], ["M9", 131.500, 60.000], ["M9", 131.500, 66.000], ["M9", 135.000, 54.000], ["M9", 135.000, 60.000], ["M9", 135.000, 66.000], ["M9", 138.500, 54.000], ["M9", 138.500, 60.000], ["M9", 138.500, 66.000],
-  ["M9", 131.500, 94.000], ["M9", 131.500, 100.000], ["M9", 131.500, 106.000], ["M9", 135.000, 94.000], ["M9", 135.000, 100.000], ["M9", 135.000, 106.000], ["M9", 138.500, 94.000], ["M9", 138.500, 100.000], ["M9", 138.500, 106.000],
-  ["M9", 131.500, 134.000], ["M9", 131.500, 140.000], ["M9", 131.500, 146.000], ["M9", 135.000, 134.000], ["M9", 135.000, 140.000], ["M9", 135.000, 146.000], ["M9", 138.500, 134.000], ["M9", 138.500, 140.000], ["M9", 138.500, 146.000],
-  ["M9", 171.500, 14.000], ["M9", 171.500, 20.000], ["M9", 171.500, 26.000], ["M9", 175.000, 14.000], ["M9", 175.000, 20.000], ["M9", 175.000, 26.000], ["M9", 178.500, 14.000], ["M9", 178.500, 20.000], ["M9", 178.500, 26.000],
-  ["M9", 171.500, 54.000], ["M9", 171.500, 60.000], ["M9", 171.500, 66.000], ["M9", 175.000, 54.000], ["M9", 175.000, 60.000], ["M9", 175.000, 66.000], ["M9", 178.500, 54.000], ["M9", 178.500, 60.000], ["M9", 178.500, 66.000],
-  ["M9", 171.500, 94.000], ["M9", 171.500, 100.000], ["M9", 171.500, 106.000], ["M9", 175.000, 94.000], ["M9", 175.000, 100.000], ["M9", 175.000, 106.000], ["M9", 178.500, 94.000], ["M9", 178.500, 100.000], ["M9", 178.500, 106.000],
-  ["M9", 171.500, 134.000], ["M9", 171.500, 140.000], ["M9", 171.500, 146.000], ["M9", 175.000, 134.000], ["M9", 175.000, 140.000], ["M9", 175.000, 146.000], ["M9", 178.500, 134.000], ["M9", 178.500, 140.000], ["M9", 178.500, 146.000],
-  ["M9", 211.500, 14.000], ["M9", 211.500, 20.000], ["M9", 211.500, 26.000], ["M9", 215.000, 14.000], ["M9", 215.000, 20.000], ["M9", 215.000, 26.000], ["M9", 218.500, 14.000], ["M9", 218.500, 20.000], ["M9", 218.500, 26.000],
-  ["M9", 211.500, 54.000], ["M9", 211.500, 60.000], ["M9", 211.500, 66.000], ["M9", 215.000, 54.000], ["M9", 215.000, 60.000], ["M9", 215.000, 66.000], ["M9", 218.500, 54.000], ["M9", 218.500, 60.000], ["M9", 218.500, 66.000],
-  ["M9", 211.500, 94.000], ["M9", 211.500, 100.000], ["M9", 211.500, 106.000], ["M9", 215.000, 94.000], ["M9", 215.000, 100.000], ["M9", 215.000, 106.000], ["M9", 218.500, 94.000], ["M9", 218.500, 100.000], ["M9", 218.500, 106.000],
-  ["M9", 211.500, 134.000], ["M9", 211.500, 140.000], ["M9", 211.500, 146.000], ["M9", 215.000, 134.000], ["M9", 215.000, 140.000], ["M9", 215.000, 146.000], ["M9", 218.500, 134.000], ["M9", 218.500, 140.000], ["M9", 218.500, 146.000],
-  ["M9", 251.500, 14.000], ["M9", 251.500, 20.000], ["M9", 251.500, 26.000], ["M9", 255.000, 14.000], ["M9", 255.000, 20.000], ["M9", 255.000, 26.000], ["M9", 258.500, 14.000], ["M9", 258.500, 20.000], ["M9", 258.500, 26.000],
-  ["M9", 251.500, 54.000], ["M9", 251.500, 60.000], ["M9", 251.500, 66.000], ["M9", 255.000, 54.000], ["M9", 255.000, 60.000], ["M9", 255.000, 66.000], ["M9", 258.500, 54.000], ["M9", 258.500, 60.000], ["M9", 258.500, 66.000],
-  ["M9", 251.500, 94.000], ["M9", 251.500, 100.000], ["M9", 251.500, 106.000], ["M9", 255.000, 94.000], ["M9", 255.000, 100.000], ["M9", 255.000, 106.000], ["M9", 258.500, 94.000], ["M9", 258.500, 100.000], ["M9", 258.500, 106.000],
-  ["M9", 251.500, 134.000], ["M9", 251.500, 140.000], ["M9", 251.500, 146.000], ["M9", 255.000, 134.000], ["M9", 255.000, 140.000], ["M9", 255.000, 146.000], ["M9", 258.500, 134.000], ["M9", 258.500, 140.000], ["M9", 258.500, 146.000],
-  ["M9", 291.500, 14.000], ["M9", 291.500, 20.000], ["M9", 291.500, 26.000], ["M9", 295.000, 14.000], ["M9", 295.000, 20.000], ["M9", 295.000, 26.000], ["M9", 298.500, 14.000], ["M9", 298.500, 20.000], ["M9", 298.500, 26.000],
-  ["M9", 291.500, 54.000], ["M9", 291.500, 60.000], ["M9", 291.500, 66.000], ["M9", 295.000, 54.000], ["M9", 295.000, 60.000], ["M9", 295.000, 66.000], ["M9", 298.500, 54.000], ["M9", 298.500, 60.000], ["M9", 298.500, 66.000],
-  ["M9", 291.500, 94.000], ["M9", 291.500, 100.000], ["M9", 291.500, 106.000], ["M9", 295.000, 94.000], ["M9", 295.000, 100.000], ["M9", 295.000, 106.000], ["M9", 298.500, 94.000], ["M9", 298.500, 100.000], ["M9", 298.500, 106.000],
-  ["M9", 291.500, 134.000], ["M9", 291.500, 140.000], ["M9", 291.500, 146.000], ["M9", 295.000, 134.000], ["M9", 295.000, 140.000], ["M9", 295.000, 146.000], ["M9", 298.500, 134.000], ["M9", 298.500, 140.000], ["M9", 298.500, 146.000],
+  ["M9", 14.000, 14.000], ["M9", 14.000, 20.000], ["M9", 14.000, 26.000], ["M9", 18.000, 14.000], ["M9", 18.000, 20.000], ["M9", 18.000, 26.000], ["M9", 22.000, 14.000], ["M9", 22.000, 20.000], ["M9", 22.000, 26.000], ["M9", 26.000, 14.000], ["M9", 26.000, 20.000], ["M9", 26.000, 26.000],
+  ["M9", 14.000, 54.000], ["M9", 14.000, 60.000], ["M9", 14.000, 66.000], ["M9", 18.000, 54.000], ["M9", 18.000, 60.000], ["M9", 18.000, 66.000], ["M9", 22.000, 54.000], ["M9", 22.000, 60.000], ["M9", 22.000, 66.000], ["M9", 26.000, 54.000], ["M9", 26.000, 60.000], ["M9", 26.000, 66.000],
+  ["M9", 14.000, 94.000], ["M9", 14.000, 100.000], ["M9", 14.000, 106.000], ["M9", 18.000, 94.000], ["M9", 18.000, 100.000], ["M9", 18.000, 106.000], ["M9", 22.000, 94.000], ["M9", 22.000, 100.000], ["M9", 22.000, 106.000], ["M9", 26.000, 94.000], ["M9", 26.000, 100.000], ["M9", 26.000, 106.000],
+  ["M9", 14.000, 134.000], ["M9", 14.000, 140.000], ["M9", 14.000, 146.000], ["M9", 18.000, 134.000], ["M9", 18.000, 140.000], ["M9", 18.000, 146.000], ["M9", 22.000, 134.000], ["M9", 22.000, 140.000], ["M9", 22.000, 146.000], ["M9", 26.000, 134.000], ["M9", 26.000, 140.000], ["M9", 26.000, 146.000],
+  ["M9", 54.000, 14.000], ["M9", 54.000, 20.000], ["M9", 54.000, 26.000], ["M9", 58.000, 14.000], ["M9", 58.000, 20.000], ["M9", 58.000, 26.000], ["M9", 62.000, 14.000], ["M9", 62.000, 20.000], ["M9", 62.000, 26.000], ["M9", 66.000, 14.000], ["M9", 66.000, 20.000], ["M9", 66.000, 26.000],
+  ["M9", 54.000, 54.000], ["M9", 54.000, 60.000], ["M9", 54.000, 66.000], ["M9", 58.000, 54.000], ["M9", 58.000, 60.000], ["M9", 58.000, 66.000], ["M9", 62.000, 54.000], ["M9", 62.000, 60.000], ["M9", 62.000, 66.000], ["M9", 66.000, 54.000], ["M9", 66.000, 60.000], ["M9", 66.000, 66.000],
+  ["M9", 54.000, 94.000], ["M9", 54.000, 100.000], ["M9", 54.000, 106.000], ["M9", 58.000, 94.000], ["M9", 58.000, 100.000], ["M9", 58.000, 106.000], ["M9", 62.000, 94.000], ["M9", 62.000, 100.000], ["M9", 62.000, 106.000], ["M9", 66.000, 94.000], ["M9", 66.000, 100.000], ["M9", 66.000, 106.000],
+  ["M9", 54.000, 134.000], ["M9", 54.000, 140.000], ["M9", 54.000, 146.000], ["M9", 58.000, 134.000], ["M9", 58.000, 140.000], ["M9", 58.000, 146.000], ["M9", 62.000, 134.000], ["M9", 62.000, 140.000], ["M9", 62.000, 146.000], ["M9", 66.000, 134.000], ["M9", 66.000, 140.000], ["M9", 66.000, 146.000],
+  ["M9", 94.000, 14.000], ["M9", 94.000, 20.000], ["M9", 94.000, 26.000], ["M9", 98.000, 14.000], ["M9", 98.000, 20.000], ["M9", 98.000, 26.000], ["M9", 102.000, 14.000], ["M9", 102.000, 20.000], ["M9", 102.000, 26.000], ["M9", 106.000, 14.000], ["M9", 106.000, 20.000], ["M9", 106.000, 26.000],
+  ["M9", 94.000, 54.000], ["M9", 94.000, 60.000], ["M9", 94.000, 66.000], ["M9", 98.000, 54.000], ["M9", 98.000, 60.000], ["M9", 98.000, 66.000], ["M9", 102.000, 54.000], ["M9", 102.000, 60.000], ["M9", 102.000, 66.000], ["M9", 106.000, 54.000], ["M9", 106.000, 60.000], ["M9", 106.000, 66.000],
+  ["M9", 94.000, 94.000], ["M9", 94.000, 100.000], ["M9", 94.000, 106.000], ["M9", 98.000, 94.000], ["M9", 98.000, 100.000], ["M9", 98.000, 106.000], ["M9", 102.000, 94.000], ["M9", 102.000, 100.000], ["M9", 102.000, 106.000], ["M9", 106.000, 94.000], ["M9", 106.000, 100.000], ["M9", 106.000, 106.000],
+  ["M9", 94.000, 134.000], ["M9", 94.000, 140.000], ["M9", 94.000, 146.000], ["M9", 98.000, 134.000], ["M9", 98.000, 140.000], ["M9", 98.000, 146.000], ["M9", 102.000, 134.000], ["M9", 102.000, 140.000], ["M9", 102.000, 146.000], ["M9", 106.000, 134.000], ["M9", 106.000, 140.000], ["M9", 106.000, 146.000],
+  ["M9", 134.000, 14.000], ["M9", 134.000, 20.000], ["M9", 134.000, 26.000], ["M9", 138.000, 14.000], ["M9", 138.000, 20.000], ["M9", 138.000, 26.000], ["M9", 142.000, 14.000], ["M9", 142.000, 20.000], ["M9", 142.000, 26.000], ["M9", 146.000, 14.000], ["M9", 146.000, 20.000], ["M9", 146.000, 26.000],
+  ["M9", 134.000, 54.000], ["M9", 134.000, 60.000], ["M9", 134.000, 66.000], ["M9", 138.000, 54.000], ["M9", 138.000, 60.000], ["M9", 138.000, 66.000], ["M9", 142.000, 54.000], ["M9", 142.000, 60.000], ["M9", 142.000, 66.000], ["M9", 146.000, 54.000], ["M9", 146.000, 60.000], ["M9", 146.000, 66.000],
+  ["M9", 134.000, 94.000], ["M9", 134.000, 100.000], ["M9", 134.000, 106.000], ["M9", 138.000, 94.000], ["M9", 138.000, 100.000], ["M9", 138.000, 106.000], ["M9", 142.000, 94.000], ["M9", 142.000, 100.000], ["M9", 142.000, 106.000], ["M9", 146.000, 94.000], ["M9", 146.000, 100.000], ["M9", 146.000, 106.000],
+  ["M9", 134.000, 134.000], ["M9", 134.000, 140.000], ["M9", 134.000, 146.000], ["M9", 138.000, 134.000], ["M9", 138.000, 140.000], ["M9", 138.000, 146.000], ["M9", 142.000, 134.000], ["M9", 142.000, 140.000], ["M9", 142.000, 146.000], ["M9", 146.000, 134.000], ["M9", 146.000, 140.000], ["M9", 146.000, 146.000],
+  ["M9", 174.000, 14.000], ["M9", 174.000, 20.000], ["M9", 174.000, 26.000], ["M9", 178.000, 14.000], ["M9", 178.000, 20.000], ["M9", 178.000, 26.000], ["M9", 182.000, 14.000], ["M9", 182.000, 20.000], ["M9", 182.000, 26.000], ["M9", 186.000, 14.000], ["M9", 186.000, 20.000], ["M9", 186.000, 26.000],
+  ["M9", 174.000, 54.000], ["M9", 174.000, 60.000], ["M9", 174.000, 66.000], ["M9", 178.000, 54.000], ["M9", 178.000, 60.000], ["M9", 178.000, 66.000], ["M9", 182.000, 54.000], ["M9", 182.000, 60.000], ["M9", 182.000, 66.000], ["M9", 186.000, 54.000], ["M9", 186.000, 60.000], ["M9", 186.000, 66.000],
+  ["M9", 174.000, 94.000], ["M9", 174.000, 100.000], ["M9", 174.000, 106.000], ["M9", 178.000, 94.000], ["M9", 178.000, 100.000], ["M9", 178.000, 106.000], ["M9", 182.000, 94.000], ["M9", 182.000, 100.000], ["M9", 182.000, 106.000], ["M9", 186.000, 94.000], ["M9", 186.000, 100.000], ["M9", 186.000, 106.000],
+  ["M9", 174.000, 134.000], ["M9", 174.000, 140.000], ["M9", 174.000, 146.000], ["M9", 178.000, 134.000], ["M9", 178.000, 140.000], ["M9", 178.000, 146.000], ["M9", 182.000, 134.000], ["M9", 182.000, 140.000], ["M9", 182.000, 146.000], ["M9", 186.000, 134.000], ["M9", 186.000, 140.000], ["M9", 186.000, 146.000],
+  ["M9", 214.000, 14.000], ["M9", 214.000, 20.000], ["M9", 214.000, 26.000], ["M9", 218.000, 14.000], ["M9", 218.000, 20.000], ["M9", 218.000, 26.000], ["M9", 222.000, 14.000], ["M9", 222.000, 20.000], ["M9", 222.000, 26.000], ["M9", 226.000, 14.000], ["M9", 226.000, 20.000], ["M9", 226.000, 26.000],
+  ["M9", 214.000, 54.000], ["M9", 214.000, 60.000], ["M9", 214.000, 66.000], ["M9", 218.000, 54.000], ["M9", 218.000, 60.000], ["M9", 218.000, 66.000], ["M9", 222.000, 54.000], ["M9", 222.000, 60.000], ["M9", 222.000, 66.000], ["M9", 226.000, 54.000], ["M9", 226.000, 60.000], ["M9", 226.000, 66.000],
+  ["M9", 214.000, 94.000], ["M9", 214.000, 100.000], ["M9", 214.000, 106.000], ["M9", 218.000, 94.000], ["M9", 218.000, 100.000], ["M9", 218.000, 106.000], ["M9", 222.000, 94.000], ["M9", 222.000, 100.000], ["M9", 222.000, 106.000], ["M9", 226.000, 94.000], ["M9", 226.000, 100.000], ["M9", 226.000, 106.000],
+  ["M9", 214.000, 134.000], ["M9", 214.000, 140.000], ["M9", 214.000, 146.000], ["M9", 218.000, 134.000], ["M9", 218.000, 140.000], ["M9", 218.000, 146.000], ["M9", 222.000, 134.000], ["M9", 222.000, 140.000], ["M9", 222.000, 146.000], ["M9", 226.000, 134.000], ["M9", 226.000, 140.000], ["M9", 226.000, 146.000],
+  ["M9", 254.000, 14.000], ["M9", 254.000, 20.000], ["M9", 254.000, 26.000], ["M9", 258.000, 14.000], ["M9", 258.000, 20.000], ["M9", 258.000, 26.000], ["M9", 262.000, 14.000], ["M9", 262.000, 20.000], ["M9", 262.000, 26.000], ["M9", 266.000, 14.000], ["M9", 266.000, 20.000], ["M9", 266.000, 26.000],
+  ["M9", 254.000, 54.000], ["M9", 254.000, 60.000], ["M9", 254.000, 66.000], ["M9", 258.000, 54.000], ["M9", 258.000, 60.000], ["M9", 258.000, 66.000], ["M9", 262.000, 54.000], ["M9", 262.000, 60.000], ["M9", 262.000, 66.000], ["M9", 266.000, 54.000], ["M9", 266.000, 60.000], ["M9", 266.000, 66.000],
+  ["M9", 254.000, 94.000], ["M9", 254.000, 100.000], ["M9", 254.000, 106.000], ["M9", 258.000, 94.000], ["M9", 258.000, 100.000], ["M9", 258.000, 106.000], ["M9", 262.000, 94.000], ["M9", 262.000, 100.000], ["M9", 262.000, 106.000], ["M9", 266.000, 94.000], ["M9", 266.000, 100.000], ["M9", 266.000, 106.000],
+  ["M9", 254.000, 134.000], ["M9", 254.000, 140.000], ["M9", 254.000, 146.000], ["M9", 258.000, 134.000], ["M9", 258.000, 140.000], ["M9", 258.000, 146.000], ["M9", 262.000, 134.000], ["M9", 262.000, 140.000], ["M9", 262.000, 146.000], ["M9", 266.000, 134.000], ["M9", 266.000, 140.000], ["M9", 266.000, 146.000],
+  ["M9", 294.000, 14.000], ["M9", 294.000, 20.000], ["M9", 294.000, 26.000], ["M9", 298.000, 14.000], ["M9", 298.000, 20.000], ["M9", 298.000, 26.000], ["M9", 302.000, 14.000], ["M9", 302.000, 20.000], ["M9", 302.000, 26.000], ["M9", 306.000, 14.000], ["M9", 306.000, 20.000], ["M9", 306.000, 26.000],
+  ["M9", 294.000, 54.000], ["M9", 294.000, 60.000], ["M9", 294.000, 66.000], ["M9", 298.000, 54.000], ["M9", 298.000, 60.000], ["M9", 298.000, 66.000], ["M9", 302.000, 54.000], ["M9", 302.000, 60.000], ["M9", 302.000, 66.000], ["M9", 306.000, 54.000], ["M9", 306.000, 60.000], ["M9", 306.000, 66.000],
+  ["M9", 294.000, 94.000], ["M9", 294.000, 100.000], ["M9", 294.000, 106.000], ["M9", 298.000, 94.000], ["M9", 298.000, 100.000], ["M9", 298.000, 106.000], ["M9", 302.000, 94.000], ["M9", 302.000, 100.000], ["M9", 302.000, 106.000], ["M9", 306.000, 94.000], ["M9", 306.000, 100.000], ["M9", 306.000, 106.000],
+  ["M9", 294.000, 134.000], ["M9", 294.000, 140.000], ["M9", 294.000, 146.000], ["M9", 298.000, 134.000], ["M9", 298.000, 140.000], ["M9", 298.000, 146.000], ["M9", 302.000, 134.000], ["M9", 302.000, 140.000], ["M9", 302.000, 146.000], ["M9", 306.000, 134.000], ["M9", 306.000, 140.000], ["M9", 306.000, 146.000],
 ]
 sources.VSS = [
-  ["M9", 31.500, 14.000], ["M9", 31.500, 20.000], ["M9", 31.500, 26.000], ["M9", 35.000, 14.000], ["M9", 35.000, 20.000], ["M9", 35.000, 26.000], ["M9", 38.500, 14.000], ["M9", 38.500, 20.000], ["M9", 38.500, 26.000],
-  ["M9", 31.500, 54.000], ["M9", 31.500, 60.000], ["M9", 31.500, 66.000], ["M9", 35.000, 54.000], ["M9", 35.000, 60.000], ["M9", 35.000, 66.000], ["M9", 38.500, 54.000], ["M9", 38.500, 60.000], ["M9", 38.500, 66.000],
-  ["M9", 31.500, 94.000], ["M9", 31.500, 100.000], ["M9", 31.500, 106.000], ["M9", 35.000, 94.000], ["M9", 35.000, 100.000], ["M9", 35.000, 106.000], ["M9", 38.500, 94.000], ["M9", 38.500, 100.000], ["M9", 38.500, 106.000],
-  ["M9", 31.500, 134.000], ["M9", 31.500, 140.000], ["M9", 31.500, 146.000], ["M9", 35.000, 134.000], ["M9", 35.000, 140.000], ["M9", 35.000, 146.000], ["M9", 38.500, 134.000], ["M9", 38.500, 140.000], ["M9", 38.500, 146.000],
-  ["M9", 71.500, 14.000], ["M9", 71.500, 20.000], ["M9", 71.500, 26.000], ["M9", 75.000, 14.000], ["M9", 75.000, 20.000], ["M9", 75.000, 26.000], ["M9", 78.500, 14.000], ["M9", 78.500, 20.000], ["M9", 78.500, 26.000],
-  ["M9", 71.500, 54.000], ["M9", 71.500, 60.000], ["M9", 71.500, 66.000], ["M9", 75.000, 54.000], ["M9", 75.000, 60.000], ["M9", 75.000, 66.000], ["M9", 78.500, 54.000], ["M9", 78.500, 60.000], ["M9", 78.500, 66.000],
-  ["M9", 71.500, 94.000], ["M9", 71.500, 100.000], ["M9", 71.500, 106.000], ["M9", 75.000, 94.000], ["M9", 75.000, 100.000], ["M9", 75.000, 106.000], ["M9", 78.500, 94.000], ["M9", 78.500, 100.000], ["M9", 78.500, 106.000],
-  ["M9", 71.500, 134.000], ["M9", 71.500, 140.000], ["M9", 71.500, 146.000], ["M9", 75.000, 134.000], ["M9", 75.000, 140.000], ["M9", 75.000, 146.000], ["M9", 78.500, 134.000], ["M9", 78.500, 140.000], ["M9", 78.500, 146.000],
-  ["M9", 111.500, 14.000], ["M9", 111.500, 20.000], ["M9", 111.500, 26.000], ["M9", 115.000, 14.000], ["M9", 115.000, 20.000], ["M9", 115.000, 26.000], ["M9", 118.500, 14.000], ["M9", 118.500, 20.000], ["M9", 118.500, 26.000],
-  ["M9", 111.500, 54.000], ["M9", 111.500, 60.000], ["M9", 111.500, 66.000], ["M9", 115.000, 54.000], ["M9", 115.000, 60.000], ["M9", 115.000, 66.000], ["M9", 118.500, 54.000], ["M9", 118.500, 60.000], ["M9", 118.500, 66.000],
-  ["M9", 111.500, 94.000], ["M9", 111.500, 100.000], ["M9", 111.500, 106.000], ["M9", 115.000, 94.000], ["M9", 115.000, 100.000], ["M9", 115.000, 106.000], ["M9", 118.500, 94.000], ["M9", 118.500, 100.000], ["M9", 118.500, 106.000],
-  ["M9", 111.500, 134.000], ["M9", 111.500, 140.000], ["M9", 111.500, 146.000], ["M9", 115.000, 134.000], ["M9", 115.000, 140.000], ["M9", 115.000, 146.000], ["M9", 118.500, 134.000], ["M9", 118.500, 140.000], ["M9", 118.500, 146.000],
-  ["M9", 151.500, 14.000], ["M9", 151.500, 20.000], ["M9", 151.500, 26.000], ["M9", 155.000, 14.000], ["M9", 155.000, 20.000], ["M9", 155.000, 26.000], ["M9", 158.500, 14.000], ["M9", 158.500, 20.000], ["M9", 158.500, 26.000],
-  ["M9", 151.500, 54.000], ["M9", 151.500, 60.000], ["M9", 151.500, 66.000], ["M9", 155.000, 54.000], ["M9", 155.000, 60.000], ["M9", 155.000, 66.000], ["M9", 158.500, 54.000], ["M9", 158.500, 60.000], ["M9", 158.500, 66.000],
-  ["M9", 151.500, 94.000], ["M9", 151.500, 100.000], ["M9", 151.500, 106.000], ["M9", 155.000, 94.000], ["M9", 155.000, 100.000], ["M9", 155.000, 106.000], ["M9", 158.500, 94.000], ["M9", 158.500, 100.000], ["M9", 158.500, 106.000],
-  ["M9", 151.500, 134.000], ["M9", 151.500, 140.000], ["M9", 151.500, 146.000], ["M9", 155.000, 134.000], ["M9", 155.000, 140.000], ["M9", 155.000, 146.000], ["M9", 158.500, 134.000], ["M9", 158.500, 140.000], ["M9", 158.500, 146.000],
-  ["M9", 191.500, 14.000], ["M9", 191.500, 20.000], ["M9", 191.500, 26.000], ["M9", 195.000, 14.000], ["M9", 195.000, 20.000], ["M9", 195.000, 26.000], ["M9", 198.500, 14.000], ["M9", 198.500, 20.000], ["M9", 198.500, 26.000],
-  ["M9", 191.500, 54.000], ["M9", 191.500, 60.000], ["M9", 191.500, 66.000], ["M9", 195.000, 54.000], ["M9", 195.000, 60.000], ["M9", 195.000, 66.000], ["M9", 198.500, 54.000], ["M9", 198.500, 60.000], ["M9", 198.500, 66.000],
-  ["M9", 191.500, 94.000], ["M9", 191.500, 100.000], ["M9", 191.500, 106.000], ["M9", 195.000, 94.000], ["M9", 195.000, 100.000], ["M9", 195.000, 106.000], ["M9", 198.500, 94.000], ["M9", 198.500, 100.000], ["M9", 198.500, 106.000],
-  ["M9", 191.500, 134.000], ["M9", 191.500, 140.000], ["M9", 191.500, 146.000], ["M9", 195.000, 134.000], ["M9", 195.000, 140.000], ["M9", 195.000, 146.000], ["M9", 198.500, 134.000], ["M9", 198.500, 140.000], ["M9", 198.500, 146.000],
-  ["M9", 231.500, 14.000], ["M9", 231.500, 20.000], ["M9", 231.500, 26.000], ["M9", 235.000, 14.000], ["M9", 235.000, 20.000], ["M9", 235.000, 26.000], ["M9", 238.500, 14.000], ["M9", 238.500, 20.000], ["M9", 238.500, 26.000],
-  ["M9", 231.500, 54.000], ["M9", 231.500, 60.000], ["M9", 231.500, 66.000], ["M9", 235.000, 54.000], ["M9", 235.000, 60.000], ["M9", 235.000, 66.000], ["M9", 238.500, 54.000], ["M9", 238.500, 60.000], ["M9", 238.500, 66.000],
-  ["M9", 231.500, 94.000], ["M9", 231.500, 100.000], ["M9", 231.500, 106.000], ["M9", 235.000, 94.000], ["M9", 235.000, 100.000], ["M9", 235.000, 106.000], ["M9", 238.500, 94.000], ["M9", 238.500, 100.000], ["M9", 238.500, 106.000],
-  ["M9", 231.500, 134.000], ["M9", 231.500, 140.000], ["M9", 231.500, 146.000], ["M9", 235.000, 134.000], ["M9", 235.000, 140.000], ["M9", 235.000, 146.000], ["M9", 238.500, 134.000], ["M9", 238.500, 140.000], ["M9", 238.500, 146.000],
-  ["M9", 271.500, 14.000], ["M9", 271.500, 20.000], ["M9", 271.500, 26.000], ["M9", 275.000, 14.000], ["M9", 275.000, 20.000], ["M9", 275.000, 26.000], ["M9", 278.500, 14.000], ["M9", 278.500, 20.000], ["M9", 278.500, 26.000],
-  ["M9", 271.500, 54.000], ["M9", 271.500, 60.000], ["M9", 271.500, 66.000], ["M9", 275.000, 54.000], ["M9", 275.000, 60.000], ["M9", 275.000, 66.000], ["M9", 278.500, 54.000], ["M9", 278.500, 60.000], ["M9", 278.500, 66.000],
-  ["M9", 271.500, 94.000], ["M9", 271.500, 100.000], ["M9", 271.500, 106.000], ["M9", 275.000, 94.000], ["M9", 275.000, 100.000], ["M9", 275.000, 106.000], ["M9", 278.500, 94.000], ["M9", 278.500, 100.000], ["M9", 278.500, 106.000],
-  ["M9", 271.500, 134.000], ["M9", 271.500, 140.000], ["M9", 271.500, 146.000], ["M9", 275.000, 134.000], ["M9", 275.000, 140.000], ["M9", 275.000, 146.000], ["M9", 278.500, 134.000], ["M9", 278.500, 140.000], ["M9", 278.500, 146.000],
-  ["M9", 311.500, 14.000], ["M9", 311.500, 20.000], ["M9", 311.500, 26.000], ["M9", 315.000, 14.000], ["M9", 315.000, 20.000], ["M9", 315.000, 26.000], ["M9", 318.500, 14.000], ["M9", 318.500, 20.000], ["M9", 318.500, 26.000],
-  ["M9", 311.500, 54.000], ["M9", 311.500, 60.000], ["M9", 311.500, 66.000], ["M9", 315.000, 54.000], ["M9", 315.000, 60.000], ["M9", 315.000, 66.000], ["M9", 318.500, 54.000], ["M9", 318.500, 60.000], ["M9", 318.500, 66.000],
-  ["M9", 311.500, 94.000], ["M9", 311.500, 100.000], ["M9", 311.500, 106.000], ["M9", 315.000, 94.000], ["M9", 315.000, 100.000], ["M9", 315.000, 106.000], ["M9", 318.500, 94.000], ["M9", 318.500, 100.000], ["M9", 318.500, 106.000],
-  ["M9", 311.500, 134.000], ["M9", 311.500, 140.000], ["M9", 311.500, 146.000], ["M9", 315.000, 134.000], ["M9", 315.000, 140.000], ["M9", 315.000, 146.000], ["M9", 318.500, 134.000], ["M9", 318.500, 140.000], ["M9", 318.500, 146.000],
+  ["M9", 34.000, 14.000], ["M9", 34.000, 20.000], ["M9", 34.000, 26.000], ["M9", 38.000, 14.000], ["M9", 38.000, 20.000], ["M9", 38.000, 26.000], ["M9", 42.000, 14.000], ["M9", 42.000, 20.000], ["M9", 42.000, 26.000], ["M9", 46.000, 14.000], ["M9", 46.000, 20.000], ["M9", 46.000, 26.000],
+  ["M9", 34.000, 54.000], ["M9", 34.000, 60.000], ["M9", 34.000, 66.000], ["M9", 38.000, 54.000], ["M9", 38.000, 60.000], ["M9", 38.000, 66.000], ["M9", 42.000, 54.000], ["M9", 42.000, 60.000], ["M9", 42.000, 66.000], ["M9", 46.000, 54.000], ["M9", 46.000, 60.000], ["M9", 46.000, 66.000],
+  ["M9", 34.000, 94.000], ["M9", 34.000, 100.000], ["M9", 34.000, 106.000], ["M9", 38.000, 94.000], ["M9", 38.000, 100.000], ["M9", 38.000, 106.000], ["M9", 42.000, 94.000], ["M9", 42.000, 100.000], ["M9", 42.000, 106.000], ["M9", 46.000, 94.000], ["M9", 46.000, 100.000], ["M9", 46.000, 106.000],
+  ["M9", 34.000, 134.000], ["M9", 34.000, 140.000], ["M9", 34.000, 146.000], ["M9", 38.000, 134.000], ["M9", 38.000, 140.000], ["M9", 38.000, 146.000], ["M9", 42.000, 134.000], ["M9", 42.000, 140.000], ["M9", 42.000, 146.000], ["M9", 46.000, 134.000], ["M9", 46.000, 140.000], ["M9", 46.000, 146.000],
+  ["M9", 74.000, 14.000], ["M9", 74.000, 20.000], ["M9", 74.000, 26.000], ["M9", 78.000, 14.000], ["M9", 78.000, 20.000], ["M9", 78.000, 26.000], ["M9", 82.000, 14.000], ["M9", 82.000, 20.000], ["M9", 82.000, 26.000], ["M9", 86.000, 14.000], ["M9", 86.000, 20.000], ["M9", 86.000, 26.000],
+  ["M9", 74.000, 54.000], ["M9", 74.000, 60.000], ["M9", 74.000, 66.000], ["M9", 78.000, 54.000], ["M9", 78.000, 60.000], ["M9", 78.000, 66.000], ["M9", 82.000, 54.000], ["M9", 82.000, 60.000], ["M9", 82.000, 66.000], ["M9", 86.000, 54.000], ["M9", 86.000, 60.000], ["M9", 86.000, 66.000],
+  ["M9", 74.000, 94.000], ["M9", 74.000, 100.000], ["M9", 74.000, 106.000], ["M9", 78.000, 94.000], ["M9", 78.000, 100.000], ["M9", 78.000, 106.000], ["M9", 82.000, 94.000], ["M9", 82.000, 100.000], ["M9", 82.000, 106.000], ["M9", 86.000, 94.000], ["M9", 86.000, 100.000], ["M9", 86.000, 106.000],
+  ["M9", 74.000, 134.000], ["M9", 74.000, 140.000], ["M9", 74.000, 146.000], ["M9", 78.000, 134.000], ["M9", 78.000, 140.000], ["M9", 78.000, 146.000], ["M9", 82.000, 134.000], ["M9", 82.000, 140.000], ["M9", 82.000, 146.000], ["M9", 86.000, 134.000], ["M9", 86.000, 140.000], ["M9", 86.000, 146.000],
+  ["M9", 114.000, 14.000], ["M9", 114.000, 20.000], ["M9", 114.000, 26.000], ["M9", 118.000, 14.000], ["M9", 118.000, 20.000], ["M9", 118.000, 26.000], ["M9", 122.000, 14.000], ["M9", 122.000, 20.000], ["M9", 122.000, 26.000], ["M9", 126.000, 14.000], ["M9", 126.000, 20.000], ["M9", 126.000, 26.000],
+  ["M9", 114.000, 54.000], ["M9", 114.000, 60.000], ["M9", 114.000, 66.000], ["M9", 118.000, 54.000], ["M9", 118.000, 60.000], ["M9", 118.000, 66.000], ["M9", 122.000, 54.000], ["M9", 122.000, 60.000], ["M9", 122.000, 66.000], ["M9", 126.000, 54.000], ["M9", 126.000, 60.000], ["M9", 126.000, 66.000],
+  ["M9", 114.000, 94.000], ["M9", 114.000, 100.000], ["M9", 114.000, 106.000], ["M9", 118.000, 94.000], ["M9", 118.000, 100.000], ["M9", 118.000, 106.000], ["M9", 122.000, 94.000], ["M9", 122.000, 100.000], ["M9", 122.000, 106.000], ["M9", 126.000, 94.000], ["M9", 126.000, 100.000], ["M9", 126.000, 106.000],
+  ["M9", 114.000, 134.000], ["M9", 114.000, 140.000], ["M9", 114.000, 146.000], ["M9", 118.000, 134.000], ["M9", 118.000, 140.000], ["M9", 118.000, 146.000], ["M9", 122.000, 134.000], ["M9", 122.000, 140.000], ["M9", 122.000, 146.000], ["M9", 126.000, 134.000], ["M9", 126.000, 140.000], ["M9", 126.000, 146.000],
+  ["M9", 154.000, 14.000], ["M9", 154.000, 20.000], ["M9", 154.000, 26.000], ["M9", 158.000, 14.000], ["M9", 158.000, 20.000], ["M9", 158.000, 26.000], ["M9", 162.000, 14.000], ["M9", 162.000, 20.000], ["M9", 162.000, 26.000], ["M9", 166.000, 14.000], ["M9", 166.000, 20.000], ["M9", 166.000, 26.000],
+  ["M9", 154.000, 54.000], ["M9", 154.000, 60.000], ["M9", 154.000, 66.000], ["M9", 158.000, 54.000], ["M9", 158.000, 60.000], ["M9", 158.000, 66.000], ["M9", 162.000, 54.000], ["M9", 162.000, 60.000], ["M9", 162.000, 66.000], ["M9", 166.000, 54.000], ["M9", 166.000, 60.000], ["M9", 166.000, 66.000],
+  ["M9", 154.000, 94.000], ["M9", 154.000, 100.000], ["M9", 154.000, 106.000], ["M9", 158.000, 94.000], ["M9", 158.000, 100.000], ["M9", 158.000, 106.000], ["M9", 162.000, 94.000], ["M9", 162.000, 100.000], ["M9", 162.000, 106.000], ["M9", 166.000, 94.000], ["M9", 166.000, 100.000], ["M9", 166.000, 106.000],
+  ["M9", 154.000, 134.000], ["M9", 154.000, 140.000], ["M9", 154.000, 146.000], ["M9", 158.000, 134.000], ["M9", 158.000, 140.000], ["M9", 158.000, 146.000], ["M9", 162.000, 134.000], ["M9", 162.000, 140.000], ["M9", 162.000, 146.000], ["M9", 166.000, 134.000], ["M9", 166.000, 140.000], ["M9", 166.000, 146.000],
+  ["M9", 194.000, 14.000], ["M9", 194.000, 20.000], ["M9", 194.000, 26.000], ["M9", 198.000, 14.000], ["M9", 198.000, 20.000], ["M9", 198.000, 26.000], ["M9", 202.000, 14.000], ["M9", 202.000, 20.000], ["M9", 202.000, 26.000], ["M9", 206.000, 14.000], ["M9", 206.000, 20.000], ["M9", 206.000, 26.000],
+  ["M9", 194.000, 54.000], ["M9", 194.000, 60.000], ["M9", 194.000, 66.000], ["M9", 198.000, 54.000], ["M9", 198.000, 60.000], ["M9", 198.000, 66.000], ["M9", 202.000, 54.000], ["M9", 202.000, 60.000], ["M9", 202.000, 66.000], ["M9", 206.000, 54.000], ["M9", 206.000, 60.000], ["M9", 206.000, 66.000],
+  ["M9", 194.000, 94.000], ["M9", 194.000, 100.000], ["M9", 194.000, 106.000], ["M9", 198.000, 94.000], ["M9", 198.000, 100.000], ["M9", 198.000, 106.000], ["M9", 202.000, 94.000], ["M9", 202.000, 100.000], ["M9", 202.000, 106.000], ["M9", 206.000, 94.000], ["M9", 206.000, 100.000], ["M9", 206.000, 106.000],
+  ["M9", 194.000, 134.000], ["M9", 194.000, 140.000], ["M9", 194.000, 146.000], ["M9", 198.000, 134.000], ["M9", 198.000, 140.000], ["M9", 198.000, 146.000], ["M9", 202.000, 134.000], ["M9", 202.000, 140.000], ["M9", 202.000, 146.000], ["M9", 206.000, 134.000], ["M9", 206.000, 140.000], ["M9", 206.000, 146.000],
+  ["M9", 234.000, 14.000], ["M9", 234.000, 20.000], ["M9", 234.000, 26.000], ["M9", 238.000, 14.000], ["M9", 238.000, 20.000], ["M9", 238.000, 26.000], ["M9", 242.000, 14.000], ["M9", 242.000, 20.000], ["M9", 242.000, 26.000], ["M9", 246.000, 14.000], ["M9", 246.000, 20.000], ["M9", 246.000, 26.000],
+  ["M9", 234.000, 54.000], ["M9", 234.000, 60.000], ["M9", 234.000, 66.000], ["M9", 238.000, 54.000], ["M9", 238.000, 60.000], ["M9", 238.000, 66.000], ["M9", 242.000, 54.000], ["M9", 242.000, 60.000], ["M9", 242.000, 66.000], ["M9", 246.000, 54.000], ["M9", 246.000, 60.000], ["M9", 246.000, 66.000],
+  ["M9", 234.000, 94.000], ["M9", 234.000, 100.000], ["M9", 234.000, 106.000], ["M9", 238.000, 94.000], ["M9", 238.000, 100.000], ["M9", 238.000, 106.000], ["M9", 242.000, 94.000], ["M9", 242.000, 100.000], ["M9", 242.000, 106.000], ["M9", 246.000, 94.000], ["M9", 246.000, 100.000], ["M9", 246.000, 106.000],
+  ["M9", 234.000, 134.000], ["M9", 234.000, 140.000], ["M9", 234.000, 146.000], ["M9", 238.000, 134.000], ["M9", 238.000, 140.000], ["M9", 238.000, 146.000], ["M9", 242.000, 134.000], ["M9", 242.000, 140.000], ["M9", 242.000, 146.000], ["M9", 246.000, 134.000], ["M9", 246.000, 140.000], ["M9", 246.000, 146.000],
+  ["M9", 274.000, 14.000], ["M9", 274.000, 20.000], ["M9", 274.000, 26.000], ["M9", 278.000, 14.000], ["M9", 278.000, 20.000], ["M9", 278.000, 26.000], ["M9", 282.000, 14.000], ["M9", 282.000, 20.000], ["M9", 282.000, 26.000], ["M9", 286.000, 14.000], ["M9", 286.000, 20.000], ["M9", 286.000, 26.000],
+  ["M9", 274.000, 54.000], ["M9", 274.000, 60.000], ["M9", 274.000, 66.000], ["M9", 278.000, 54.000], ["M9", 278.000, 60.000], ["M9", 278.000, 66.000], ["M9", 282.000, 54.000], ["M9", 282.000, 60.000], ["M9", 282.000, 66.000], ["M9", 286.000, 54.000], ["M9", 286.000, 60.000], ["M9", 286.000, 66.000],
+  ["M9", 274.000, 94.000], ["M9", 274.000, 100.000], ["M9", 274.000, 106.000], ["M9", 278.000, 94.000], ["M9", 278.000, 100.000], ["M9", 278.000, 106.000], ["M9", 282.000, 94.000], ["M9", 282.000, 100.000], ["M9", 282.000, 106.000], ["M9", 286.000, 94.000], ["M9", 286.000, 100.000], ["M9", 286.000, 106.000],
+  ["M9", 274.000, 134.000], ["M9", 274.000, 140.000], ["M9", 274.000, 146.000], ["M9", 278.000, 134.000], ["M9", 278.000, 140.000], ["M9", 278.000, 146.000], ["M9", 282.000, 134.000], ["M9", 282.000, 140.000], ["M9", 282.000, 146.000], ["M9", 286.000, 134.000], ["M9", 286.000, 140.000], ["M9", 286.000, 146.000],
+  ["M9", 314.000, 14.000], ["M9", 314.000, 20.000], ["M9", 314.000, 26.000], ["M9", 318.000, 14.000], ["M9", 318.000, 20.000], ["M9", 318.000, 26.000], ["M9", 322.000, 14.000], ["M9", 322.000, 20.000], ["M9", 322.000, 26.000], ["M9", 326.000, 14.000], ["M9", 326.000, 20.000], ["M9", 326.000, 26.000],
+  ["M9", 314.000, 54.000], ["M9", 314.000, 60.000], ["M9", 314.000, 66.000], ["M9", 318.000, 54.000], ["M9", 318.000, 60.000], ["M9", 318.000, 66.000], ["M9", 322.000, 54.000], ["M9", 322.000, 60.000], ["M9", 322.000, 66.000], ["M9", 326.000, 54.000], ["M9", 326.000, 60.000], ["M9", 326.000, 66.000],
+  ["M9", 314.000, 94.000], ["M9", 314.000, 100.000], ["M9", 314.000, 106.000], ["M9", 318.000, 94.000], ["M9", 318.000, 100.000], ["M9", 318.000, 106.000], ["M9", 322.000, 94.000], ["M9", 322.000, 100.000], ["M9", 322.000, 106.000], ["M9", 326.000, 94.000], ["M9", 326.000, 100.000], ["M9", 326.000, 106.000],
+  ["M9", 314.000, 134.000], ["M9", 314.000, 140.000], ["M9", 314.000, 146.000], ["M9", 318.000, 134.000], ["M9", 318.000, 140.000], ["M9", 318.000, 146.000], ["M9", 322.000, 134.000], ["M9", 322.000, 140.000], ["M9", 322.000, 146.000], ["M9", 326.000, 134.000], ["M9", 326.000, 140.000], ["M9", 326.000, 146.000],
 ]
