@@ -64,18 +64,42 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # Macro grid
 # ==============================================================================
 
-# The macros' supply pins are M4 stripes across their width, joined to the
-# M5 straps that pass over them. The halo is the rows' distance to macros.
-set macro_masters {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] && [lsearch $macro_masters [$master getName]] < 0} {
-    lappend macro_masters [$master getName]
-  }
-}
+# The macros' supply pins are M4 stripes across their width, every 0.77 um.
+# The core grid's thin M5 and sparse M6 leave a bank SRAM about two feeds a
+# rail, and the first IR run read 17 mV at the banks and 75 mV at the
+# extent log against a 14 mV limit. Over the banks and the extent log,
+# denser straps carry the current down to every M4 pin. The core straps
+# stop 1 um from a macro on every side. At the rows' 2 um in y, the rails
+# of the row beside a bank row lost their vias over 20 um.
+set halo $::env(MACRO_ROWS_HALO_X)
 
-set halo_x $::env(MACRO_ROWS_HALO_X)
-set halo_y $::env(MACRO_ROWS_HALO_Y)
-define_pdn_grid -name macros -macro -cells $macro_masters -voltage_domains CORE \
-  -halo [list $halo_x $halo_y $halo_x $halo_y] -grid_over_boundary
+# Plane store
+# A bank is 42 um high and meets five M8 straps of each rail.
+define_pdn_grid -name macros -macro -cells {fakeram7_256x32} \
+  -voltage_domains CORE -halo [list $halo $halo $halo $halo] -grid_over_boundary
+add_pdn_stripe -grid macros -layer M5 -width 0.216 -pitch 1.08 -offset 0.54
+add_pdn_stripe -grid macros -layer M6 -width 0.288 -pitch 2.16 -offset 0.54
+add_pdn_stripe -grid macros -layer M7 -width 0.544 -pitch 2.7  -offset 0.68
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
+add_pdn_connect -grid macros -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid macros -layers {M7 M8} -cut_pitch 0.078
+
+# Line buffers
+# The funnel's wires cross the line-buffer block on M5 to M7, and dense
+# straps there overflowed global routing. These macros keep the core grid
+# over them, which read 8 mV of drop.
+define_pdn_grid -name line_buffers -macro -cells {fakeram7_64x256} -voltage_domains CORE \
+  -halo [list $halo $halo $halo $halo] -grid_over_boundary
+add_pdn_connect -grid line_buffers -layers {M4 M5}
+
+# Extent log
+# At 6 um high a macro can miss one rail's M8 straps, so its own straps stop
+# at M6 and join the core's M7 straps that cross it, one of each rail.
+define_pdn_grid -name log_macros -macro -cells {fakeram7_64x28} -voltage_domains CORE \
+  -halo [list $halo $halo $halo $halo] -grid_over_boundary
+add_pdn_stripe -grid log_macros -layer M5 -width 0.216 -pitch 1.08 -offset 0.54
+add_pdn_stripe -grid log_macros -layer M6 -width 0.288 -pitch 1.08 -offset 0.27
+add_pdn_connect -grid log_macros -layers {M4 M5}
+add_pdn_connect -grid log_macros -layers {M5 M6}
+add_pdn_connect -grid log_macros -layers {M6 M7} -cut_pitch 0.078

@@ -248,7 +248,9 @@ close $listing
 # The enable reaches every scan flop and clock gate. Its loads are cut along
 # the longer side of their box until each group has at most leaf_loads pins,
 # each group gets a buffer at its centre, and the buffers are grouped the
-# same way, level by level, up to the pin's own net.
+# same way, level by level, up to the pin's own net. Leaf buffers are
+# BUFx6f: with BUFx4, groups spread over the FIFO reached 346 ps of slew at
+# sign-off's SS corner, over the 320 ps limit, while the flow read less.
 set leaf_loads   32
 set branch_loads 12
 
@@ -309,7 +311,7 @@ proc split_groups {entries size} {
 set entries [lmap iterm $loads { concat [list $iterm] [centre [$iterm getInst]] }]
 set level 0
 set size  $leaf_loads
-set cell  BUFx4_ASAP7_75t_R
+set cell  BUFx6f_ASAP7_75t_R
 while {[llength $entries] > $branch_loads} {
   set next {}
   set index 0
