@@ -140,6 +140,9 @@ reset_min       both resets at minimum length, rst_n across a mirror transfer
 scheduler       a scheduler that raises ready only after valid
 ==============  ============================================================
 
-B1, B2, B4 and B5 are covered by the placement records in runs/ and the
-region and floorplan scripts in CI. B3 needs the routed grid and the
-sign-off IR check, which have not been run yet.
+B1, B4 and B5 are covered by the placement records in runs/ and the
+region and floorplan scripts in CI, and B2 by the routed slack in runs/
+(route_02 and route_03). B3 is covered by the sign-off IR check on the
+routed design (route_03): with the bump pads as source points the drop is
+1.8% at most, except at the two extent-log macros, which read 4.9% and
+stay open in the sign-off pending list.

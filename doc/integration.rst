@@ -10,19 +10,32 @@ rcmp integration notes
 1. Views
 ========
 
-The block is handed over as the views in the following table. Each is built
-by ``make`` from the repository; none is kept in it.
+The block is handed over as the views in the following table. ``make
+handoff`` builds them from the repository into ``build/rcmp/handoff``,
+with a manifest of their sizes and the commit; none is kept in the
+repository.
 
-==========  ==========================================  =====================================
-View        File (under build/rcmp)                     Made by
-==========  ==========================================  =====================================
-GDS         final/rcmp.gds                              the flow's GDS merge
-netlist     results/6_final.v                           the flow's final stage
-SPEF        results/6_final.spef                        the flow's extraction
-LEF         views/rcmp.lef                              abstract of the routed block
-Liberty     views/rcmp_SS.lib, views/rcmp_FF.lib        one timing view a corner
-SDC         sdc/rcmp_func.sdc, sdc/rcmp_shift.sdc       committed constraints, by mode
-==========  ==========================================  =====================================
+====================  =========================================================
+File                  Contents
+====================  =========================================================
+rcmp.gds              layout, after the GDS merge
+rcmp.lef              abstract of the routed block
+rcmp.v                routed netlist without physical-only cells
+rcmp.spef             parasitics from the flow's extraction
+rcmp_SS.lib           timing view at SS, written in a session of its own
+rcmp_TT.lib           timing view at TT
+rcmp_FF.lib           timing view at FF
+rcmp_func.sdc         constraints of the functional mode
+rcmp_shift.sdc        constraints of the scan shift mode
+pin_order.txt         every signal pin with its edge, layer and position
+bank_latency.rst      write and read cycles and worst slack of each bank
+chains.txt            scan chains, flop by flop, with their inversions
+====================  =========================================================
+
+The SDC files source the sign-off command's helper for the port budgets,
+which counts them from the mean clock arrival at the registers. The SRAM
+timing in every Liberty view is the typical-only model's, with a 10%
+derate.
 
 2. Pin order
 ============

@@ -277,6 +277,22 @@ about 9,900 um2 after placement, so this outline starts at 53% utilization
 (macros included) instead of the planned 58%, which would need an outline
 the macros do not fit.
 
+The outline is frozen with the RTL at commit ce74c83. From then on an RTL
+change needs a reason from a report, a review or a failing test. The frozen
+figures are given in the following table.
+
+=====================================  =====================================
+Figure                                 Value
+=====================================  =====================================
+die                                    336 x 160 um, 53,760 um2, 2.1:1
+core                                   331.68 x 155.52 um, 51,581 um2
+macros                                 17,636 um2 (34% of the core)
+utilization at placement               55.1% (macros and cells)
+cells after routing                    64,580, SLVT 7.0%
+region utilization after routing       west 28.1%, bank field 48.7%,
+                                       east 41.7%
+=====================================  =====================================
+
 6.2 Macros
 ----------
 

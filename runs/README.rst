@@ -16,7 +16,14 @@ Run        Stage reached   WNS        TNS        Hold    Overflow  DRC    Core a
 place_01   placement       -46.4      -259.3     n/a     0.0999    n/a    51,581
 place_02   placement       -33.4      -405.4     n/a     n/a       n/a    51,581
 route_01   detailed route  -36.2      -179.5     +4.7     n/a       0      51,581
+route_02   GDS, whole run  +17.8      0          +8.6     n/a       0      51,581
+route_03   GDS, whole run  +23.6      0          +7.4     n/a       0      51,581
 =========  ==============  =========  =========  ======  ========  =====  ================
 
 Overflow is the global placement's. Hold and DRC are not measured before the
 clock tree and routing.
+
+From route_02 on, slack is sign-off's on the routed DEF. runs/signoff.csv
+holds the figures that the last whole run recorded. runs/layout.png is the
+routed layout drawn by ``make route-picture`` (flow/picture.tcl) and scaled
+to 800 pixels wide.
