@@ -307,9 +307,7 @@ so that the rows beside them are at least 14 um tall and get taps.
 The line buffers form a 2 x 2 block whose pins face an 18 um channel
 between its columns, where the encoder's write bus and the repacker's read
 bus meet. Pair 0 (buffers 0 and 1) is the upper pair. The two extent-log
-macros are stacked between the VDD and VSS bump columns at x = 300 and
-320 um, about the bump row at y = 20 um. Sign-off gives each about 5 mW in
-88 um2, and in the south-east corner they read 34 mV of static drop.
+macros are stacked in the south-east corner.
 
 6.3 Pins
 --------
@@ -359,11 +357,7 @@ wider than 2 um. Power enters from the expander's bump array, one bump
 every 40 um on each rail with VDD and VSS columns alternating every 20 um.
 Each bump is given to sign-off as three source points on each of the four
 straps under its 16 um landing pad, because a single point a bump crowds
-the current in the thin M9 and reads 2.6 to 3.2% of drop. The banks and the
-extent-log macros carry dense M5, M6 and M7 straps of their own, joined to
-the M8 straps over them, since the core grid's thin M5 gave each bank about
-two feeds a rail (17 mV of drop). The line buffers keep the core grid,
-because dense straps there overflowed the funnel's routes.
+the current in the thin M9 and reads 2.6 to 3.2% of drop.
 
 7.3 Scan
 --------

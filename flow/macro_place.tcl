@@ -154,19 +154,17 @@ $channel setSoft
 # Extent log
 # ==============================================================================
 
-# Stacked between the VDD and VSS bump columns at x = 300 and 320 um, about
-# the bump row at y = 20 um, pins to the west. Sign-off gives each 64x28
-# macro about 5 mW in 88 um2; flush in the south-east corner, 26 um from the
-# nearest VDD column, they read 34 mV of drop against 14 mV. Each sits over
-# an M8 strap of both rails for its own grid. Those repeat every 8 um, so
-# the macros stand 166 M4 tracks (7.97 um) apart, 41 tracks between them.
+# Stacked in the south-east corner, pins to the west, below the descriptor
+# pins and flush with the core's edges. They stand 80 M4 tracks (3.84 um)
+# apart, because the pins at their top corners need tracks that an abutting
+# neighbour would cover, and no row fits in the gap inside the 2 um halos.
 lassign [master_size fakeram7_64x28] log_width log_height
-set log_centre_x 310.0
-set log_x [snap [expr {$log_centre_x - $log_width / 2}] $site_width]
-set log_y [snap 10.176 $m4_pitch]
+set log_gap [expr {80 * $m4_pitch}]
+set log_x [snap [expr {$core_right - $log_width}] $site_width]
+set log_y [snap $core_bottom $m4_pitch]
 
 foreach entry [macros_of fakeram7_64x28] {
   lassign $entry name inst
   place $inst $log_x $log_y R0
-  set log_y [expr {$log_y + 166 * $m4_pitch}]
+  set log_y [expr {$log_y + $log_height + $log_gap}]
 }

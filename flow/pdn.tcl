@@ -73,10 +73,9 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # of the row beside a bank row lost their vias over 20 um.
 set halo $::env(MACRO_ROWS_HALO_X)
 
-# Plane store and extent log
-# A bank is 42 um high and meets five M8 straps of each rail, and each
-# extent-log macro is placed over one of each.
-define_pdn_grid -name macros -macro -cells {fakeram7_256x32 fakeram7_64x28} \
+# Plane store
+# A bank is 42 um high and meets five M8 straps of each rail.
+define_pdn_grid -name macros -macro -cells {fakeram7_256x32} \
   -voltage_domains CORE -halo [list $halo $halo $halo $halo] -grid_over_boundary
 add_pdn_stripe -grid macros -layer M5 -width 0.216 -pitch 1.08 -offset 0.54
 add_pdn_stripe -grid macros -layer M6 -width 0.288 -pitch 2.16 -offset 0.54
@@ -93,3 +92,14 @@ add_pdn_connect -grid macros -layers {M7 M8} -cut_pitch 0.078
 define_pdn_grid -name line_buffers -macro -cells {fakeram7_64x256} -voltage_domains CORE \
   -halo [list $halo $halo $halo $halo] -grid_over_boundary
 add_pdn_connect -grid line_buffers -layers {M4 M5}
+
+# Extent log
+# At 6 um high a macro can miss one rail's M8 straps, so its own straps stop
+# at M6 and join the core's M7 straps that cross it, one of each rail.
+define_pdn_grid -name log_macros -macro -cells {fakeram7_64x28} -voltage_domains CORE \
+  -halo [list $halo $halo $halo $halo] -grid_over_boundary
+add_pdn_stripe -grid log_macros -layer M5 -width 0.216 -pitch 1.08 -offset 0.54
+add_pdn_stripe -grid log_macros -layer M6 -width 0.288 -pitch 1.08 -offset 0.27
+add_pdn_connect -grid log_macros -layers {M4 M5}
+add_pdn_connect -grid log_macros -layers {M5 M6}
+add_pdn_connect -grid log_macros -layers {M6 M7} -cut_pitch 0.078
