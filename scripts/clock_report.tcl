@@ -8,9 +8,10 @@
 # with their offset ahead of the registers that drive their inputs.
 set stage [expr {[info exists ::env(TIMING_STAGE)] ? $::env(TIMING_STAGE) : "6_final"}]
 
-# Port registers must lie within PORT_SKEW_LIMIT of the mean of their clock's
-# port registers at every corner. PORT_SKEW_ALLOWED lists glob patterns of
-# registers that are placed late on purpose; they are reported, not failed.
+# Port registers must lie within PORT_SKEW_LIMIT of the mean arrival at all
+# registers of their clock, from which the port budgets count, at every
+# corner. PORT_SKEW_ALLOWED lists glob patterns of registers that are placed
+# late on purpose; they are reported, not failed.
 set port_skew_limit   [expr {[info exists ::env(PORT_SKEW_LIMIT)] ? $::env(PORT_SKEW_LIMIT) : 30.0}]
 set port_skew_allowed [expr {[info exists ::env(PORT_SKEW_ALLOWED)] ? $::env(PORT_SKEW_ALLOWED) : ""}]
 
@@ -68,10 +69,12 @@ proc allowed {register} {
 # ==============================================================================
 
 # Registers on port paths
+# The constraints are the functional mode's, where scan_en is held low, so
+# scan_in reaches no register.
 set port_registers {}
 set inputs {}
 foreach port [all_inputs -no_clocks] {
-  if {[get_full_name $port] ne "scan_en"} {
+  if {![string match scan_* [get_full_name $port]]} {
     lappend inputs $port
   }
 }
@@ -122,10 +125,10 @@ foreach clock [lmap clock [all_clocks] { get_full_name $clock }] {
     puts [format "%-8s %-4s registers %5d  insertion mean %6.1f  min %6.1f  max %6.1f  skew %5.1f (ps)" \
       $clock $corner [dict size $times] $average $low $high [expr {$high - $low}]]
 
-    # Port registers against their own mean
+    # Port registers against the mean of all registers
     set port_times [dict filter $times script {register time} { dict exists $port_registers $register }]
     if {[dict size $port_times]} {
-      set port_mean [mean [dict values $port_times]]
+      set port_mean $average
       set worst     [list 0.0 none]
       set late      [list 0.0 none]
       set exempt    0
@@ -146,14 +149,8 @@ foreach clock [lmap clock [all_clocks] { get_full_name $clock }] {
           lappend port_faults [list $gap $clock $corner $register]
         }
       }
-      puts [format "%-8s %-4s port registers %4d  mean %6.1f  worst %+6.1f at %s (ps)" \
+      puts [format "%-8s %-4s port registers %4d  mean of all %6.1f  worst %+6.1f at %s (ps)" \
         $clock $corner [dict size $port_times] $port_mean {*}$worst]
-
-      # The port budgets count from the mean of all registers, which is
-      # shown beside the window but not checked.
-      set distance [lmap time [dict values $port_times] { expr {abs($time - $average)} }]
-      puts [format "%-8s %-4s port registers within %5.1f of the mean of all registers (ps)" \
-        $clock $corner [tcl::mathfunc::max {*}$distance]]
       if {$exempt} {
         puts [format "%-8s %-4s allowed port registers %4d  worst %+6.1f at %s (ps)" \
           $clock $corner $exempt {*}$late]
@@ -228,9 +225,9 @@ if {[llength $port_faults]} {
     puts [format "    %-8s %-4s %+6.1f  %s" $clock $corner $gap $register]
   }
   lassign [lindex $ranked 0] gap clock corner register
-  puts [format "clock report: FAIL: %d port register arrivals outside %.1f ps of their port mean, worst %s at %+.1f ps (%s, %s)" \
+  puts [format "clock report: FAIL: %d port register arrivals outside %.1f ps of their clock's mean, worst %s at %+.1f ps (%s, %s)" \
     [llength $port_faults] $port_skew_limit $register $gap $clock $corner]
   exit 1
 }
-puts [format "clock report: PASS: %d port registers within %.1f ps of their clock's port mean at %s" \
+puts [format "clock report: PASS: %d port registers within %.1f ps of their clock's mean at %s" \
   [llength $port_flops] $port_skew_limit [join $corners " and "]]
