@@ -34,6 +34,8 @@ No.    Grid and placement                                           Extent log  
        log macros as in 2 (this layout)
 5      as 4, log macros on the dense grid, both rails' M8 over      36.1 / 14.5     n/a             +5.7 ps
        each
+6      as 5, log macros stacked between the VDD and VSS bump        7.4 / 9.2       n/a             +5.6 ps
+       columns at x = 300 and 320 um, about the bump row
 =====  ===========================================================  ==============  ==============  ============
 
 Dense straps over the line buffers overflowed global routing under the
@@ -41,7 +43,13 @@ funnel's wires (attempt 3 read -105 ps at global route before the line
 buffers went back to the core grid). The extent-log macros did not follow
 the grid: sign-off gives each 4.96 mW, the Liberty's 4.16 mW at the
 workload plus the 0.8 mW that the requirements assume for the whole macro,
-in 88 um2, six times a bank's power density. Layout 4 was kept.
+in 88 um2, six times a bank's power density. Only a place beside the
+bumps (6) brought them within the limit, at 1.06% and 1.31%, with setup
++11.4 ps and hold +7.9 ps at sign-off. Its clock tree, however, put the
+ingest port registers 33.5 ps before the mean arrival at the clk registers
+at SS, outside the 30 ps window, and a tap reference at that mean for the
+late-enable gates left them at -32.9 ps. Layout 4 was kept, and the IR drop
+at the extent log stays open.
 
 A scan enable leaf buffer of BUFx4 left two clock-gate SE pins at 346 ps of
 slew at SS (limit 320 ps) in attempt 3; the leaves are now BUFx6f.
@@ -83,8 +91,8 @@ The project's scripts on this layout gave the following figures.
 Check                                  Result
 =====================================  ==========================================================
 scan flush                             16 chains, 19,320 flops, no wrong or unknown bit
-port registers                         1,423 within 30 ps of their clock's port mean, worst
-                                       +22.5 ps at SS
+port registers                         1,408 within 30 ps of the mean arrival at their clock's
+                                       registers, worst -29.0 ps at SS (ingest line_data[14])
 clock tree, clk                        skew 49.0 ps and mean insertion 322 ps at SS, 29.8 ps and
                                        194 ps at FF
 SRAM clock offset                      52 to 127 ps ahead of the input registers at SS, 15 to

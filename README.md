@@ -32,7 +32,7 @@ outline are frozen at commit ce74c83.
 | Hold at FF, 8 ps uncertainty | hold slack at least 0 | +7.4 ps | sign-off slack |
 | Ring clock 200 MHz, asynchronous, crossings bounded | met | met | sign-off slack, crossings |
 | Port budgets: ingest 300 ps, egress 433 ps, descriptor 270 ps, ring 2.5 ns | met | met | sign-off sdc, slack |
-| Registers on port paths near the mean clock arrival | within 30 ps | +22.5 ps worst at SS | make clock-report, sign-off clocks |
+| Registers on port paths near the mean clock arrival | within 30 ps | -29.0 ps worst at SS | make clock-report, sign-off clocks |
 | Static IR drop per rail | at most 2% | VDD 4.9%, VSS 2.4% at the extent-log macros; elsewhere 1.8% and 1.1% | sign-off ir |
 | Write latency, every bank | at most 6 cycles | 6 cycles in all 32 banks | make bank-latency |
 | Read latency, every bank | at most 7 cycles | 7 cycles in all 32 banks | make bank-latency |
@@ -59,7 +59,10 @@ of the routed netlist; the per-bank latency table; the hand-off views.
 Open (signoff/pending): the static IR drop at the extent-log macros, which
 sign-off powers at 4.96 mW each (their Liberty's power plus the 0.8 mW the
 requirements assume); the equivalence checker's run on the routed netlist,
-which ends without an answer; the placed slack before repair.
+which ends without an answer; the placed slack before repair. A layout with
+the extent-log macros between the bump columns met the IR limit (1.06% and
+1.31%), but its clock tree put the ingest port registers 33 ps before the
+mean arrival, so it was not kept (runs/route_03.rst).
 
 The block is flat, so no flat-timing merge across levels of hierarchy is
 needed. The SDC sets no clock-path slew limit (set_max_transition
