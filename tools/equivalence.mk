@@ -1,5 +1,5 @@
 # ==============================================================================
-# eqcheck.mk : equivalence of the routed netlist and the RTL
+# equivalence.mk : equivalence of the routed netlist and the RTL
 # ==============================================================================
 
 EQCHECK_NETLIST ?= $(RESULTS)/6_final.v
@@ -16,7 +16,7 @@ EQCHECK_LIBS     = $(foreach vt,LVT RVT SLVT,$(foreach group,AO INVBUF OA SIMPLE
                    $(foreach macro,fakeram7_256x32 fakeram7_64x256 fakeram7_64x28,$(EQCHECK_LIB_DIR)/$(macro).lib)
 EQCHECK_LIB_COPIES = $(addprefix $(EQCHECK_IN)/lib/,$(notdir $(EQCHECK_LIBS:.gz=)))
 
-.PHONY: eqcheck eqcheck-synth
+.PHONY: equivalence equivalence-synth
 
 # ==============================================================================
 # Inputs
@@ -56,7 +56,7 @@ $(EQCHECK_IN)/net.v: $(EQCHECK_NETLIST) $(PROJECT_DIR)/scripts/drop_output.py
 	@mkdir -p $(EQCHECK_IN)
 	python3 $(PROJECT_DIR)/scripts/drop_output.py $< $@ --top rcmp --port scan_out
 
-$(EQCHECK_DIR)/job.yaml: $(TOOLS_DIR)/eqcheck.yaml $(TOOLS_DIR)/eqcheck.mk
+$(EQCHECK_DIR)/job.yaml: $(TOOLS_DIR)/eqcheck.yaml $(TOOLS_DIR)/equivalence.mk
 	@mkdir -p $(EQCHECK_DIR)
 	libraries=$$(for name in $(notdir $(EQCHECK_LIB_COPIES)); do printf "'in/lib/%s', " $$name; done); \
 	sed -e "s|@LIBERTY_FILES@|[$${libraries%, }]|" \
@@ -68,7 +68,7 @@ $(EQCHECK_DIR)/job.yaml: $(TOOLS_DIR)/eqcheck.yaml $(TOOLS_DIR)/eqcheck.mk
 
 # Only exit 0 with the verdict EQUIVALENT passes. The outer time-out stands
 # above the job's own budget, for a hang that the budget misses.
-eqcheck: $(EQCHECK_IN)/rcmp.v $(EQCHECK_IN)/ref.v $(EQCHECK_IN)/net.v $(EQCHECK_DIR)/job.yaml
+equivalence: $(EQCHECK_IN)/rcmp.v $(EQCHECK_IN)/ref.v $(EQCHECK_IN)/net.v $(EQCHECK_DIR)/job.yaml
 	@if [ -f $(EQCHECK_SYNTH) ]; then \
 	  cmp -s $(EQCHECK_IN)/rcmp.v $(EQCHECK_SYNTH) \
 	    && echo "eqcheck: synthesis netlist equals the layout's" \
@@ -89,6 +89,6 @@ eqcheck: $(EQCHECK_IN)/rcmp.v $(EQCHECK_IN)/ref.v $(EQCHECK_IN)/net.v $(EQCHECK_
 
 # The synthesized netlist against the RTL. Sign-off's equiv check carries
 # the proof on from this netlist to the routed one.
-eqcheck-synth: $(SYNTH_DIR)/rcmp.v
-	$(MAKE) --no-print-directory -f $(PROJECT_DIR)/Makefile eqcheck \
+equivalence-synth: $(SYNTH_DIR)/rcmp.v
+	$(MAKE) --no-print-directory -f $(PROJECT_DIR)/Makefile equivalence \
 	  EQCHECK_NETLIST=$(SYNTH_DIR)/rcmp.v EQCHECK_DIR=$(BUILD_DIR)/eqcheck_synth EQCHECK_WALL=600
