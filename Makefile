@@ -5,7 +5,7 @@
 PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 
 include $(PROJECT_DIR)/flow/flow.mk
-include $(PROJECT_DIR)/tools/eqcheck.mk
+include $(PROJECT_DIR)/tools/equivalence.mk
 
 PYTHON      ?= python3
 SIGNOFF     ?= signoff

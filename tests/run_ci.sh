@@ -44,7 +44,7 @@ step "four-state reset"      make --no-print-directory xcheck
 
 # Implementation
 step "synthesis to GDS"      make --no-print-directory final def picture
-step "synthesis equivalence" make --no-print-directory eqcheck-synth
+step "synthesis equivalence" make --no-print-directory equivalence-synth
 step "early sign-off"        signoff_step build/ci/early.log --early build/rcmp/place/rcmp.def --out build/signoff/early
 step "floorplan targets"     make --no-print-directory checks
 step "routed cell shares"    make --no-print-directory routed-checks

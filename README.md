@@ -45,7 +45,7 @@ outline are frozen at commit ce74c83.
 | Testbench, 12 runs at 16 lanes, 9 at 8 lanes | pass | pass | sign-off bench, make sim-lanes8 |
 | Line and branch coverage | at least 90% | 100% and 100% | sign-off coverage |
 | Mutants | 85% of 30, 70% of 20 | 29 of 30, 20 of 20 | sign-off mutants |
-| Netlist against RTL | equal | synthesized netlist proved equal; routed netlist equal by sign-off | make eqcheck-synth, sign-off equiv, rtl |
+| Netlist against RTL | equal | synthesized netlist proved equal; routed netlist equal by sign-off | make equivalence-synth, sign-off equiv, rtl |
 | Outline | about 2:1 from 58% | 336 x 160 um (53,760 um2), 55.1% at placement | spec section 6.1 |
 | Cells | about 80,000 planned | 49,435 at synthesis, 64,580 routed | synthesis, sign-off size |
 
