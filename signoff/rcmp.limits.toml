@@ -68,3 +68,7 @@ load_ff = 4.0
 [[goal]]
 figure = "bench_ingest_lines_per_cycle"
 min = 1.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 49500.0
