@@ -28,7 +28,7 @@ O1   Pages with one zero plane leave up to six line-buffer  high      Egress FIF
      reads when the next page's reads must start. A short             only when the repacker's remaining reads, the funnel and
      egress stall there lets new plane data overwrite                 the tail line fit in the free FIFO entries.
      unread planes, or costs 4% of throughput.
-O2   After the store has filled once, a slot reused only    high      The slot is released three cycles before its page's last     recovery
+O2   After the store has filled once, a slot reused only    high      The slot is released three cycles before its page's last     recovery, oneline_burst
      after its last read settles at 0.977 lines a cycle.              read is issued.
 O3   egress_ready 1, 1, 0, 1 mid-page loses a line if the   medium    egress_ready drives only the output register's clock gate.   backpressure, scheduler
      funnel advances on a registered ready, or overloads              Two head entries, filled on clk, feed it. Everything else
@@ -131,7 +131,8 @@ recovery        a long egress stall that fills the store, then full rate
 errors          lost, repeated and reordered lines, tag change, late start
 discard         truncated pages while the store is full
 oneline_burst   one-line pages released after stalls, with extent-log reads, then
-                one-line pages closing in a burst as a record forms, release swept
+                one-line pages closing in a burst as a record forms, release swept,
+                then pages waiting for a slot released before its last read
 onezero_guard   one-zero-plane pages with ready low across the guard window
 ring            every register, commits in traffic, snapshots, log reads
 reset_main      rst_n in traffic, with ready held low, first-cycle access

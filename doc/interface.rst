@@ -362,3 +362,23 @@ the block accepts one ingest line per cycle at ``LANES`` = 16 (one every two
 cycles at 8), indefinitely and also after the store has been filled by a
 disturbance. A page with no zero plane takes 65 egress lines, so a stream
 of them runs at 64/65 of a line per cycle.
+
+A page's slot in the plane store is returned to ingest three cycles before
+the last read of the page is issued, as section 4.3 of the rcmp
+specification describes. This early release happens when the page's half
+of the store is full, no page is open in that half and no accepted line is
+still on its way to it. Otherwise the slot is released in the first later
+cycle in which these hold, at the latest when the last read is issued. Page
+k takes half k mod 2, k being its sequence number. When a page waits for
+the released slot, ``ingest_ready`` rises one cycle after the release, so
+the page's first line is accepted two cycles before the last read is issued
+and reaches the banks in the cycle after that read. This lets a full store
+take a line in every cycle again after a disturbance.
+
+For a page that arrives while the block is idle, with no page in the store
+and no egress line pending, and with ``egress_ready`` high, the reads start
+four cycles after its line 63 is accepted and follow in consecutive cycles,
+64 in all, except that no read is issued three cycles after a line of the
+same half is accepted. A page that has waited for that slot is therefore
+accepted exactly 65 + h cycles after that line 63, where h is the number of
+lines of the same half accepted during the reads.

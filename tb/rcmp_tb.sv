@@ -482,6 +482,13 @@ module rcmp_tb #(
   bit     ingest_closed_required = 1'b0;
   int     main_resets           = 0;
 
+  // accept and offer edges of the slot-release rounds
+  bit     release_watch      = 1'b0;
+  longint release_accepts [$];
+  longint release_offer_edge = -1;
+  longint release_rounds     = 0;
+  longint release_waits      = 0;
+
   // throughput meter over a range of case pages
   bit     meter_on     = 1'b0;
   int     meter_from   = 0;
@@ -688,6 +695,9 @@ module rcmp_tb #(
     if (offer.line == 6'd0) begin
       line_zero_accepts++;
     end
+    if (release_watch) begin
+      release_accepts.push_back(accept_at);
+    end
     if (meter_on && offer.page.number >= meter_from && offer.page.number <= meter_to) begin
       if (meter_lines == 0) begin
         meter_first = accept_at;
@@ -768,6 +778,9 @@ module rcmp_tb #(
       valid = 1'b0;
     end
     ingest_valid = valid;
+    if (valid && release_watch && release_offer_edge < 0 && release_accepts.size() == 7) begin
+      release_offer_edge = clock_cycle + 1;
+    end
     if (valid) begin
       ingest_data = offer_q[0].data;
       ingest_tag  = offer_q[0].tag;
@@ -1894,6 +1907,7 @@ module rcmp_tb #(
         wait_drained();
       end
       close_bypass_rounds();
+      slot_release_rounds();
       check_final_status(0);
     endtask
 
@@ -1921,6 +1935,91 @@ module rcmp_tb #(
           check_log_record(int'(page % 64));
         end
       end
+    endtask
+
+    // design review O2 and interface section 7: ingest_ready after a slot
+    // release. Seven one-line pages from an even page on fill half 0 and
+    // leave one slot free in half 1. Two more pages follow after a delay
+    // swept over the end of the first page's reads. The first of them takes
+    // the free slot at once, and the second must be accepted exactly when the
+    // first page's slot comes back, two cycles before its last read.
+    task automatic slot_release_rounds();
+      longint first;
+      longint issue;
+      longint expected;
+      int     reads;
+      bit     held;
+
+      for (int delay = 56; delay <= 72; delay++) begin
+        egress_mode = EGRESS_HIGH;
+        wait_drained();
+        if (sequence_next % 2 != 0) begin
+          queue_generated_page(0);
+          wait_drained();
+        end
+        wait_cycles(20);
+
+        // seven pages from an empty store, then two after the delay
+        release_accepts.delete();
+        release_offer_edge = -1;
+        release_watch      = 1'b1;
+        for (int page = 0; page < 7; page++) begin
+          queue_one_line_page();
+        end
+        while (release_accepts.size() < 7) begin
+          @(negedge clk);
+        end
+        first = release_accepts[0];
+        if (release_accepts[6] != first + 6) begin
+          fail($sformatf("seven one-line pages offered back to back at an empty store took %0d cycles",
+                         release_accepts[6] - first + 1));
+        end
+        while (clock_cycle + 2 < first + delay) begin
+          @(negedge clk);
+        end
+        queue_one_line_page();
+        queue_one_line_page();
+        while (release_accepts.size() < 9) begin
+          @(negedge clk);
+        end
+        release_watch = 1'b0;
+
+        // Reads of the first page from four cycles after its line, none
+        // three cycles after a line of the same half was accepted
+        issue = first + 4;
+        reads = 0;
+        forever begin
+          held = 1'b0;
+          for (int page = 2; page < 9; page += 2) begin
+            held |= release_accepts[page] == issue - 3;
+          end
+          if (!held) begin
+            reads++;
+            if (reads == 64) begin
+              break;
+            end
+          end
+          issue++;
+        end
+
+        // the waiting page, unless it came after the release
+        expected = issue - 2;
+        if (release_accepts[7] + 1 > expected) begin
+          expected = release_accepts[7] + 1;
+        end else begin
+          release_waits++;
+        end
+        if (release_accepts[7] != release_offer_edge) begin
+          fail($sformatf("slot release round %0d: a page offered at edge %0d with a free slot in its half was accepted at edge %0d",
+                         delay, release_offer_edge - first, release_accepts[7] - first));
+        end
+        if (release_accepts[8] != expected) begin
+          fail($sformatf("slot release round %0d: the page waiting for the first page's slot was accepted at edge %0d, expected %0d (last read at edge %0d, all counted from the first page's line)",
+                         delay, release_accepts[8] - first, expected - first, issue - first));
+        end
+        release_rounds++;
+      end
+      wait_drained();
     endtask
 
     task automatic test_close_bypass();
@@ -2603,6 +2702,9 @@ module rcmp_tb #(
     if (offer_q.size() != 0 || expect_q.size() != 0 || closed_q.size() != 0) begin
       fail($sformatf("scoreboard not empty: %0d lines to offer, %0d pages expected, %0d descriptors expected",
                      offer_q.size(), expect_q.size(), closed_q.size()));
+    end
+    if (release_rounds != 0) begin
+      $display("slot release: %0d rounds, %0d with a page waiting for the released slot", release_rounds, release_waits);
     end
     $display("summary: %0d egress lines compared, %0d of unspecified pages counted, %0d descriptors, %0d ingest lines offered while closed, %0d egress_ready patterns, %0d ring packets, %0d counter reads (status lag up to %0d of %0d cycles allowed), %0d log records, %0d main and %0d ring resets",
              lines_compared, lines_unspecified, descriptors_seen, closed_offers, triggers_fired, packets_exchanged,
