@@ -67,12 +67,13 @@ module rcmp_bank #(
   logic [31:0] macro_read_data;
 
   rcmp_sram_256x32 u_sram (
-    .clk        (clk),
-    .enable     (macro_enable),
-    .write      (macro_write),
-    .address    (macro_address),
-    .write_data (macro_data),
-    .read_data  (macro_read_data)
+    .clk         (clk),
+    .test_enable (scan_en),
+    .enable      (macro_enable),
+    .write       (macro_write),
+    .address     (macro_address),
+    .write_data  (macro_data),
+    .read_data   (macro_read_data)
   );
 
   // Bank output register

@@ -167,21 +167,23 @@ module rcmp_extent_log (
   end
 
   rcmp_sram_64x28 u_offset_sram (
-    .clk        (clk),
-    .enable     (memory_enable),
-    .write      (memory_write),
-    .address    (memory_address),
-    .write_data (memory_offset),
-    .read_data  (read_offset)
+    .clk         (clk),
+    .test_enable (scan_en),
+    .enable      (memory_enable),
+    .write       (memory_write),
+    .address     (memory_address),
+    .write_data  (memory_offset),
+    .read_data   (read_offset)
   );
 
   rcmp_sram_64x28 u_info_sram (
-    .clk        (clk),
-    .enable     (memory_enable),
-    .write      (memory_write),
-    .address    (memory_address),
-    .write_data (memory_info),
-    .read_data  (read_info)
+    .clk         (clk),
+    .test_enable (scan_en),
+    .enable      (memory_enable),
+    .write       (memory_write),
+    .address     (memory_address),
+    .write_data  (memory_info),
+    .read_data   (read_info)
   );
 
   // ==========================================================================

@@ -312,12 +312,13 @@ module rcmp_repacker #(
     assign read_here  = read_valid & (read_pair == 1'(buffer / 2));
 
     rcmp_sram_64x256 u_sram (
-      .clk        (clk),
-      .enable     (write_here | read_here),
-      .write      (write_here),
-      .address    (write_here ? line_buffer_write_address : read_address[buffer%2]),
-      .write_data (line_buffer_write_data[(buffer%2)*256 +: 256]),
-      .read_data  (buffer_read_data[buffer])
+      .clk         (clk),
+      .test_enable (scan_en),
+      .enable      (write_here | read_here),
+      .write       (write_here),
+      .address     (write_here ? line_buffer_write_address : read_address[buffer%2]),
+      .write_data  (line_buffer_write_data[(buffer%2)*256 +: 256]),
+      .read_data   (buffer_read_data[buffer])
     );
   end
 

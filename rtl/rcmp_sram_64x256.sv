@@ -4,6 +4,7 @@
 
 module rcmp_sram_64x256 (
   input  logic        clk,
+  input  logic        test_enable,
   input  logic        enable,
   input  logic        write,
   input  logic [5:0]  address,
@@ -11,8 +12,21 @@ module rcmp_sram_64x256 (
   output logic [255:0] read_data
 );
 
+  // Access clock
+  // The macro's clock pin draws about 1.3 pJ on every edge, accessed or
+  // not, so it sees only the edges of its own accesses.
+  logic macro_clock;
+
+  rcmp_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (enable),
+    .test_enable (test_enable),
+    .clk_gated   (macro_clock)
+  );
+
+  // Macro
   fakeram7_64x256 u_macro (
-    .clk     (clk),
+    .clk     (macro_clock),
     .ce_in   (enable),
     .we_in   (write),
     .addr_in (address),
