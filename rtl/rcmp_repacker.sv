@@ -309,7 +309,16 @@ module rcmp_repacker #(
     logic read_here;
 
     assign write_here = line_buffer_write_valid & (line_buffer_write_pair == 1'(buffer / 2));
-    assign read_here  = read_valid & (read_pair == 1'(buffer / 2));
+
+    // The read term is a flop of its own, equal to read_valid with the pair
+    // compare, so the macro clock gate's enable is one AND-OR of flops.
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        read_here <= 1'b0;
+      end else begin
+        read_here <= decide_read & (active_pair == 1'(buffer / 2));
+      end
+    end
 
     rcmp_sram_64x256 u_sram (
       .clk         (clk),
