@@ -132,6 +132,8 @@ module rcmp_extent_log (
   logic [27:0] read_info;
   // verilator lint_on UNUSEDSIGNAL
   logic        memory_clk;
+  logic        access_ring;
+  logic        ring_repeat;
 
   always_comb begin
     if (close_now) begin
@@ -143,12 +145,17 @@ module rcmp_extent_log (
     end
   end
 
+  // A ring read of the index read by the ring in the cycle before is not
+  // sent to the macros, whose outputs still hold that record. Their clocks
+  // then stop while the selection stands.
+  assign ring_repeat = ring_now & access_ring & (cfg_log_sel == memory_address);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       memory_enable <= 1'b0;
       memory_write  <= 1'b0;
     end else begin
-      memory_enable <= 1'b1;
+      memory_enable <= ~ring_repeat;
       memory_write  <= write_now;
     end
     memory_address <= address_next;
@@ -191,7 +198,6 @@ module rcmp_extent_log (
   // ==========================================================================
 
   logic        access_close;
-  logic        access_ring;
   logic        access_bypass;
   logic        result_close;
   logic        result_ring;
