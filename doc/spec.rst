@@ -246,6 +246,18 @@ The SRAM inputs need 50 ps of hold at every corner. The macro clock pins are
 clocked ahead of their bank registers by a planned offset (section 7), and
 the bank input register has about 460 ps to the macro.
 
+Each macro's clock is gated on its access. The SRAM wrapper puts a clock
+gate in front of the clock pin, enabled by the macro's own access enable
+(ce_in), with scan_en on its test enable like every other gate. This is
+done because the macro timing views charge about 1.3 pJ to each edge of the
+clock pin whether or not the macro is accessed, about 4 mW a macro on a
+free-running clock. A bank's gate enable is its input register and an
+extent-log macro's is a register of the extent log. A line buffer's is one
+level of logic from the encoder's write registers and a read flop beside
+the buffer. A ring read of the same index as the ring read of the cycle
+before is not sent to the extent-log macros, because their outputs still
+hold that record. They are therefore clocked only a few times a page.
+
 6. Floorplan
 ============
 
@@ -333,8 +345,9 @@ corner. The SRAM clock pins are taken off the tree builder's macro tree and
 driven from the register tree ahead of their bank registers, so that the
 50 ps hold into the SRAM inputs is met without long buffer chains. Clock
 gates with a test enable gate each wide pipeline register group on its
-valid. The egress output register's gate takes egress_ready on its enable
-and the registered terms on its test enable (section 4.5).
+valid, and every SRAM on its access (section 5). The egress output
+register's gate takes egress_ready on its enable and the registered terms on
+its test enable (section 4.5).
 
 The tree builder puts one or two buffer levels below every clock gate, so
 a gate's clock pin sits 60 to 140 ps ahead of its registers, and an enable
