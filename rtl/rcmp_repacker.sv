@@ -309,15 +309,25 @@ module rcmp_repacker #(
     logic read_here;
 
     assign write_here = line_buffer_write_valid & (line_buffer_write_pair == 1'(buffer / 2));
-    assign read_here  = read_valid & (read_pair == 1'(buffer / 2));
+
+    // The read term is a flop of its own, equal to read_valid with the pair
+    // compare, so the macro clock gate's enable is one AND-OR of flops.
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        read_here <= 1'b0;
+      end else begin
+        read_here <= decide_read & (active_pair == 1'(buffer / 2));
+      end
+    end
 
     rcmp_sram_64x256 u_sram (
-      .clk        (clk),
-      .enable     (write_here | read_here),
-      .write      (write_here),
-      .address    (write_here ? line_buffer_write_address : read_address[buffer%2]),
-      .write_data (line_buffer_write_data[(buffer%2)*256 +: 256]),
-      .read_data  (buffer_read_data[buffer])
+      .clk         (clk),
+      .test_enable (scan_en),
+      .enable      (write_here | read_here),
+      .write       (write_here),
+      .address     (write_here ? line_buffer_write_address : read_address[buffer%2]),
+      .write_data  (line_buffer_write_data[(buffer%2)*256 +: 256]),
+      .read_data   (buffer_read_data[buffer])
     );
   end
 
