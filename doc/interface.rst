@@ -375,10 +375,10 @@ the page's first line is accepted two cycles before the last read is issued
 and reaches the banks in the cycle after that read. This lets a full store
 take a line in every cycle again after a disturbance.
 
-For a page that arrives while the block is idle, with no page in the store
-and no egress line pending, and with ``egress_ready`` high, the reads start
-four cycles after its line 63 is accepted and follow in consecutive cycles,
-64 in all, except that no read is issued three cycles after a line of the
-same half is accepted. A page that has waited for that slot is therefore
-accepted exactly 65 + h cycles after that line 63, where h is the number of
-lines of the same half accepted during the reads.
+At ``LANES`` = 16, for a page that arrives while the block is idle, with no
+page in the store and no egress line pending, and with ``egress_ready``
+high, the reads start four cycles after its line 63 is accepted and follow
+in consecutive cycles, 64 in all, except that no read is issued three cycles
+after a line of the same half is accepted. A page that has waited for that
+slot is therefore accepted exactly 65 + h cycles after that line 63, where h
+is the number of lines of the same half accepted during the reads.

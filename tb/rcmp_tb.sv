@@ -1907,7 +1907,9 @@ module rcmp_tb #(
         wait_drained();
       end
       close_bypass_rounds();
-      slot_release_rounds();
+      if (LANES == 16) begin
+        slot_release_rounds();
+      end
       check_final_status(0);
     endtask
 
@@ -1942,7 +1944,8 @@ module rcmp_tb #(
     // leave one slot free in half 1. Two more pages follow after a delay
     // swept over the end of the first page's reads. The first of them takes
     // the free slot at once, and the second must be accepted exactly when the
-    // first page's slot comes back, two cycles before its last read.
+    // first page's slot comes back, two cycles before its last read. The
+    // rounds need the four slots a half and 64 reads a page of 16 lanes.
     task automatic slot_release_rounds();
       longint first;
       longint issue;
