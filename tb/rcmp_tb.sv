@@ -716,8 +716,12 @@ module rcmp_tb #(
 
     if (!rst_n && !main_flushed && clock_cycle >= main_assert_cycle + 3) begin
       flush_main();
-      main_flushed  = 1'b1;
-      outputs_armed = 1'b1;
+      main_flushed                  = 1'b1;
+      outputs_armed                 = 1'b1;
+      rcmp_macro_clock::armed       = 1'b1;
+    end
+    if (rcmp_macro_clock::failures != 0) begin
+      fail(rcmp_macro_clock::first_failure);
     end
     hold          = (!rst_n && clock_cycle >= main_assert_cycle + 3) || (rst_n && clock_cycle <= main_release_cycle + 1);
     in_transition = !rst_n && clock_cycle < main_assert_cycle + 3;
@@ -2582,12 +2586,17 @@ module rcmp_tb #(
   // Clocks, watchdog and run selection
   // ==========================================================================
 
+  // The macro models' clock gate check sees the block clock and scan_en
+  // through its package, set together with clk.
   task automatic clock_generator();
     forever begin
       #(clock_low_ps * 1ps);
-      clk = 1'b1;
+      rcmp_macro_clock::scan_enable = scan_en;
+      clk                           = 1'b1;
+      rcmp_macro_clock::block_clock = 1'b1;
       #(clock_high_ps * 1ps);
-      clk = 1'b0;
+      clk                           = 1'b0;
+      rcmp_macro_clock::block_clock = 1'b0;
     end
   endtask
 
@@ -2613,6 +2622,30 @@ module rcmp_tb #(
       end
     end
   endtask
+
+  // Counts of the macro clock gate check, each kind of macro seen accessed
+  // with its clock and idle with its clock gated
+  function automatic void check_macro_clocks();
+    string text;
+    text = "";
+    for (int kind = 0; kind < rcmp_macro_clock::KINDS; kind++) begin
+      if (kind != 0) begin
+        text = {text, "; "};
+      end
+      text = {text, $sformatf("%s %0d macros, %0d accesses clocked, %0d idle cycles gated", rcmp_macro_clock::kind_name[kind],
+                              rcmp_macro_clock::macros[kind], rcmp_macro_clock::accesses[kind], rcmp_macro_clock::gated[kind])};
+    end
+    $display("macro clocks: %s", text);
+    if (rcmp_macro_clock::failures != 0) begin
+      fail($sformatf("%0d macro clock faults, the first: %s", rcmp_macro_clock::failures, rcmp_macro_clock::first_failure));
+    end
+    for (int kind = 0; kind < rcmp_macro_clock::KINDS; kind++) begin
+      if (rcmp_macro_clock::accesses[kind] == 0 || rcmp_macro_clock::gated[kind] == 0) begin
+        fail($sformatf("macro clock check saw no %s of a %s", (rcmp_macro_clock::accesses[kind] == 0) ? "access" : "idle cycle",
+                       rcmp_macro_clock::kind_name[kind]));
+      end
+    end
+  endfunction
 
   initial begin
     int period_ps;
@@ -2706,6 +2739,7 @@ module rcmp_tb #(
       fail($sformatf("scoreboard not empty: %0d lines to offer, %0d pages expected, %0d descriptors expected",
                      offer_q.size(), expect_q.size(), closed_q.size()));
     end
+    check_macro_clocks();
     if (release_rounds != 0) begin
       $display("slot release: %0d rounds, %0d with a page waiting for the released slot", release_rounds, release_waits);
     end

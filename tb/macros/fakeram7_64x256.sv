@@ -25,4 +25,10 @@ module fakeram7_64x256 (
     end
   end
 
+  // check defined with the 256x32 model
+  rcmp_macro_clock_check #(.KIND(1)) u_clock_check (
+    .macro_clock (clk),
+    .enable      (ce_in)
+  );
+
 endmodule
