@@ -13,8 +13,8 @@ CONFIG       = signoff/rcmp.toml
 PLACED_DEF   = $(BUILD_DIR)/place/rcmp.def
 CHECK_DIR    = $(BUILD_DIR)/checks
 
-.PHONY: all test model-test cases-check sim-lanes8 xcheck bench coverage early checks \
-        routed-checks scan-flush signoff clean
+.PHONY: all test model-test cases-check sim-lanes8 xcheck bench-four-state bench-four-state-lanes8 \
+        bench coverage early checks routed-checks scan-flush signoff clean
 
 all: def picture handoff route-picture
 
@@ -46,10 +46,13 @@ LANES8_RUNS = workload backpressure recovery errors oneline_burst onezero_guard 
 # stands in for rtl/rcmp.sv here.
 LANES8_DIR = $(SIM_DIR)/lanes8
 
-sim-lanes8:
+$(LANES8_DIR)/rcmp.sv: rtl/rcmp.sv
 	mkdir -p $(LANES8_DIR)
-	sed 's/parameter int LANES = 16/parameter int LANES = 8/' rtl/rcmp.sv > $(LANES8_DIR)/rcmp.sv
-	grep -q 'LANES = 8' $(LANES8_DIR)/rcmp.sv
+	sed 's/parameter int LANES = 16/parameter int LANES = 8/' rtl/rcmp.sv > $@.new
+	grep -q 'LANES = 8' $@.new
+	mv $@.new $@
+
+sim-lanes8: $(LANES8_DIR)/rcmp.sv
 	$(VERILATOR_BENCH) --top-module rcmp_tb -GLANES=8 --Mdir $(LANES8_DIR)/obj -o lanes8 \
 	  $(LANES8_DIR)/rcmp.sv $(filter-out %/rtl/rcmp.sv,$(RTL_SIM)) $(BENCH_SIM) \
 	  > $(LANES8_DIR)/build.log 2>&1 || { tail -20 $(LANES8_DIR)/build.log; exit 1; }
@@ -66,6 +69,25 @@ xcheck:
 	$(FOUR_STATE_SIM) tests/xcheck_tb.sv $(RTL_SIM) > $(SIM_DIR)/xcheck/sim.log 2>&1 \
 	  || { tail -20 $(SIM_DIR)/xcheck/sim.log; exit 1; }
 	tail -1 $(SIM_DIR)/xcheck/sim.log | grep -qx "BENCH PASS"
+
+# Bench runs in the four-state simulator, each passing only with BENCH PASS
+# as its last line. SRAM_START=x leaves the SRAM models four-state too, where
+# a word never written reads X.
+BENCH_TOP   := $(shell $(PYTHON) -c 'import json, sys; print(json.load(open(sys.argv[1]))["bench"]["top"])' $(PROJECT_DIR)/design.json)
+BENCH_FILES := $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' $(PROJECT_DIR)/design.json)
+MACROS      := $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["macros"]))' $(PROJECT_DIR)/design.json)
+SRAM_START  ?= random
+FOUR_STATE_RUN = $(if $(filter x,$(SRAM_START)),$(FOUR_STATE_BENCH_X),$(FOUR_STATE_BENCH))
+FOUR_STATE_DIR = $(SIM_DIR)/four_state_$(SRAM_START)
+
+bench-four-state:
+	$(PYTHON) scripts/bench_runs.py --simulator "$(FOUR_STATE_RUN)" --out $(FOUR_STATE_DIR)/bench \
+	  --sources $(BENCH_FILES) $(RTL_SIM)
+
+bench-four-state-lanes8: $(LANES8_DIR)/rcmp.sv
+	$(PYTHON) scripts/bench_runs.py --simulator "$(FOUR_STATE_RUN) $(FOUR_STATE_LANES8)" --out $(FOUR_STATE_DIR)/lanes8 \
+	  --tests $(LANES8_RUNS) --seed 1 \
+	  --sources $(BENCH_FILES) $(LANES8_DIR)/rcmp.sv $(filter-out %/rtl/rcmp.sv,$(RTL_SIM))
 
 # ==============================================================================
 # Scan

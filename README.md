@@ -43,6 +43,7 @@ outline are frozen at commit ce74c83.
 | Scan: full scan, 16 chains, shift at 100 MHz | every chain flushes | 19,320 flops, no wrong or unknown bit | make scan-flush |
 | DRC, LVS, routing | clean | clean | sign-off drc, lvs, routing |
 | Testbench, 12 runs at 16 lanes, 9 at 8 lanes | pass | pass | sign-off bench, make sim-lanes8 |
+| The same runs in the four-state simulator, SRAM contents random at start | pass | 12 of 12 and 9 of 9 (runs/four_state_bench.rst) | make bench-four-state, bench-four-state-lanes8 |
 | Line and branch coverage | at least 90% | 100% and 100% | sign-off coverage |
 | Mutants | 85% of 30, 70% of 20 | 29 of 30, 20 of 20 | sign-off mutants |
 | Netlist against RTL | equal | synthesized netlist proved equal; routed netlist equal by sign-off | make equivalence-synth, sign-off equiv, rtl |
@@ -82,7 +83,7 @@ holds clock pins to 60 ps at TT.
 | `flow/` | floorplan, pins, power grid, scan, clock tree, regions and hand-off scripts |
 | `tools/` | the tool layer: synthesis script, routed-design repair, equivalence job and tool commands (see `tools/README.rst`) |
 | `signoff/` | sign-off configuration, locked limits, open items |
-| `scripts/` | own checks and reports: SLVT share, region utilization, floorplan targets, scan flush, clock report, bank latency, pin order, bump sources |
+| `scripts/` | own checks and reports: SLVT share, region utilization, floorplan targets, scan flush, bench runs, clock report, bank latency, pin order, bump sources |
 | `runs/` | run table, records, sign-off figures and the layout picture |
 
 ## Tools
@@ -97,5 +98,6 @@ OpenROAD, Verilator, KLayout and Python 3 with pytest.
     bash tests/run_ci.sh      # the test command: model, bench, coverage, mutants, 8 lanes, flow to GDS, own checks, routed timing
     make                      # synthesis to GDS, pictures, per-bank latency and the hand-off views in build/rcmp
     make signoff              # the whole sign-off run (about 50 minutes)
+    make bench-four-state     # the bench's runs in the four-state simulator (bench-four-state-lanes8 at 8 lanes)
 
 `build/` holds every result and is not committed. CI takes about 15 minutes.
