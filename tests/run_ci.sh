@@ -41,6 +41,7 @@ step "generated cases"       make --no-print-directory cases-check
 step "sign-off function"     signoff_step build/ci/function.log --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/function
 step "eight-lane simulation" make --no-print-directory sim-lanes8
 step "four-state reset"      make --no-print-directory xcheck
+step "four-state bench"      make --no-print-directory bench-four-state bench-four-state-lanes8
 
 # Implementation
 step "synthesis to GDS"      make --no-print-directory final def picture
