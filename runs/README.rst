@@ -27,3 +27,6 @@ From route_02 on, slack is sign-off's on the routed DEF. runs/signoff.csv
 holds the figures that the last whole run recorded. runs/layout.png is the
 routed layout drawn by ``make route-picture`` (flow/picture.tcl) and scaled
 to 800 pixels wide.
+
+runs/four_state_bench.rst records the testbench's runs in the four-state
+simulator.
