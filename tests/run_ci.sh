@@ -35,6 +35,11 @@ signoff_step() {
 
 mkdir -p build/ci
 
+# Netlists of this build
+# Both equivalence steps read the same synthesized netlist, so that the
+# routed netlist is proved equal to the RTL through it.
+netlists=(EQUIVALENCE_SYNTH="$PWD/build/rcmp/synth/rcmp.v" EQUIVALENCE_ROUTED="$PWD/build/rcmp/results/6_final.v")
+
 # Function
 step "reference model"       make --no-print-directory model-test
 step "generated cases"       make --no-print-directory cases-check
@@ -44,7 +49,8 @@ step "four-state reset"      make --no-print-directory xcheck
 
 # Implementation
 step "synthesis to GDS"      make --no-print-directory final def picture
-step "synthesis equivalence" make --no-print-directory equivalence-synth
+step "synthesis equivalence" make --no-print-directory equivalence-synth "${netlists[@]}"
+step "routed equivalence"    make --no-print-directory equivalence-routed "${netlists[@]}"
 step "early sign-off"        signoff_step build/ci/early.log --early build/rcmp/place/rcmp.def --out build/signoff/early
 step "floorplan targets"     make --no-print-directory checks
 step "routed cell shares"    make --no-print-directory routed-checks

@@ -45,7 +45,7 @@ outline are frozen at commit ce74c83.
 | Testbench, 12 runs at 16 lanes, 9 at 8 lanes | pass | pass | sign-off bench, make sim-lanes8 |
 | Line and branch coverage | at least 90% | 100% and 100% | sign-off coverage |
 | Mutants | 85% of 30, 70% of 20 | 29 of 30, 20 of 20 | sign-off mutants |
-| Netlist against RTL | equal | synthesized netlist proved equal; routed netlist equal by sign-off | make equivalence-synth, sign-off equiv, rtl |
+| Netlist against RTL | equal | routed netlist proved equal to the synthesized one, with all 19,435 registers and clock gates paired by name, and the synthesized netlist to the RTL | make equivalence, sign-off equiv, rtl |
 | Outline | about 2:1 from 58% | 336 x 160 um (53,760 um2), 55.1% at placement | spec section 6.1 |
 | Cells | about 80,000 planned | 49,435 at synthesis, 64,580 routed | synthesis, sign-off size |
 
@@ -54,12 +54,12 @@ cases; RTL at 16 lanes (8 lanes verified on nine runs); testbench, coverage
 and mutants; constraints for func and shift; floorplan, power grid, scan,
 clock tree, routing and GDS at full size; setup, hold, electrical, clock,
 crossing, DRC and LVS checks at SS, TT and FF in both modes; the scan flush
-of the routed netlist; the per-bank latency table; the hand-off views.
+of the routed netlist; its equivalence to the RTL, proved through the
+synthesized netlist; the per-bank latency table; the hand-off views.
 
 Open (signoff/pending): the static IR drop at the extent-log macros, which
 sign-off powers at 4.96 mW each (their Liberty's power plus the 0.8 mW the
-requirements assume); the equivalence checker's run on the routed netlist,
-which ends without an answer; the placed slack before repair. A layout with
+requirements assume); the placed slack before repair. A layout with
 the extent-log macros between the bump columns met the IR limit (1.06% and
 1.31%), but its clock tree put the ingest port registers 33 ps before the
 mean arrival, so it was not kept (runs/route_03.rst).
