@@ -121,12 +121,18 @@ class CompressedPage:
 
 
 def compress_page(words):
-    xored = xor_step(bit_planes(deltas(words)))
+    return compress_deltas(words[0], deltas(words))
+
+
+def compress_deltas(base, delta_words):
+    if len(delta_words) != WORDS_PER_PAGE or delta_words[0] != 0:
+        raise ValueError("a page holds 1024 deltas, the first one zero")
+    xored = xor_step(bit_planes(delta_words))
     header = header_bits(xored)
     zero_planes = sum(1 for plane in xored if plane == 0)
 
     # base, header, nonzero planes 31 down to 0
-    value = words[0] & WORD_MASK
+    value = base & WORD_MASK
     length = BASE_BITS
     for bit in header:
         value |= bit << length
@@ -139,7 +145,7 @@ def compress_page(words):
     lines = pack_lines(value, length)
     if len(lines) != line_count(zero_planes):
         raise AssertionError("line count does not follow from the zero planes")
-    return CompressedPage(words[0] & WORD_MASK, xored, header, zero_planes, length, lines)
+    return CompressedPage(base & WORD_MASK, xored, header, zero_planes, length, lines)
 
 
 # ----------------------------------------------------------------------------
@@ -167,6 +173,25 @@ class IngestPage:
         if not self.content_specified:
             raise ValueError("page has slices that were never written")
         return page_words([self.slices[s] for s in range(LINES_PER_PAGE)])
+
+    def stored_deltas(self):
+        # Word 0 of a line is taken against word 15 of the line accepted
+        # before it in the page, which differs from slice order after a
+        # repeated or reordered line. A slice keeps its last write.
+        if not self.content_specified:
+            raise ValueError("page has slices that were never written")
+        stored = {}
+        previous = None
+        for index, data in self.arrivals:
+            words = line_words(data)
+            first = 0 if previous is None else (words[0] - previous) & WORD_MASK
+            stored[index] = [first] + [(words[k] - words[k - 1]) & WORD_MASK for k in range(1, WORDS_PER_LINE)]
+            previous = words[WORDS_PER_LINE - 1]
+        return [d for s in range(LINES_PER_PAGE) for d in stored[s]]
+
+    def compressed(self):
+        # A page with every slice written starts with its line 0, whose word 0 is the base.
+        return compress_deltas(line_words(self.slices[0])[0], self.stored_deltas())
 
 
 def split_pages(lines):
@@ -230,7 +255,7 @@ def output_pages(ingest_pages, discard=()):
             if not page.truncated:
                 raise ValueError("only a page that ended before line 63 can be discarded")
             continue
-        compressed = compress_page(page.words()) if page.content_specified else None
+        compressed = page.compressed() if page.content_specified else None
         result.append(OutputPage(len(result), page.tag, page.error, compressed))
     return result
 

@@ -264,6 +264,37 @@ def test_split_swapped_lines():
     assert pages[0].words() == words
 
 
+def test_reordered_lines_take_arrival_deltas():
+    # Word 0 of each line is taken against word 15 of the line accepted before it.
+    generator = random.Random(11)
+    words = [generator.getrandbits(32) for _ in range(1024)]
+    pages = model.split_pages(ingest(4, words, list(range(41)) + [42, 41] + list(range(43, 64))))
+    assert pages[0].error and pages[0].content_specified
+    expected = model.deltas(words)
+    expected[16 * 42] = (words[16 * 42] - words[16 * 40 + 15]) & MASK
+    expected[16 * 41] = (words[16 * 41] - words[16 * 42 + 15]) & MASK
+    expected[16 * 43] = (words[16 * 43] - words[16 * 41 + 15]) & MASK
+    assert expected != model.deltas(words)
+    assert pages[0].stored_deltas() == expected
+    out = model.output_pages(pages)
+    assert out[0].compressed.lines == model.compress_deltas(words[0], expected).lines
+    decoded, _ = decode(out[0].compressed.egress())
+    assert decoded != words
+
+
+def test_repeated_line_takes_arrival_deltas():
+    generator = random.Random(12)
+    words = [generator.getrandbits(32) for _ in range(1024)]
+    lines = model.page_lines(words)
+    first = lines[20] ^ (0xFFFF << 480)
+    stream = ingest(4, words, list(range(21)) + [20] + list(range(21, 64)))
+    stream[20] = (20, 4, first)
+    page = model.split_pages(stream)[0]
+    expected = model.deltas(words)
+    expected[16 * 20] = (words[16 * 20] - model.line_words(first)[15]) & MASK
+    assert page.stored_deltas() == expected
+
+
 def test_split_tag_change():
     stream = ingest(7, constant(1), range(32)) + ingest(8, constant(2), range(32, 64)) + ingest(8, constant(3))
     pages = model.split_pages(stream)

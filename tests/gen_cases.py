@@ -136,25 +136,6 @@ def ingest(tag, words, order=range(64)):
     return [(s, tag, lines[s]) for s in order]
 
 
-def arrival_deltas(page):
-    # Deltas taken in arrival order, the last write of each slice kept
-    stored = {}
-    previous = None
-    for index, data in page.arrivals:
-        words = model.line_words(data)
-        line = []
-        for k, word in enumerate(words):
-            if k:
-                line.append((word - words[k - 1]) & MASK)
-            elif previous is None:
-                line.append(0)
-            else:
-                line.append((word - previous) & MASK)
-        stored[index] = line
-        previous = words[15]
-    return [d for s in range(64) for d in stored[s]]
-
-
 # ----------------------------------------------------------------------------
 # Vector files
 # ----------------------------------------------------------------------------
@@ -163,10 +144,6 @@ def write_case(name, stream, discard=()):
     pages = model.split_pages(stream)
     if not all(page.closed for page in pages):
         raise ValueError(name + ": stream ends inside a page")
-    for page in pages:
-        if page.error and page.content_specified:
-            if arrival_deltas(page) != model.deltas(page.words()):
-                raise ValueError(name + ": page content depends on line order")
     out = model.output_pages(pages, discard)
 
     directory = CASES / name
