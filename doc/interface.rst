@@ -25,7 +25,9 @@ never the formats below.
 ========
 
 The ports are listed in the following table. Every output is driven
-straight from a flip-flop.
+straight from a flip-flop, except ``ingest_ready``, which is its register
+ANDed with the synchronised main reset (section 3.2), so that no line is
+taken in the first cycle of a reset.
 
 ================  ===  =====  ====  =========  ==================================================
 Port              Dir  Width  Edge  Clock      Function
@@ -59,6 +61,14 @@ scan_out          out  16     S     both       scan chain outputs
 The scan ports are present in the RTL. Before scan insertion ``scan_in`` is
 not read and ``scan_out`` is driven low. ``scan_en`` drives the test enable
 of every clock gate from the RTL on.
+
+A line moves on ingest or egress in every cycle in which valid and ready
+are both high. Once ``egress_valid`` is high, ``egress_valid``,
+``egress_data`` and ``egress_last`` stay unchanged until the line is
+accepted, whatever ``egress_ready`` does, and only rst_n ends the offer.
+The block places no such rule on the ingest side. ``ingest_valid`` may fall
+before its line is accepted, and ``ingest_ready`` does not wait for
+``ingest_valid``.
 
 3. Clocks and resets
 ====================
@@ -98,8 +108,11 @@ low until the cycle after it is released):
 * The egress line count that forms descriptor offsets, the page sequence
   number, the status counters and the sticky status bits return to zero.
 * The main-domain configuration copy returns to its reset values and is
-  marked not received. ``ingest_ready`` stays low until the configuration
-  mirror has completed a transfer after the reset ends.
+  marked not received. ``ingest_ready`` stays low until the main domain has
+  taken a configuration transfer (section 4.4) after the reset ends.
+* The ring side keeps the status copy of the last transfer that it took,
+  with ``status_valid`` high, until the first status transfer after the
+  reset brings the cleared counters and flags.
 
 While the ring domain is in reset:
 
@@ -107,8 +120,11 @@ While the ring domain is in reset:
 * The staging and committed configuration registers return to their reset
   values (section 4.3). The configuration mirror then sends those values to
   the main domain, where they take effect as described in section 4.4.
-* The ring-side status copy is marked not valid until the status mirror has
-  completed a transfer after the reset ends.
+* The ring-side status copy is marked not valid until the ring side has
+  taken a status transfer after the reset ends.
+* The main domain keeps its configuration copy until the first
+  configuration transfer after the reset brings the reset values, and
+  ``ingest_ready`` does not fall.
 * After the reset ends, the node ignores every flit until the first flit
   with ``ring_in_start`` high.
 
@@ -119,7 +135,39 @@ returned to its reset values.
 The first cycle after either reset ends is an ordinary cycle. An ingest line
 offered in that cycle waits for ``ingest_ready`` as usual, and a ring flit
 received in the first ring_clk cycle after ring_rst_n is released is
-handled by the rule above.
+handled by the rule above. Transfers on the ports in the cycles before a
+synchronised reset acts are ordinary too, but a page that they belong to is
+lost if the reset acts before its descriptor is sent.
+
+3.3 Resets during mirror transfers
+----------------------------------
+
+Either reset may cut a transfer of either mirror (section 4.4) at any
+point. Each sender holds its data from the start of a transfer, loads none
+while it is in reset, and starts again only when its synchronised
+acknowledge is low. With both resets at least as long as their minimums, a
+receiver therefore takes only whole values that were sent, and no sender
+counts a transfer that its receiver did not take. The outcomes are given
+in the following table.
+
+==================================  ==============================================================
+Reset and transfer                  Outcome
+==================================  ==============================================================
+rst_n, configuration transfer       The main copy is cleared and marked not received. It takes
+                                    the next transfer, which may be the one that the reset cut,
+                                    and ``ingest_ready`` rises only after that.
+rst_n, status transfer              The ring side takes the cut transfer whole or keeps the one
+                                    before it. The first transfer started after the reset brings
+                                    the cleared values.
+ring_rst_n, configuration transfer  The main copy takes the cut transfer whole or keeps the one
+                                    before it. The first transfer after the reset brings the
+                                    reset values (base and log selector zero).
+ring_rst_n, status transfer         The ring-side copy is cleared, and ``status_valid`` stays low
+                                    until the ring side takes the next transfer.
+both resets                         As for each reset alone. ``ingest_ready`` stays low until
+                                    both resets have ended and a configuration transfer has been
+                                    taken.
+==================================  ==============================================================
 
 4. Register ring
 ================
@@ -166,29 +214,29 @@ until the first start. A packet that returns to the ring master with
 The registers are listed in the following table. Addresses not listed read
 as zero and ignore writes.
 
-=======  ===========  ======  ======  =========================================================
-Address  Name         Access  Reset   Contents
-=======  ===========  ======  ======  =========================================================
-0x00     BASE_LO      RW      0x0000  staging region base, bits 15:0
-0x01     BASE_HI      RW      0x0000  staging region base, bits 27:16 in bits 11:0
-0x02     LOG_SEL      RW      0x0000  staging extent-log index in bits 5:0
-0x03     COMMIT       W       -       any write copies the staging registers to the committed ones
-0x04     ACT_BASE_LO  R       0x0000  committed region base, bits 15:0
-0x05     ACT_BASE_HI  R       0x0000  committed region base, bits 27:16 in bits 11:0
-0x06     ACT_LOG_SEL  R       0x0000  committed extent-log index in bits 5:0
-0x10     STATUS       R       0x0000  flags (table below); snapshot
-0x11     PAGES_IN     R       0x0000  pages closed at ingest, bits 15:0; snapshot
-0x12     PAGES_IN_HI  R       0x0000  pages closed at ingest, bits 31:16
-0x13     PAGES_OUT    R       0x0000  descriptors sent, bits 15:0; snapshot
-0x14     PAGES_OUT_HI R       0x0000  descriptors sent, bits 31:16
-0x15     LINES_OUT    R       0x0000  egress lines accepted, bits 15:0; snapshot
-0x16     LINES_OUT_HI R       0x0000  egress lines accepted, bits 31:16
-0x17     DISCARDS     R       0x0000  pages discarded (section 6.3), modulo 2^16; snapshot
-0x18     LOG_OFF_LO   R       0x0000  record offset, bits 15:0; snapshot
-0x19     LOG_OFF_HI   R       0x0000  record offset, bits 27:16 in bits 11:0
-0x1A     LOG_TAG      R       0x0000  record page tag
-0x1B     LOG_INFO     R       0x0000  record index (5:0), zero planes (11:6), error (12)
-=======  ===========  ======  ======  =========================================================
+=======  ============  ======  ======  =========================================================
+Address  Name          Access  Reset   Contents
+=======  ============  ======  ======  =========================================================
+0x00     BASE_LO       RW      0x0000  staging region base, bits 15:0
+0x01     BASE_HI       RW      0x0000  staging region base, bits 27:16 in bits 11:0
+0x02     LOG_SEL       RW      0x0000  staging extent-log index in bits 5:0
+0x03     COMMIT        W       -       any write copies the staging registers to the committed ones
+0x04     ACT_BASE_LO   R       0x0000  committed region base, bits 15:0
+0x05     ACT_BASE_HI   R       0x0000  committed region base, bits 27:16 in bits 11:0
+0x06     ACT_LOG_SEL   R       0x0000  committed extent-log index in bits 5:0
+0x10     STATUS        R       0x0000  flags (table below); snapshot
+0x11     PAGES_IN      R       0x0000  pages closed at ingest, bits 15:0; snapshot
+0x12     PAGES_IN_HI   R       0x0000  pages closed at ingest, bits 31:16
+0x13     PAGES_OUT     R       0x0000  descriptors sent, bits 15:0; snapshot
+0x14     PAGES_OUT_HI  R       0x0000  descriptors sent, bits 31:16
+0x15     LINES_OUT     R       0x0000  egress lines accepted, bits 15:0; snapshot
+0x16     LINES_OUT_HI  R       0x0000  egress lines accepted, bits 31:16
+0x17     DISCARDS      R       0x0000  pages discarded (section 6.3), modulo 2^16; snapshot
+0x18     LOG_OFF_LO    R       0x0000  record offset, bits 15:0; snapshot
+0x19     LOG_OFF_HI    R       0x0000  record offset, bits 27:16 in bits 11:0
+0x1A     LOG_TAG       R       0x0000  record page tag
+0x1B     LOG_INFO      R       0x0000  record index (5:0), zero planes (11:6), error (12)
+=======  ============  ======  ======  =========================================================
 
 Bits not named read as zero and ignore writes. Reserved bits of a staging
 register are not stored.
@@ -227,9 +275,16 @@ transfer as soon as the previous one has completed and its synchronised
 acknowledge is low, also after its own reset. A copy is therefore renewed
 about every 40 ns, and a value that crosses is always taken whole.
 
-The main-domain configuration copy takes a new value at the end of each
-transfer. Because transfers repeat, a commit of the same value twice is not
-seen as an event.
+A receiver takes a transfer in the cycle in which it sees the synchronised
+request and raises its acknowledge, and this is what the document means by
+a transfer being taken. The main-domain configuration copy therefore takes
+a new value once per transfer. Because transfers repeat, a commit of the
+same value twice is not seen as an event.
+
+A commit and the start of a configuration transfer can fall on one ring_clk
+edge, and the order is free. That transfer carries the committed values
+from before the edge and the next transfer the new ones, so a commit
+reaches the main domain within two transfers (about 80 ns).
 
 4.5 Status reads and snapshots
 ------------------------------
@@ -248,7 +303,20 @@ actually read (LOG_INFO bits 5:0). After a change of LOG_SEL, software
 repeats the read of the record until that index matches the selected one.
 
 Every read answer carries ``status_valid`` in its header. It is low from a
-ring reset until the first complete status transfer after it.
+ring reset until the ring side takes the first status transfer after it.
+
+A node executes one packet at a time, in the order in which the packets
+arrive, so two ring requests never meet at a register. A read returns the
+value written by every write executed before it, and a read of
+ACT_BASE_LO, ACT_BASE_HI or ACT_LOG_SEL after a COMMIT returns the
+committed values. Only an executed read takes a snapshot. A write to a
+snapshot address is ignored like every write to a status register and
+leaves the snapshot as it stands, and so does a packet for another node or
+an answered one.
+
+A snapshot can fall on the ring_clk edge on which the status copy takes a
+new transfer, and the order is free. The snapshot holds the copy from
+before that edge, so it always holds one whole transfer.
 
 5. Descriptor and extent log
 ============================
@@ -281,6 +349,9 @@ lines of every earlier page since rst_n, modulo 2^28. The base is sampled
 from the main-domain configuration copy when the page's record is formed,
 after its header is complete. A commit never restarts the line count, and a
 ring reset alone returns the base to zero for the pages formed after it.
+A record takes the base that the main-domain copy holds in the cycle
+before the record forms. That base comes from one transfer, so no page
+takes half of a base. A commit and a page's record meet in no fixed order.
 Pages whose records are formed while a new base crosses the mirror may take
 either the old or the new base, and once a page has taken the new base
 every later page takes it too.
@@ -295,8 +366,14 @@ of the descriptor, the record write of a newly completed header, and the
 read for the ring. They are served in that order. The record write waits in
 a holding register until a cycle without a close read, and a close read
 whose index equals that of the held record takes the held record. A ring
-read waits for a cycle with neither. A record that has not been written
-since rst_n reads as an unspecified value.
+read waits for a cycle with neither. Records form at least 64 cycles apart,
+one for each page that the encoder reads. A burst of close reads lasts no
+longer than the pages whose last lines can wait between the encoder and
+the port (in the line buffers, the egress FIFO, its head entries and the
+output register), far fewer than 64. The held record is therefore always
+written before the next one forms, and a ring read returns the record last
+written at the selected index. A record that has not been written since
+rst_n reads as an unspecified value.
 
 6. Page format
 ==============
@@ -351,7 +428,9 @@ When a page ends early and the store has no free slot for the next page,
 the truncated page is discarded: the new page takes its slot and its
 sequence number, no egress line or descriptor is sent for the truncated
 page, the DISCARDS count rises by one and the sticky discard bit is set. A
-page that ends with its line 63 is never discarded.
+discarded page counts only there. It does not count in PAGES_IN and does
+not set the line_error bit, although it ended early. A page that ends with
+its line 63 is never discarded.
 
 7. Throughput and ordering
 ==========================
@@ -362,3 +441,82 @@ the block accepts one ingest line per cycle at ``LANES`` = 16 (one every two
 cycles at 8), indefinitely and also after the store has been filled by a
 disturbance. A page with no zero plane takes 65 egress lines, so a stream
 of them runs at 64/65 of a line per cycle.
+
+Ingest and the encoder share both halves of the plane store. Ingest has
+priority, so a read that would reach a half in the same cycle as a write is
+held back and issued later. Reads therefore never hold up ingest, and
+neither side changes the data of the other. A slot passes to the next page
+only when that page's first write cannot reach the banks before the last
+read of the page that held the slot. The encoder starts a page in a
+line-buffer pair only when the page still in that pair can finish its reads
+whatever ``egress_ready`` does, so no plane is overwritten before it has
+left.
+
+The egress output register takes a line from one of two head entries on
+each edge on which a line is accepted, while the other entry, or the one
+taken on the edge before, is refilled from the FIFO. Every line leaves
+exactly once and in order for any pattern of ``egress_ready``, and one line
+leaves per cycle while ``egress_ready`` stays high.
+
+8. Meeting points
+=================
+
+The places where two requests can meet on one address or resource are
+listed in the following table, with the outcome, the section that gives it
+and the testbench runs (``+test=NAME``) that cover it. "Order free" means
+that either request may be served first and that both outcomes are
+correct. Runs named as 8 lanes are those of ``make sim-lanes8``. The run
+close_bypass repeats the close-read bursts of oneline_burst alone and is
+not in the sign-off run list.
+
+===  ===================================  ===============================================  =======  ===================================
+No.  Requests that meet                   Outcome                                          Section  Bench run
+===  ===================================  ===============================================  =======  ===================================
+M1   ingest write and encoder read at     write first, read held back, ingest never        7        workload, recovery, backpressure,
+     one plane-store half in one cycle    waits for reads                                           also at 8 lanes
+M2   last reads of a page and first       slot passed on only when the first write         7        recovery, oneline_burst
+     writes of the next page in one slot  reaches the banks after the last read
+M3   encoder writes and repacker reads    encoder waits until the reads left in the pair   7        onezero_guard, backpressure
+     at one line-buffer pair              finish whatever egress_ready does
+M4   close read, record write and ring    close read, then held record write, then ring    5.3      oneline_burst, ring
+     read at the extent log               read; a close read of the held index takes the
+                                          held record
+M5   two ring packets at one node         executed one at a time in arrival order; a       4.1,     ring
+                                          header ends an incomplete packet                 4.5
+M6   ring write to a snapshot address     write ignored, snapshot unchanged                4.5      none
+M7   snapshot and a status transfer on    order free; the snapshot holds one whole         4.5      ring, not aimed at that edge
+     one ring_clk edge                    transfer, old or new
+M8   COMMIT and the start of a            order free; new values reach the main domain     4.4      ring
+     configuration transfer               within two transfers
+M9   LOG_SEL commit and a record read     order free; old record until LOG_INFO shows      4.5      ring
+                                          the selected index
+M10  base commit and a page's record      order free between old and new base; never       5.2      ring, reset_ring, reset_min
+                                          half a base; once taken, kept by later pages
+M11  egress_ready and a head-entry        every line once and in order; offer held until   2, 7     backpressure, scheduler,
+     refill on one clk edge               accepted; a line per cycle while ready is high            onezero_guard, workload
+M12  truncated page and the next page's   truncated page discarded, counted only in        6.3      discard, without PAGES_IN
+     first line at one slot, store full   DISCARDS and the discard bit                              and line_error
+M13  rst_n and a transfer of either       main copy cleared, ingest closed until the       3.3      reset_min, reset_main
+     mirror                               next configuration transfer; ring side keeps
+                                          a whole status value
+M14  ring_rst_n and a transfer of either  ring-side copy cleared, status_valid low until   3.3      reset_min, reset_ring
+     mirror                               the next transfer; main copy keeps a whole
+                                          value, then takes the reset values
+M15  both resets and the mirrors          as each alone; ingest closed until both have     3.3      reset_min, reset_main
+                                          ended and a configuration transfer is taken
+M16  rst_n and port transfers             no transfer while in reset; egress offer         3.2      reset_main, scheduler
+                                          withdrawn also with egress_ready low; first
+                                          cycle after the reset ordinary
+M17  ring_rst_n and a packet in flight    flits dropped, then ignored until a start;       3.2      reset_ring
+                                          first cycle after the reset ordinary
+===  ===================================  ===============================================  =======  ===================================
+
+No run covers M6: the ring run writes to every status address but then
+reads only snapshot words, which take a new snapshot. The testbench
+compares every accepted egress line and so finds a line that changed before
+it was accepted, but it does not check directly that an offer stays
+unchanged while ``egress_ready`` is low (M11). The discard run checks
+DISCARDS, the discard bit, the egress lines and the descriptors but not
+PAGES_IN or the line_error bit after a discard (M12). M7 is met only where
+the random ring_clk phase of the ring run happens to put a snapshot on a
+capture edge.
