@@ -12,9 +12,12 @@ rcmp design review
 
 The plan was reviewed before design work by working concrete cases through
 it: ordinary operation, limits and errors, and the area, timing and power
-budgets. A second review of the plan added the cases R1 to R5. Each finding
-below changed the plan, and each names the testbench run (``+test=NAME``)
-or implementation run that covers it. Runs are listed in section 2.
+budgets. A second review of the plan added the cases R1 to R5, and a
+read-through of the interface at every place where two requests meet added
+I1 to I4. Each finding below changed the plan, or for I1 to I4 the
+interface or the reference model, and each names the testbench run
+(``+test=NAME``) or implementation run that covers it, or says that none
+does. Runs are listed in section 2.
 
 1.1 Ordinary operation
 ----------------------
@@ -81,12 +84,12 @@ B2   egress_ready at 433 ps input delay fails by about      high      SLVT on th
                                                                       the east edge, its gate copies at leaf level.
                                                                       A first routed trial missed by 36 ps with the read pointer
                                                                       behind the gate (route_01).
-B3   One source point per bump reads 2.6 to 3.2% static    high      Bump pads of 16 um given as sets of source points on the     sign-off ir on the placed and
+B3   One source point per bump reads 2.6 to 3.2% static     high      Bump pads of 16 um given as sets of source points on the     sign-off ir on the placed and
      drop.                                                            M9 straps, four 1.8 um M9 straps under each bump (the deck   routed design
                                                                       allows M9 no wider than 2 um).
-B4   The east region fills 74% before growth in a          medium    Bank rows end at x 212 um, outline sized so the west and     region-utilization script
+B4   The east region fills 74% before growth in a           medium    Bank rows end at x 212 um, outline sized so the west and     region-utilization script
      44,000 um2 outline.                                              east regions stay below 60% after growth.                    in CI
-B5   6 um bank pin channels get no taps, so registers      minor     Placement blockage over the pin channels, bank registers in  sign-off early tap rule on
+B5   6 um bank pin channels get no taps, so registers       minor     Placement blockage over the pin channels, bank registers in  sign-off early tap rule on
      placed there break the tap rule.                                 the spine.                                                   the placed design
 ===  =====================================================  ========  ===========================================================  ==========================
 
@@ -110,9 +113,31 @@ R3   A ring read of a newly selected record returns the     medium    The index 
 R4   A ring reset in mid-packet leaves the other nodes      high      Start-of-packet bit on the ring ports. A start ends an       reset_ring, ring
      decoding data flits as headers.                                  incomplete packet, and a node ignores flits after reset
                                                                       until the first start.
-R5   The effect of a base commit on the running offset     medium    Offset is the base sampled when the record is formed plus    ring, reset_ring
+R5   The effect of a base commit on the running offset      medium    Offset is the base sampled when the record is formed plus    ring, reset_ring
      is undefined.                                                    the egress lines of all earlier pages since rst_n, modulo
                                                                       2^28. A commit never restarts the count.
+===  =====================================================  ========  ===========================================================  ==========================
+
+1.5 Interface read-through
+--------------------------
+
+The cases of the interface read-through are listed in the following table.
+
+===  =====================================================  ========  ===========================================================  ==========================
+No.  Failing case                                           Severity  Fix                                                          Covered by
+===  =====================================================  ========  ===========================================================  ==========================
+I1   A truncated page is discarded with a full store. The   minor     The interface states that a discarded page counts only in    none: discard reads
+     interface did not say whether it counts in PAGES_IN              DISCARDS and the discard bit, as the RTL does.               neither after a discard
+     or sets line_error, so no run could check either.
+I2   The interface drove every output straight from a       minor     The interface states the gate. The 300 ps output budget of   sign-off slack on the
+     flop, but ingest_ready is its register ANDed with                ingest_ready holds with it.                                  ingest ports (route_03)
+     the synchronised reset.
+I3   A ring write to a snapshot address: the interface      minor     Only an executed read takes a snapshot. A write to a         none
+     did not say whether it takes a snapshot.                         snapshot address is ignored.
+I4   After a swapped or repeated line the model took the    medium    The model takes word-0 deltas in arrival order, as the       model tests only; no case
+     delta of word 0 in slice order, the interface and                interface and RTL do. The cases are unchanged, since the     holds an order-dependent
+     RTL against the line accepted before. The generator              generator had kept every case where the two agree.           page
+     refused such pages, so no case checks the rule.
 ===  =====================================================  ========  ===========================================================  ==========================
 
 2. Runs that cover the findings
