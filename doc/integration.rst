@@ -1,95 +1,283 @@
 ..
    ==========================================================================
-   integration.rst : notes for integrating rcmp into the expander
+   integration.rst : datasheet for integrating rcmp into the expander
    ==========================================================================
 
 =========================
 rcmp integration notes
 =========================
 
-1. Views
-========
+1. Design
+=========
 
-The block is handed over as the views in the following table. ``make
-handoff`` builds them from the repository into ``build/rcmp/handoff``,
-with a manifest of their sizes and the commit; none is kept in the
-repository.
+rcmp is the page recompressor of one memory channel, and the expander
+carries eight copies of it. Each copy is one flat ASAP7 block with 38 SRAM
+macros, clocked at 1.5 GHz. Pages enter on the west edge as 512-bit lines,
+compressed lines and page descriptors leave on the east edge, and a 16-bit
+register ring enters on the north edge. Signals route on M1 to M7, and M8
+and M9 carry power only. The die outline and the pin shapes are given by
+the abstract LEF of the hand-off. The ports, registers, formats and reset
+behaviour are specified in the rcmp interface document, and the
+implementation in the rcmp specification.
 
-====================  =========================================================
-File                  Contents
-====================  =========================================================
-rcmp.gds              layout, after the GDS merge
-rcmp.lef              abstract of the routed block
-rcmp.v                routed netlist without physical-only cells
-rcmp.spef             parasitics from the flow's extraction
-rcmp_SS.lib           timing view at SS, written in a session of its own
-rcmp_TT.lib           timing view at TT
-rcmp_FF.lib           timing view at FF
-rcmp_func.sdc         constraints of the functional mode
-rcmp_shift.sdc        constraints of the scan shift mode
-pin_order.txt         every signal pin with its edge, layer and position
-bank_latency.rst      write and read cycles and worst slack of each bank
-chains.txt            scan chains, flop by flop, with their inversions
-====================  =========================================================
+The register ring passes through the copies in turn. ``ring_out`` of one
+copy drives ``ring_in`` of the next, every node adds one ring_clk cycle,
+and a packet reaches the copy that it addresses when its hop field equals
+the number of nodes ahead of that copy on the ring (interface, section
+4.1).
 
-The SDC files source the sign-off command's helper for the port budgets,
-which counts them from the mean clock arrival at the registers. The SRAM
-timing in every Liberty view is the typical-only model's, with a 10%
-derate.
+2. Hand-off views
+=================
 
-2. Pin order
+``make handoff`` builds the views of the following table from the
+repository into ``build/rcmp/handoff``, together with a MANIFEST that lists
+every file with its size and the commit that it was built from. None of
+them is kept in the repository.
+
+=========================  =====================  =================================================
+View                       Corners and modes      Use
+=========================  =====================  =================================================
+GDS                        none                   layout with the standard cells and macros merged
+abstract LEF               none                   outline, pins and blockages for the top floorplan
+Verilog netlist            none                   routed netlist, once with and once without the
+                                                  physical-only cells (fill, taps, decaps)
+SPEF                       slow and fast          parasitics of the routed block
+Liberty timing model       SS and FF, func        block timing for the top's timing analysis
+SDC                        func and shift         the block's constraints, every value a number
+pin order table            none                   every signal pin with edge, order, layer and
+                                                  position (section 6)
+per-bank latency table     SS and FF              write and read cycles and worst slacks of all
+                                                  32 banks
+scan chain file            none                   order and inversion of every scan chain
+                                                  (section 8)
+=========================  =====================  =================================================
+
+The netlist without physical-only cells serves simulation and timing, and
+the one with them serves a top-level LVS. The SDC files source no script
+and read no variable of the flow, so a top-level tool reads them as they
+are. The Liberty models cover the func mode only, and shift-mode timing at
+the top is taken from the netlist, the SPEF and the shift SDC.
+
+The SRAM arcs inside both Liberty models come from typical-only macro
+models, which every corner reads, with a 10% derate on their delays. All
+timing that passes through a macro is therefore an estimate (section 10).
+
+The corners are listed in the following table.
+
+======  =======  ===========  ==========  =============================================
+Corner  Supply   Temperature  Parasitics  Derate
+======  =======  ===========  ==========  =============================================
+SS      0.63 V   100 C        slow        5% on cells and wires, 10% on the SRAM macros
+FF      0.77 V   0 C          fast        5% on cells and wires, 10% on the SRAM macros
+======  =======  ===========  ==========  =============================================
+
+3. Clocks
+=========
+
+The block has two clocks, which are asynchronous to each other. They are
+listed in the following table.
+
+==========  =====  ===================  ============  ============================================
+Clock       Edge   Period func          Period shift  Use
+==========  =====  ===================  ============  ============================================
+clk         S      667 ps (1.5 GHz)     10 ns         ingest, egress, descriptor, chains 0 to 14
+ring_clk    N      5 ns (200 MHz)       10 ns         register ring, scan chain 15
+==========  =====  ===================  ============  ============================================
+
+Setup uncertainty is 20 ps and hold uncertainty 8 ps on both clocks in both
+modes. The two domains exchange data only through the two mirrors of the
+interface document (section 4.4), whose crossings are bounded inside the
+block. The top needs no timing relation between clk and ring_clk. In shift
+mode both clocks run at 10 ns with scan_en high.
+
+4. Resets
+=========
+
+Both resets are active low and may be asserted at any time without regard
+to either clock. Each is synchronised by two flops in its own domain and
+acts within three cycles of its own clock. The minimum lengths and what
+each reset does alone are given in the following table, which summarises
+the interface document (sections 3.2 and 3.3).
+
+==========  ==================  ==============================  ================================================
+Reset       Minimum length      Clocks that must run            What it does alone
+==========  ==================  ==============================  ================================================
+rst_n       64 clk cycles       clk, and ring_clk while         empties the block, loses pages in flight, clears
+            (43 ns)             ring_rst_n is high              counters and sticky bits, and closes ingest
+                                                                until a configuration transfer after it
+ring_rst_n  16 ring_clk cycles  ring_clk, and clk while rst_n   returns the configuration to zero, drops flits
+            (80 ns)             is high                         until the next packet start, and marks status
+                                                                reads not valid until a status transfer
+==========  ==================  ==============================  ================================================
+
+A ring reset alone does not stop ingest or egress. The pages formed after
+it take the reset configuration (region base zero) once it has crossed to
+the main domain. After both resets, or after rst_n alone, the block takes
+no ingest line until the configuration mirror has delivered its first
+transfer, which takes up to about 40 ns after the later of the two resets
+has ended. The minimum lengths cover a full round trip of either mirror,
+and the interface specifies the block only for resets at least that long.
+
+5. Port budgets
+===============
+
+The port budgets are those of the specification and of the sign-off
+configuration. They are counted from the mean clock arrival at the block's
+registers on the port's clock, which is the clk registers for every clk
+port. Every input is driven by BUFx4_ASAP7_75t_R and every output drives
+4 fF. The budgets are given in the following table, as the delay outside
+the block.
+
+==========  ==============================  ==========  ======  ========  ========  ==================
+Interface   Ports                           Clock       Mode    Input     Output    Left inside
+==========  ==============================  ==========  ======  ========  ========  ==================
+ingest      ``ingest_*``                    clk         func    300 ps    300 ps    367 ps
+egress      ``egress_*``                    clk         func    433 ps    433 ps    234 ps
+descriptor  ``desc_*``                      clk         func              270 ps    397 ps
+ring        ``ring_in_*``, ``ring_out_*``   ring_clk    func    2.5 ns    2.5 ns    2.5 ns
+scan        ``scan_in``, ``scan_out``       clk (0-14)  func    30%       30%       70% of the period
+                                            ring_clk
+                                            (15)
+every port  all                             both        shift   3 ns      3 ns      7 ns of 10 ns
+==========  ==============================  ==========  ======  ========  ========  ==================
+
+An input delay of 300 ps means that the signal reaches the pin at most
+300 ps after the clock edge reaches the block's clk registers on average.
+The clk tree inside the block is part of that reference, and its mean
+insertion delay is given in section 9. ``egress_ready`` arrives late from
+the DRAM write scheduler and drives only the enable of the egress output
+register's clock gate. Its 433 ps budget leaves about 90 ps for the ready
+net inside the block (specification, section 8.1), so the block has no
+margin to give the top on that pin. ``ingest_ready`` is its register ANDed
+with the synchronised reset (interface, section 2), and every other output
+comes straight from a flop.
+
+6. Pin order
 ============
 
-2.1 West edge
--------------
+The pin order of the routed block is written to the hand-off's pin order
+table by ``scripts/pin_order.py``, which reads the routed DEF, lists every
+signal pin with its edge, order, direction, layer and position, and fails
+if a pin leaves its planned edge, its bus order or its place between its
+neighbours. Pins on the west and east edges are on M4 and pins on the north
+and south edges on M5, five tracks (0.24 um) apart. The edges are listed in
+the following table, each from its south or west end.
 
-Ingest pins run up the west edge. ``ingest_data`` word 0 (bits 31:0) is at
-the south end and word 15 at the north end, each word in bit order from
-south to north. ``ingest_valid``, ``ingest_ready``, ``ingest_line`` and
-``ingest_tag`` lie between words 7 and 8. The upstream block should keep
-the same word order to avoid a crossing of 512 wires.
+=====  ===================================================================================
+Edge   Pins in order
+=====  ===================================================================================
+west   ``ingest_data`` bits 0 to 255 (words 0 to 7), ``ingest_valid``, ``ingest_ready``,
+       ``ingest_line`` bits 0 to 5, ``ingest_tag`` bits 0 to 15, ``ingest_data`` bits 256
+       to 511 (words 8 to 15), centred on the edge
+east   ``desc_valid``, ``desc_data`` bits 0 to 63, ``egress_data`` bits 0 to 255,
+       ``egress_valid``, ``egress_ready``, ``egress_last``, ``egress_data`` bits 256 to 511,
+       ending 4 um below the north-east corner
+north  ``ring_clk``, ``ring_rst_n``, ``ring_in_valid``, ``ring_in_start``, ``ring_in_data``
+       bits 0 to 15, ``ring_out_valid``, ``ring_out_start``, ``ring_out_data`` bits 0 to 15,
+       centred 60 um west of the east edge, over the east region
+south  ``scan_in`` bits 0 to 15, ``scan_en``, ``rst_n``, ``clk``, ``scan_out`` bits 0 to 15,
+       with ``clk`` at the middle of the edge
+=====  ===================================================================================
 
-2.2 East edge
--------------
+The block upstream of ingest should keep the same word order, so that the
+512 data wires do not cross. ``egress_ready`` sits between the two halves
+of the egress data, so that its net reaches both halves of the output
+register equally.
 
-Egress pins run up the east edge in bit order, ``egress_data`` bit 0 at the
-south end. ``egress_valid``, ``egress_ready`` and ``egress_last`` lie
-between bits 255 and 256, so that the late ready reaches both halves of the
-output register equally. The descriptor pins (``desc_valid``, then
-``desc_data`` bits 0 to 63 going north) lie south of egress bit 0.
-
-2.3 North and south edges
--------------------------
-
-The ring pins, ``ring_clk`` and ``ring_rst_n`` lie on the north edge over
-the east region. ``clk``, ``rst_n``, ``scan_en``, ``scan_in`` and
-``scan_out`` lie on the south edge near its middle.
-
-3. Clocks and resets
-====================
-
-clk and ring_clk are asynchronous. Both resets may be asserted at any time
-without regard to either clock, and must be held for at least 64 clk cycles
-(rst_n) and 16 ring_clk cycles (ring_rst_n) with the clock of their domain
-running. After rst_n the block takes no ingest line until the configuration
-mirror has delivered its first transfer, about 40 ns after both resets have
-ended.
-
-4. Power
+7. Power
 ========
 
-The block expects one VDD and one VSS bump every 40 um along its M9 straps,
-VDD and VSS columns 20 um apart, with a 16 um landing pad on each. The
-static drop limit of 2% per rail is for the block alone. A top level that
-adds its own drop must share that limit out between the levels.
+The block has one supply, VDD, and one ground, VSS, at 0.7 V nominal. The
+grid has M1 and M2 rails, M5 straps every 4.32 um, M6 and M7 straps every
+10.8 um, M8 straps of 1.6 um every 8 um, and M9 straps under the bump
+columns. The plane-store banks have denser M5 to M7 straps of their own,
+and the extent-log macros denser M5 and M6 straps.
 
-5. Scan
+Power enters from the expander's bump array. The block expects a bump
+column every 20 um, VDD and VSS in turn, with the VDD columns at
+x = 20 + 40k um and the VSS columns at x = 40 + 40k um from the die's west
+edge, so that each rail has a bump every 40 um across the die. The bump
+rows are 40 um apart and centred on the die's height, and every 16 um
+landing pad lies at least 4 um inside the die. Each column stands on four
+M9 straps of 1.8 um at a 4 um pitch, because the deck allows M9 no wider
+than 2 um.
+
+Sign-off feeds each landing pad at three points along each of the four
+straps under it. ``scripts/bump_sources.py`` computes these points from the
+M9 straps of the routed DEF, and they stand in ``signoff/rcmp.toml`` under
+``[power].sources``. The M9 straps are placed for this bump pattern by
+``flow/pdn.tcl``, so a top level with another bump pitch or offset needs
+the straps, the source points and the drop analysis done again.
+
+The static drop limit is 2% per rail (14 mV), for the block alone. A top
+level that adds its own drop must share the limit out between the levels,
+because their drops add. The power and drop of the current layout are given
+in section 9.
+
+8. Scan
 =======
 
-Sixteen chains run from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 14
-are on clk and chain 15 on ring_clk, so both clocks must pulse in shift
-mode. The ASAP7 scan flop has an inverting output, so a chain inverts the
-bits that pass an odd number of inverting stages. The order and the
-inversion of every chain are written by the flow to
-``build/rcmp/scan/chains.txt``. The state after a shift is undefined until
-both resets have been applied.
+The block has 16 scan chains, from ``scan_in[i]`` to ``scan_out[i]``.
+Chains 0 to 14 hold the clk flops and chain 15 the ring_clk flops, so no
+chain crosses a clock and both clocks must pulse in shift mode. Every flop
+is a scan flop, including the synchronisers, and scan_en drives the test
+enable of every clock gate. The ASAP7 scan flop has an inverting output,
+so a chain inverts its data when it passes an odd number of inverting
+stages. The scan chain file of the hand-off gives every chain's clock,
+length and inversion, and every flop with its position and inversion from
+``scan_in`` to ``scan_out``. The chain lengths of the current layout are
+given in section 9. The state after a shift is undefined until both resets
+have been applied.
+
+9. Figures of the current layout
+================================
+
+The figures that depend on the final layout are given in the following
+table. Unless a row names another source, they come from the whole sign-off
+run on the layout of commit cac69f4 (run records route_03 and
+signoff_route_03 in ``runs/``, recorded figures in ``runs/signoff.csv``).
+A new layout replaces this table as a whole, from its own sign-off run,
+``make clock-report``, ``make bank-latency`` and the scan chain file.
+
+===================================  ========================================================  ======================
+Figure                               Value                                                     Source
+===================================  ========================================================  ======================
+power, TT, testbench workload        263.6 mW, SRAMs from their models                         sign-off power
+static drop, VDD                     34.2 mV (4.89%) at the extent-log macros, 12.3 mV         sign-off ir
+                                     (1.76%) at every other pin
+static drop, VSS                     16.9 mV (2.41%) at the extent-log macros, 7.7 mV          sign-off ir
+                                     (1.1%) at every other pin
+setup slack, SS, func and shift      +23.6 ps                                                  sign-off slack
+hold slack, FF, func and shift       +7.4 ps                                                   sign-off slack
+clk mean insertion and skew          322 ps and 49.0 ps at SS, 194 ps and 29.8 ps at FF        ``make clock-report``
+port registers from the clk mean     within 30 ps, worst -29.0 ps at SS                        ``make clock-report``
+bank latency                         6 write and 7 read cycles in all 32 banks                 ``make bank-latency``
+bank slack                           setup +91.4 to +198.8 ps at SS, hold at least +17.7 ps    ``make bank-latency``
+                                     at FF
+scan chains 0, 3, 7 and 11           1,255 flops each, clk                                     scan chain file
+scan chains 1, 2, 4 to 6, 8 to 10,   1,256 flops each, clk                                     scan chain file
+12 to 14
+scan chain 15                        484 flops, ring_clk                                       scan chain file
+scan flops in all                    19,320, every chain flushed without a wrong or unknown    ``make scan-flush``
+                                     bit
+===================================  ========================================================  ======================
+
+The chain lengths follow from the flop count of the frozen RTL, whose clk
+flops are split evenly over chains 0 to 14, so they are the same on every
+layout of it.
+They were read from the scan chain file of the latest flow run of the
+frozen RTL. The static drop at the two extent-log macros is over the 2%
+limit, so the block is not signed off. That miss stands in the sign-off
+pending list with its cause.
+
+10. Estimates
+=============
+
+The SRAM macros have typical-only timing and power models. Every corner
+reads the typical timing with a 10% derate, so every slack through a macro,
+the per-bank slacks and the SRAM arcs of the Liberty models are estimates.
+The macro power is that of the models, and sign-off adds the requirement's
+power per macro at full rate (1.5 mW per 256x32, 4 mW per 64x256 and
+0.8 mW per 64x28), so the power and the static drop of section 9 are
+estimates too. The extent-log macros carry 4.96 mW each in that analysis,
+which sets their drop.
