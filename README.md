@@ -43,9 +43,10 @@ outline are frozen at commit ce74c83.
 | Scan: full scan, 16 chains, shift at 100 MHz | every chain flushes | 19,320 flops, no wrong or unknown bit | make scan-flush |
 | DRC, LVS, routing | clean | clean | sign-off drc, lvs, routing |
 | Testbench, 12 runs at 16 lanes, 9 at 8 lanes | pass | pass | sign-off bench, make sim-lanes8 |
+| The same runs in the four-state simulator, SRAM contents random at start | pass | 12 of 12 and 9 of 9 (runs/four_state_bench.rst) | make bench-four-state, bench-four-state-lanes8 |
 | Line and branch coverage | at least 90% | 100% and 100% | sign-off coverage |
 | Mutants | 85% of 30, 70% of 20 | 29 of 30, 20 of 20 | sign-off mutants |
-| Netlist against RTL | equal | synthesized netlist proved equal; routed netlist equal by sign-off | make equivalence-synth, sign-off equiv, rtl |
+| Netlist against RTL | equal | routed netlist proved equal to the synthesized one, with all 19,435 registers and clock gates paired by name, and the synthesized netlist to the RTL | make equivalence, sign-off equiv, rtl |
 | Outline | about 2:1 from 58% | 336 x 160 um (53,760 um2), 55.1% at placement | spec section 6.1 |
 | Cells | about 80,000 planned | 49,435 at synthesis, 64,580 routed | synthesis, sign-off size |
 
@@ -54,12 +55,12 @@ cases; RTL at 16 lanes (8 lanes verified on nine runs); testbench, coverage
 and mutants; constraints for func and shift; floorplan, power grid, scan,
 clock tree, routing and GDS at full size; setup, hold, electrical, clock,
 crossing, DRC and LVS checks at SS, TT and FF in both modes; the scan flush
-of the routed netlist; the per-bank latency table; the hand-off views.
+of the routed netlist; its equivalence to the RTL, proved through the
+synthesized netlist; the per-bank latency table; the hand-off views.
 
 Open (signoff/pending): the static IR drop at the extent-log macros, which
 sign-off powers at 4.96 mW each (their Liberty's power plus the 0.8 mW the
-requirements assume); the equivalence checker's run on the routed netlist,
-which ends without an answer; the placed slack before repair. A layout with
+requirements assume); the placed slack before repair. A layout with
 the extent-log macros between the bump columns met the IR limit (1.06% and
 1.31%), but its clock tree put the ingest port registers 33 ps before the
 mean arrival, so it was not kept (runs/route_03.rst).
@@ -82,7 +83,7 @@ holds clock pins to 60 ps at TT.
 | `flow/` | floorplan, pins, power grid, scan, clock tree, regions and hand-off scripts |
 | `tools/` | the tool layer: synthesis script, routed-design repair, equivalence job and tool commands (see `tools/README.rst`) |
 | `signoff/` | sign-off configuration, locked limits, open items |
-| `scripts/` | own checks and reports: SLVT share, region utilization, floorplan targets, scan flush, clock report, bank latency, pin order, bump sources |
+| `scripts/` | own checks and reports: SLVT share, region utilization, floorplan targets, scan flush, bench runs, clock report, bank latency, pin order, bump sources |
 | `runs/` | run table, records, sign-off figures and the layout picture |
 
 ## Tools
@@ -97,5 +98,6 @@ OpenROAD, Verilator, KLayout and Python 3 with pytest.
     bash tests/run_ci.sh      # the test command: model, bench, coverage, mutants, 8 lanes, flow to GDS, own checks, routed timing
     make                      # synthesis to GDS, pictures, per-bank latency and the hand-off views in build/rcmp
     make signoff              # the whole sign-off run (about 50 minutes)
+    make bench-four-state     # the bench's runs in the four-state simulator (bench-four-state-lanes8 at 8 lanes)
 
 `build/` holds every result and is not committed. CI takes about 15 minutes.
