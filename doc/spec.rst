@@ -156,9 +156,12 @@ half is not issued, which store control knows from the lines accepted three
 cycles earlier.
 
 A slot is released to ingest three cycles before the last read of its page
-is issued. ``ingest_ready`` is a register and the write path is three
-cycles longer than the read path to the banks, so this lets the next
-page's first write reach the banks in the cycle after that read. Without
+is issued, when its half is full, no page is open in that half and no
+accepted line is still on its way to it. Otherwise it is released in the
+first later cycle in which these hold. ``ingest_ready`` is a register and
+the write path is three cycles longer than the read path to the banks, so
+this lets the next page's first write reach the banks in the cycle after
+that read. Without
 it a full store settles at 64 lines in 65.5 cycles (0.977 lines per cycle).
 
 4.4 Encoder and repacker
@@ -207,8 +210,10 @@ the credit rule of section 4.4 unchanged.
 With the read pointer behind the ready gate, the gated registers spread
 over the FIFO, 100 um from the east edge, and the ready net could not reach
 them within its budget. With the head, the gated group is the 520 flops of
-the output register alone, held by a placement region within 10 um of the
-east edge.
+the output register alone. The output register and both head entries are
+held by a placement region within 14 um of the east edge, so the wire from
+the head to the output register is short and the long wire is the FIFO's,
+which has a whole cycle.
 
 5. Memories
 ===========
@@ -264,45 +269,71 @@ hold that record. They are therefore clocked only a few times a page.
 6.1 Outline
 -----------
 
-The block is a rectangle of 336 x 160 um, wide east-west. Data flows from
-west to east. The regions are listed in the following table.
+The block is a rectangle of 316 x 156.06 um (49,315 um2), wide east-west,
+with a core margin of 2.16 um on every side. Data flows from west to east.
+The outline is derived from the planned starting utilization of 58%. The
+macros take 17,636 um2 and the standard cells about 9,900 um2 at the start
+of placement (scan flops, taps and port buffers in, before timing repair),
+so the core needs about 47,500 um2. The height is fixed by the bank rows
+(2 x 42 um) and a spine of about 68 um, which carries both crossbars and
+the bank registers, so the core is 151.74 um (562 rows) high. That leaves
+about 312 um of core width, which is divided as in the following table.
 
 =================  ========================  =====================================================
 Region             Position (um)             Contents
 =================  ========================  =====================================================
-west strip         x 0 to 30                 ingest register, delta, lane rotation, ingest pins
-north bank row     x 30 to 212, y 116 to 158 half 0, banks 0 to 15 from west to east
-south bank row     x 30 to 212, y 2 to 44    half 1, banks 0 to 15 from west to east
-spine              x 30 to 212, y 44 to 116  spine stages of both crossbars, bank registers
-east region        x 212 to 336              encoder, line buffers, repacker, FIFO, extent log
+west strip         x 0 to 22.1               ingest register, delta, lane rotation, ingest pins
+north bank row     x 22.1 to 203.8,          half 0, banks 0 to 15 from west to east
+                   y 111.9 to 153.9
+south bank row     x 22.1 to 203.8,          half 1, banks 0 to 15 from west to east
+                   y 2.2 to 44.2
+spine              x 22.1 to 203.8,          spine stages of both crossbars, bank registers
+                   y 44.2 to 111.9
+east region        x 203.8 to 316            encoder, line buffers, repacker, FIFO, extent log
+egress strip       x 298.3 to 316            egress head entries and output register
 ring node          north edge of the east    ring registers and mirrors
 =================  ========================  =====================================================
 
-The outline is set by the macros rather than by the cell area. The two bank
-rows take 2 x 42 um of height and the spine about 70 um, so the core is
-about 156 um high. Eight mirrored bank pairs at a pitch of 22.72 um take
-182 um of width. The east region holds the 2 x 2 line-buffer block (two
-33.25 um macros with an 18 um shared channel, and 18 um of logic west of
-it, because row pieces narrower than 14 um get no taps) and a 20 um egress
-strip, 122 um in all. The 30 um west strip completes 336 um. The cells take
-about 9,900 um2 after placement, so this outline starts at 53% utilization
-(macros included) instead of the planned 58%, which would need an outline
-the macros do not fit.
+Only the bank field's width is fixed by the macros, eight mirrored pairs at
+a pitch of 22.72 um (181.76 um). The west strip keeps 19.9 um of rows for
+about 1,100 um2 of cells, near 40% after routing. The line-buffer block is
+86.5 um wide (two 33.25 um macros and a 20 um pin channel) and stands 8 um
+east of the bank rows. The egress strip east of it must hold rows of at
+least 14 um beside the macros, since shorter row pieces get no taps, so it
+is 15.5 um wide.
 
-The outline is frozen with the RTL at commit ce74c83. From then on an RTL
-change needs a reason from a report, a review or a failing test. The frozen
-figures are given in the following table.
+Three outlines near the target area were placed and globally routed. The
+results are given in the following table (flow figures at the slow corner,
+before sign-off).
+
+======================  ===============  ===============  ===============
+Figure                  308 x 160 um     312 x 157.68 um  316 x 156.06 um
+======================  ===============  ===============  ===============
+west strip, gap         18 um, 2 um      18 um, 6 um      19.9 um, 8 um
+utilization, placed     60.2%            60.3%            60.1%
+overflow, global route  20 edges         102 edges        28 edges
+worst slack, global     -133 ps          -34 ps           -22 ps
+route
+worst path              encoder to line  egress_ready     egress_ready
+                        buffer write     gate enable      gate enable
+======================  ===============  ===============  ===============
+
+With a 2 um gap the encoder has no room between the bank rows and the line
+buffers, and its line-buffer write data missed by 133 ps. The 316 x 156.06
+outline has the least overflow and slack, and was taken. Its gate-enable
+miss was in the clock tree (section 7) and not in the floorplan.
+
+The outline is frozen with the RTL. From then on an RTL change needs a
+reason from a report, a review or a failing test. The frozen figures are
+given in the following table.
 
 =====================================  =====================================
 Figure                                 Value
 =====================================  =====================================
-die                                    336 x 160 um, 53,760 um2, 2.1:1
-core                                   331.68 x 155.52 um, 51,581 um2
-macros                                 17,636 um2 (34% of the core)
-utilization at placement               55.1% (macros and cells)
-cells after routing                    64,580, SLVT 7.0%
-region utilization after routing       west 28.1%, bank field 48.7%,
-                                       east 41.7%
+die                                    316 x 156.06 um, 49,315 um2, 2.02:1
+core                                   311.68 x 151.74 um, 47,294 um2
+macros                                 17,636 um2 (37% of the core)
+utilization at placement               60.1% (macros and cells)
 =====================================  =====================================
 
 6.2 Macros
@@ -319,7 +350,9 @@ so that the rows beside them are at least 14 um tall and get taps.
 The line buffers form a 2 x 2 block whose pins face an 18 um channel
 between its columns, where the encoder's write bus and the repacker's read
 bus meet. Pair 0 (buffers 0 and 1) is the upper pair. The two extent-log
-macros are stacked in the south-east corner.
+macros stand side by side in the south-east corner, flush with the core's
+bottom edge and below the descriptor pins, and turn their pins to a 4 um
+channel between them.
 
 6.3 Pins
 --------
@@ -398,7 +431,7 @@ ingest      func   300    300    367 ps
 egress      func   433    433    234 ps, about 210 ps after uncertainty and derate
 descriptor  func          270    397 ps
 ring        func   2500   2500   2500 ps of 5000
-every port  shift  30%    30%    4 ns of 10
+every port  shift  30%    30%    7 ns of 10
 ==========  =====  =====  =====  ============================================
 
 egress_ready is the hardest port path. After the outside BUFx4 (34 ps), the
@@ -455,11 +488,18 @@ Check                                  Scope
 testbench, 12 runs                     16 lanes, RTL, sign-off bench check
 testbench, 9 runs                      8 lanes, RTL, ``make sim-lanes8``
 four-state reset check                 no unknown control output after reset, RTL
+four-state bench runs                  the 12 and 9 runs in the four-state simulator, SRAM
+                                       contents random at start, ``make bench-four-state``
+SRAM clock gates                       every macro model: clocked in each access cycle and in
+                                       no idle cycle outside scan, counted per macro type
 line and branch coverage               every bench run, sign-off coverage check (at least 90%)
 mutants                                30 over all modules and 20 in control logic
 scan flush                             all 16 chains of the routed netlist, ``make scan-flush``
 per-bank latency                       write and read cycles of all 32 banks, routed netlist
 gate-level bench, equivalence          sign-off gatesim, equiv and rtl checks
+equivalence in two steps               routed netlist against the synthesized one, registers
+                                       paired by name, and the synthesized netlist against the
+                                       RTL, ``make equivalence``
 =====================================  ==========================================================
 
 10. Sizing

@@ -52,8 +52,13 @@ export SDC_FILE                      = $(BUILD_DIR)/synth/rcmp.sdc
 
 # Outline of about 2:1 with the bank rows flush with the core's top and
 # bottom rows
-export DIE_AREA                      = 0 0 336 160
-export CORE_AREA                     = 2.16 2.16 333.84 157.68
+export DIE_AREA                      = 0 0 316 156.06
+export CORE_AREA                     = 2.16 2.16 313.84 153.90
+
+# West strip up to the bank rows, and the gap between the bank rows and the
+# line buffers
+export RCMP_WEST_STRIP               = 22.08
+export RCMP_LINEBUF_GAP              = 8.0
 
 export MACRO_PLACEMENT_TCL           = $(FLOW_DIR)/macro_place.tcl
 export IO_CONSTRAINTS                = $(FLOW_DIR)/pins.tcl

@@ -61,7 +61,7 @@ proc block_placement {x1 y1 x2 y2} {
 # stands in one write column.
 lassign [master_size fakeram7_256x32] bank_width bank_height
 set bank_channel    6.0
-set bank_row_left   30.0
+set bank_row_left   $::env(RCMP_WEST_STRIP)
 set bank_pair_width [expr {2 * $bank_width + $bank_channel}]
 
 set north_y [snap [expr {$core_top - $bank_height}] $m4_pitch]
@@ -105,7 +105,7 @@ for {set pair 0} {$pair < $bank_pairs} {incr pair} {
 # the gap to the bank rows hold rows of at least 14 um inside the 2 um halos.
 # The channel is 20 um wide, since the pins' wires leave it lengthwise.
 lassign [master_size fakeram7_64x256] linebuf_width linebuf_height
-set linebuf_gap     18.0
+set linebuf_gap     $::env(RCMP_LINEBUF_GAP)
 set linebuf_channel 20.0
 
 # Gap between the pairs
@@ -154,17 +154,16 @@ $channel setSoft
 # Extent log
 # ==============================================================================
 
-# Stacked in the south-east corner, pins to the west, below the descriptor
-# pins and flush with the core's edges. They stand 80 M4 tracks (3.84 um)
-# apart, because the pins at their top corners need tracks that an abutting
-# neighbour would cover, and no row fits in the gap inside the 2 um halos.
+# Side by side in the south-east corner, flush with the core's bottom and
+# east edges, below the descriptor pins. The west one is mirrored (MY), so
+# both turn their pins to a 4 um channel between them, which holds no row.
 lassign [master_size fakeram7_64x28] log_width log_height
-set log_gap [expr {80 * $m4_pitch}]
-set log_x [snap [expr {$core_right - $log_width}] $site_width]
-set log_y [snap $core_bottom $m4_pitch]
+set log_channel 4.0
+set log_y       [snap $core_bottom $m4_pitch]
+set log_east_x  [snap [expr {$core_right - $log_width}] $site_width]
+set log_west_x  [snap [expr {$log_east_x - $log_channel - $log_width}] $site_width]
 
-foreach entry [macros_of fakeram7_64x28] {
-  lassign $entry name inst
-  place $inst $log_x $log_y R0
-  set log_y [expr {$log_y + $log_height + $log_gap}]
+foreach entry [macros_of fakeram7_64x28] orientation {MY R0} x [list $log_west_x $log_east_x] {
+  place [lindex $entry 1] $x $log_y $orientation
 }
+block_placement [expr {$log_west_x + $log_width}] $log_y $log_east_x [expr {$log_y + $log_height}]

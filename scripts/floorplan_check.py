@@ -74,8 +74,8 @@ def main():
     parser.add_argument("--aspect-tolerance", type=float, default=0.1, help="relative")
     parser.add_argument("--utilization", type=float, default=58.0, help="planned utilization in percent")
     parser.add_argument("--utilization-margin", type=float, default=8.0, help="allowed distance from the plan, in points")
-    parser.add_argument("--west", type=float, default=30.0, help="east edge of the west strip")
-    parser.add_argument("--east", type=float, default=212.0, help="west edge of the east region")
+    parser.add_argument("--west", type=float, help="east edge of the west strip (default: the flow's RCMP_WEST_STRIP)")
+    parser.add_argument("--east", type=float, help="west edge of the east region (default: the west strip and the bank pairs)")
     parser.add_argument("--row-band", type=float, default=45.0, help="height from the core edge that holds a bank row")
     parser.add_argument("--channel", type=float, default=10.0, help="widest pin channel between the banks of a pair")
     options = parser.parse_args()
@@ -94,6 +94,17 @@ def main():
             raise LayoutError(f"no LEF has site {', '.join(missing_sites)}")
     except LayoutError as error:
         print(f"floorplan_check: FAIL {error}")
+        return 1
+
+    # Bank field from the flow's settings: mirrored pairs with a 6 um channel
+    try:
+        if options.west is None:
+            options.west = float(settings["RCMP_WEST_STRIP"])
+        if options.east is None:
+            bank = masters["fakeram7_256x32"]
+            options.east = options.west + options.lanes // 2 * (2 * bank.width + 6.0)
+    except (KeyError, ValueError) as error:
+        print(f"floorplan_check: FAIL no west strip or bank master to place the regions by ({error})")
         return 1
 
     report = Report()

@@ -4,11 +4,14 @@
 # ============================================================================
 
 import argparse
+import re
 import sys
 from pathlib import Path
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 from layout_files import LayoutError, placed_box, platform_lefs, read_def, read_lefs
+
+BANK = re.compile(r"^u_store\.g_half\[\d+\]\.g_bank\[\d+\]\.u_bank\.u_sram\.u_macro$")
 
 
 def span(text):
@@ -31,9 +34,9 @@ def main():
     parser = argparse.ArgumentParser(description="Standard-cell utilization of the west strip, the bank field and the east region.")
     parser.add_argument("layout", help="placed DEF")
     parser.add_argument("--lef", nargs="*", help="LEF files (default: the ASAP7 platform's, technology first)")
-    parser.add_argument("--west", type=span, default=(0.0, 30.0), help="x range in um (default 0:30)")
-    parser.add_argument("--field", type=span, default=(30.0, 212.0), help="bank rows and spine (default 30:212)")
-    parser.add_argument("--east", type=span, default=(212.0, None), help="east region (default 212: to the east edge)")
+    parser.add_argument("--west", type=span, help="x range in um (default: die edge to the bank rows)")
+    parser.add_argument("--field", type=span, help="bank rows and spine (default: the bank rows' x range)")
+    parser.add_argument("--east", type=span, help="east region (default: the bank rows to the east edge)")
     parser.add_argument("--limit", type=float, default=60.0, help="highest utilization of the west and east regions, in percent")
     options = parser.parse_args()
 
@@ -49,8 +52,18 @@ def main():
         print(f"region_util: FAIL {error}")
         return 1
 
+    # Default regions follow the bank rows.
+    banks = [placed_box(component, masters[component.master]) for component in design.components
+             if BANK.match(component.name.replace("/", ".")) and component.status]
+    if not banks and not (options.west and options.field and options.east):
+        print(f"region_util: FAIL {options.layout} has no placed bank macro to find the regions by")
+        return 1
+    field_west = min(box[0] for box in banks) if banks else None
+    field_east = max(box[2] for box in banks) if banks else None
     east_edge = design.die[2]
-    regions = {"west": options.west, "field": options.field, "east": options.east}
+    regions = {"west": options.west or (design.die[0], field_west),
+               "field": options.field or (field_west, field_east),
+               "east": options.east or (field_east, None)}
     regions = {name: (low, east_edge if high is None else high) for name, (low, high) in regions.items()}
 
     # Row pieces, less macros and hard placement blockages, are the room for cells.

@@ -97,78 +97,75 @@ reason = "the flops are swapped for scan flops after the floorplan and stitched 
 # ============================================================================
 
 # The bump array gives each rail a bump every 40 um. VDD and VSS columns
-# alternate every 20 um, each over one 10 um M9 strap of its rail, and each
-# 16 um landing pad is fed at nine points on the strap under it, because a
-# single point would crowd the current in the thin M9. The lists are the
+# alternate every 20 um, each over four 1.8 um M9 straps of its rail, and
+# each 16 um landing pad is fed at three points on each strap under it (12
+# in all), because a single point would crowd the current in the thin M9. The lists are the
 # output of scripts/bump_sources.py --def on the routed design's DEF, pasted
 # as printed; run it again when the outline or the M9 straps change.
 [power]
-# scripts/bump_sources.py --def build/rcmp/route/final.def: 16 bump columns, 4 rows
+# scripts/bump_sources.py --def build/rcmp/route/final.def: 15 bump columns, 4 rows
 sources.VDD = [
-  ["M9", 14.000, 14.000], ["M9", 14.000, 20.000], ["M9", 14.000, 26.000], ["M9", 18.000, 14.000], ["M9", 18.000, 20.000], ["M9", 18.000, 26.000], ["M9", 22.000, 14.000], ["M9", 22.000, 20.000], ["M9", 22.000, 26.000], ["M9", 26.000, 14.000], ["M9", 26.000, 20.000], ["M9", 26.000, 26.000],
-  ["M9", 14.000, 54.000], ["M9", 14.000, 60.000], ["M9", 14.000, 66.000], ["M9", 18.000, 54.000], ["M9", 18.000, 60.000], ["M9", 18.000, 66.000], ["M9", 22.000, 54.000], ["M9", 22.000, 60.000], ["M9", 22.000, 66.000], ["M9", 26.000, 54.000], ["M9", 26.000, 60.000], ["M9", 26.000, 66.000],
-  ["M9", 14.000, 94.000], ["M9", 14.000, 100.000], ["M9", 14.000, 106.000], ["M9", 18.000, 94.000], ["M9", 18.000, 100.000], ["M9", 18.000, 106.000], ["M9", 22.000, 94.000], ["M9", 22.000, 100.000], ["M9", 22.000, 106.000], ["M9", 26.000, 94.000], ["M9", 26.000, 100.000], ["M9", 26.000, 106.000],
-  ["M9", 14.000, 134.000], ["M9", 14.000, 140.000], ["M9", 14.000, 146.000], ["M9", 18.000, 134.000], ["M9", 18.000, 140.000], ["M9", 18.000, 146.000], ["M9", 22.000, 134.000], ["M9", 22.000, 140.000], ["M9", 22.000, 146.000], ["M9", 26.000, 134.000], ["M9", 26.000, 140.000], ["M9", 26.000, 146.000],
-  ["M9", 54.000, 14.000], ["M9", 54.000, 20.000], ["M9", 54.000, 26.000], ["M9", 58.000, 14.000], ["M9", 58.000, 20.000], ["M9", 58.000, 26.000], ["M9", 62.000, 14.000], ["M9", 62.000, 20.000], ["M9", 62.000, 26.000], ["M9", 66.000, 14.000], ["M9", 66.000, 20.000], ["M9", 66.000, 26.000],
-  ["M9", 54.000, 54.000], ["M9", 54.000, 60.000], ["M9", 54.000, 66.000], ["M9", 58.000, 54.000], ["M9", 58.000, 60.000], ["M9", 58.000, 66.000], ["M9", 62.000, 54.000], ["M9", 62.000, 60.000], ["M9", 62.000, 66.000], ["M9", 66.000, 54.000], ["M9", 66.000, 60.000], ["M9", 66.000, 66.000],
-  ["M9", 54.000, 94.000], ["M9", 54.000, 100.000], ["M9", 54.000, 106.000], ["M9", 58.000, 94.000], ["M9", 58.000, 100.000], ["M9", 58.000, 106.000], ["M9", 62.000, 94.000], ["M9", 62.000, 100.000], ["M9", 62.000, 106.000], ["M9", 66.000, 94.000], ["M9", 66.000, 100.000], ["M9", 66.000, 106.000],
-  ["M9", 54.000, 134.000], ["M9", 54.000, 140.000], ["M9", 54.000, 146.000], ["M9", 58.000, 134.000], ["M9", 58.000, 140.000], ["M9", 58.000, 146.000], ["M9", 62.000, 134.000], ["M9", 62.000, 140.000], ["M9", 62.000, 146.000], ["M9", 66.000, 134.000], ["M9", 66.000, 140.000], ["M9", 66.000, 146.000],
-  ["M9", 94.000, 14.000], ["M9", 94.000, 20.000], ["M9", 94.000, 26.000], ["M9", 98.000, 14.000], ["M9", 98.000, 20.000], ["M9", 98.000, 26.000], ["M9", 102.000, 14.000], ["M9", 102.000, 20.000], ["M9", 102.000, 26.000], ["M9", 106.000, 14.000], ["M9", 106.000, 20.000], ["M9", 106.000, 26.000],
-  ["M9", 94.000, 54.000], ["M9", 94.000, 60.000], ["M9", 94.000, 66.000], ["M9", 98.000, 54.000], ["M9", 98.000, 60.000], ["M9", 98.000, 66.000], ["M9", 102.000, 54.000], ["M9", 102.000, 60.000], ["M9", 102.000, 66.000], ["M9", 106.000, 54.000], ["M9", 106.000, 60.000], ["M9", 106.000, 66.000],
-  ["M9", 94.000, 94.000], ["M9", 94.000, 100.000], ["M9", 94.000, 106.000], ["M9", 98.000, 94.000], ["M9", 98.000, 100.000], ["M9", 98.000, 106.000], ["M9", 102.000, 94.000], ["M9", 102.000, 100.000], ["M9", 102.000, 106.000], ["M9", 106.000, 94.000], ["M9", 106.000, 100.000], ["M9", 106.000, 106.000],
-  ["M9", 94.000, 134.000], ["M9", 94.000, 140.000], ["M9", 94.000, 146.000], ["M9", 98.000, 134.000], ["M9", 98.000, 140.000], ["M9", 98.000, 146.000], ["M9", 102.000, 134.000], ["M9", 102.000, 140.000], ["M9", 102.000, 146.000], ["M9", 106.000, 134.000], ["M9", 106.000, 140.000], ["M9", 106.000, 146.000],
-  ["M9", 134.000, 14.000], ["M9", 134.000, 20.000], ["M9", 134.000, 26.000], ["M9", 138.000, 14.000], ["M9", 138.000, 20.000], ["M9", 138.000, 26.000], ["M9", 142.000, 14.000], ["M9", 142.000, 20.000], ["M9", 142.000, 26.000], ["M9", 146.000, 14.000], ["M9", 146.000, 20.000], ["M9", 146.000, 26.000],
-  ["M9", 134.000, 54.000], ["M9", 134.000, 60.000], ["M9", 134.000, 66.000], ["M9", 138.000, 54.000], ["M9", 138.000, 60.000], ["M9", 138.000, 66.000], ["M9", 142.000, 54.000], ["M9", 142.000, 60.000], ["M9", 142.000, 66.000], ["M9", 146.000, 54.000], ["M9", 146.000, 60.000], ["M9", 146.000, 66.000],
-  ["M9", 134.000, 94.000], ["M9", 134.000, 100.000], ["M9", 134.000, 106.000], ["M9", 138.000, 94.000], ["M9", 138.000, 100.000], ["M9", 138.000, 106.000], ["M9", 142.000, 94.000], ["M9", 142.000, 100.000], ["M9", 142.000, 106.000], ["M9", 146.000, 94.000], ["M9", 146.000, 100.000], ["M9", 146.000, 106.000],
-  ["M9", 134.000, 134.000], ["M9", 134.000, 140.000], ["M9", 134.000, 146.000], ["M9", 138.000, 134.000], ["M9", 138.000, 140.000], ["M9", 138.000, 146.000], ["M9", 142.000, 134.000], ["M9", 142.000, 140.000], ["M9", 142.000, 146.000], ["M9", 146.000, 134.000], ["M9", 146.000, 140.000], ["M9", 146.000, 146.000],
-  ["M9", 174.000, 14.000], ["M9", 174.000, 20.000], ["M9", 174.000, 26.000], ["M9", 178.000, 14.000], ["M9", 178.000, 20.000], ["M9", 178.000, 26.000], ["M9", 182.000, 14.000], ["M9", 182.000, 20.000], ["M9", 182.000, 26.000], ["M9", 186.000, 14.000], ["M9", 186.000, 20.000], ["M9", 186.000, 26.000],
-  ["M9", 174.000, 54.000], ["M9", 174.000, 60.000], ["M9", 174.000, 66.000], ["M9", 178.000, 54.000], ["M9", 178.000, 60.000], ["M9", 178.000, 66.000], ["M9", 182.000, 54.000], ["M9", 182.000, 60.000], ["M9", 182.000, 66.000], ["M9", 186.000, 54.000], ["M9", 186.000, 60.000], ["M9", 186.000, 66.000],
-  ["M9", 174.000, 94.000], ["M9", 174.000, 100.000], ["M9", 174.000, 106.000], ["M9", 178.000, 94.000], ["M9", 178.000, 100.000], ["M9", 178.000, 106.000], ["M9", 182.000, 94.000], ["M9", 182.000, 100.000], ["M9", 182.000, 106.000], ["M9", 186.000, 94.000], ["M9", 186.000, 100.000], ["M9", 186.000, 106.000],
-  ["M9", 174.000, 134.000], ["M9", 174.000, 140.000], ["M9", 174.000, 146.000], ["M9", 178.000, 134.000], ["M9", 178.000, 140.000], ["M9", 178.000, 146.000], ["M9", 182.000, 134.000], ["M9", 182.000, 140.000], ["M9", 182.000, 146.000], ["M9", 186.000, 134.000], ["M9", 186.000, 140.000], ["M9", 186.000, 146.000],
-  ["M9", 214.000, 14.000], ["M9", 214.000, 20.000], ["M9", 214.000, 26.000], ["M9", 218.000, 14.000], ["M9", 218.000, 20.000], ["M9", 218.000, 26.000], ["M9", 222.000, 14.000], ["M9", 222.000, 20.000], ["M9", 222.000, 26.000], ["M9", 226.000, 14.000], ["M9", 226.000, 20.000], ["M9", 226.000, 26.000],
-  ["M9", 214.000, 54.000], ["M9", 214.000, 60.000], ["M9", 214.000, 66.000], ["M9", 218.000, 54.000], ["M9", 218.000, 60.000], ["M9", 218.000, 66.000], ["M9", 222.000, 54.000], ["M9", 222.000, 60.000], ["M9", 222.000, 66.000], ["M9", 226.000, 54.000], ["M9", 226.000, 60.000], ["M9", 226.000, 66.000],
-  ["M9", 214.000, 94.000], ["M9", 214.000, 100.000], ["M9", 214.000, 106.000], ["M9", 218.000, 94.000], ["M9", 218.000, 100.000], ["M9", 218.000, 106.000], ["M9", 222.000, 94.000], ["M9", 222.000, 100.000], ["M9", 222.000, 106.000], ["M9", 226.000, 94.000], ["M9", 226.000, 100.000], ["M9", 226.000, 106.000],
-  ["M9", 214.000, 134.000], ["M9", 214.000, 140.000], ["M9", 214.000, 146.000], ["M9", 218.000, 134.000], ["M9", 218.000, 140.000], ["M9", 218.000, 146.000], ["M9", 222.000, 134.000], ["M9", 222.000, 140.000], ["M9", 222.000, 146.000], ["M9", 226.000, 134.000], ["M9", 226.000, 140.000], ["M9", 226.000, 146.000],
-  ["M9", 254.000, 14.000], ["M9", 254.000, 20.000], ["M9", 254.000, 26.000], ["M9", 258.000, 14.000], ["M9", 258.000, 20.000], ["M9", 258.000, 26.000], ["M9", 262.000, 14.000], ["M9", 262.000, 20.000], ["M9", 262.000, 26.000], ["M9", 266.000, 14.000], ["M9", 266.000, 20.000], ["M9", 266.000, 26.000],
-  ["M9", 254.000, 54.000], ["M9", 254.000, 60.000], ["M9", 254.000, 66.000], ["M9", 258.000, 54.000], ["M9", 258.000, 60.000], ["M9", 258.000, 66.000], ["M9", 262.000, 54.000], ["M9", 262.000, 60.000], ["M9", 262.000, 66.000], ["M9", 266.000, 54.000], ["M9", 266.000, 60.000], ["M9", 266.000, 66.000],
-  ["M9", 254.000, 94.000], ["M9", 254.000, 100.000], ["M9", 254.000, 106.000], ["M9", 258.000, 94.000], ["M9", 258.000, 100.000], ["M9", 258.000, 106.000], ["M9", 262.000, 94.000], ["M9", 262.000, 100.000], ["M9", 262.000, 106.000], ["M9", 266.000, 94.000], ["M9", 266.000, 100.000], ["M9", 266.000, 106.000],
-  ["M9", 254.000, 134.000], ["M9", 254.000, 140.000], ["M9", 254.000, 146.000], ["M9", 258.000, 134.000], ["M9", 258.000, 140.000], ["M9", 258.000, 146.000], ["M9", 262.000, 134.000], ["M9", 262.000, 140.000], ["M9", 262.000, 146.000], ["M9", 266.000, 134.000], ["M9", 266.000, 140.000], ["M9", 266.000, 146.000],
-  ["M9", 294.000, 14.000], ["M9", 294.000, 20.000], ["M9", 294.000, 26.000], ["M9", 298.000, 14.000], ["M9", 298.000, 20.000], ["M9", 298.000, 26.000], ["M9", 302.000, 14.000], ["M9", 302.000, 20.000], ["M9", 302.000, 26.000], ["M9", 306.000, 14.000], ["M9", 306.000, 20.000], ["M9", 306.000, 26.000],
-  ["M9", 294.000, 54.000], ["M9", 294.000, 60.000], ["M9", 294.000, 66.000], ["M9", 298.000, 54.000], ["M9", 298.000, 60.000], ["M9", 298.000, 66.000], ["M9", 302.000, 54.000], ["M9", 302.000, 60.000], ["M9", 302.000, 66.000], ["M9", 306.000, 54.000], ["M9", 306.000, 60.000], ["M9", 306.000, 66.000],
-  ["M9", 294.000, 94.000], ["M9", 294.000, 100.000], ["M9", 294.000, 106.000], ["M9", 298.000, 94.000], ["M9", 298.000, 100.000], ["M9", 298.000, 106.000], ["M9", 302.000, 94.000], ["M9", 302.000, 100.000], ["M9", 302.000, 106.000], ["M9", 306.000, 94.000], ["M9", 306.000, 100.000], ["M9", 306.000, 106.000],
-  ["M9", 294.000, 134.000], ["M9", 294.000, 140.000], ["M9", 294.000, 146.000], ["M9", 298.000, 134.000], ["M9", 298.000, 140.000], ["M9", 298.000, 146.000], ["M9", 302.000, 134.000], ["M9", 302.000, 140.000], ["M9", 302.000, 146.000], ["M9", 306.000, 134.000], ["M9", 306.000, 140.000], ["M9", 306.000, 146.000],
+  ["M9", 14.000, 12.030], ["M9", 14.000, 18.030], ["M9", 14.000, 24.030], ["M9", 18.000, 12.030], ["M9", 18.000, 18.030], ["M9", 18.000, 24.030], ["M9", 22.000, 12.030], ["M9", 22.000, 18.030], ["M9", 22.000, 24.030], ["M9", 26.000, 12.030], ["M9", 26.000, 18.030], ["M9", 26.000, 24.030],
+  ["M9", 14.000, 52.030], ["M9", 14.000, 58.030], ["M9", 14.000, 64.030], ["M9", 18.000, 52.030], ["M9", 18.000, 58.030], ["M9", 18.000, 64.030], ["M9", 22.000, 52.030], ["M9", 22.000, 58.030], ["M9", 22.000, 64.030], ["M9", 26.000, 52.030], ["M9", 26.000, 58.030], ["M9", 26.000, 64.030],
+  ["M9", 14.000, 92.030], ["M9", 14.000, 98.030], ["M9", 14.000, 104.030], ["M9", 18.000, 92.030], ["M9", 18.000, 98.030], ["M9", 18.000, 104.030], ["M9", 22.000, 92.030], ["M9", 22.000, 98.030], ["M9", 22.000, 104.030], ["M9", 26.000, 92.030], ["M9", 26.000, 98.030], ["M9", 26.000, 104.030],
+  ["M9", 14.000, 132.030], ["M9", 14.000, 138.030], ["M9", 14.000, 144.030], ["M9", 18.000, 132.030], ["M9", 18.000, 138.030], ["M9", 18.000, 144.030], ["M9", 22.000, 132.030], ["M9", 22.000, 138.030], ["M9", 22.000, 144.030], ["M9", 26.000, 132.030], ["M9", 26.000, 138.030], ["M9", 26.000, 144.030],
+  ["M9", 54.000, 12.030], ["M9", 54.000, 18.030], ["M9", 54.000, 24.030], ["M9", 58.000, 12.030], ["M9", 58.000, 18.030], ["M9", 58.000, 24.030], ["M9", 62.000, 12.030], ["M9", 62.000, 18.030], ["M9", 62.000, 24.030], ["M9", 66.000, 12.030], ["M9", 66.000, 18.030], ["M9", 66.000, 24.030],
+  ["M9", 54.000, 52.030], ["M9", 54.000, 58.030], ["M9", 54.000, 64.030], ["M9", 58.000, 52.030], ["M9", 58.000, 58.030], ["M9", 58.000, 64.030], ["M9", 62.000, 52.030], ["M9", 62.000, 58.030], ["M9", 62.000, 64.030], ["M9", 66.000, 52.030], ["M9", 66.000, 58.030], ["M9", 66.000, 64.030],
+  ["M9", 54.000, 92.030], ["M9", 54.000, 98.030], ["M9", 54.000, 104.030], ["M9", 58.000, 92.030], ["M9", 58.000, 98.030], ["M9", 58.000, 104.030], ["M9", 62.000, 92.030], ["M9", 62.000, 98.030], ["M9", 62.000, 104.030], ["M9", 66.000, 92.030], ["M9", 66.000, 98.030], ["M9", 66.000, 104.030],
+  ["M9", 54.000, 132.030], ["M9", 54.000, 138.030], ["M9", 54.000, 144.030], ["M9", 58.000, 132.030], ["M9", 58.000, 138.030], ["M9", 58.000, 144.030], ["M9", 62.000, 132.030], ["M9", 62.000, 138.030], ["M9", 62.000, 144.030], ["M9", 66.000, 132.030], ["M9", 66.000, 138.030], ["M9", 66.000, 144.030],
+  ["M9", 94.000, 12.030], ["M9", 94.000, 18.030], ["M9", 94.000, 24.030], ["M9", 98.000, 12.030], ["M9", 98.000, 18.030], ["M9", 98.000, 24.030], ["M9", 102.000, 12.030], ["M9", 102.000, 18.030], ["M9", 102.000, 24.030], ["M9", 106.000, 12.030], ["M9", 106.000, 18.030], ["M9", 106.000, 24.030],
+  ["M9", 94.000, 52.030], ["M9", 94.000, 58.030], ["M9", 94.000, 64.030], ["M9", 98.000, 52.030], ["M9", 98.000, 58.030], ["M9", 98.000, 64.030], ["M9", 102.000, 52.030], ["M9", 102.000, 58.030], ["M9", 102.000, 64.030], ["M9", 106.000, 52.030], ["M9", 106.000, 58.030], ["M9", 106.000, 64.030],
+  ["M9", 94.000, 92.030], ["M9", 94.000, 98.030], ["M9", 94.000, 104.030], ["M9", 98.000, 92.030], ["M9", 98.000, 98.030], ["M9", 98.000, 104.030], ["M9", 102.000, 92.030], ["M9", 102.000, 98.030], ["M9", 102.000, 104.030], ["M9", 106.000, 92.030], ["M9", 106.000, 98.030], ["M9", 106.000, 104.030],
+  ["M9", 94.000, 132.030], ["M9", 94.000, 138.030], ["M9", 94.000, 144.030], ["M9", 98.000, 132.030], ["M9", 98.000, 138.030], ["M9", 98.000, 144.030], ["M9", 102.000, 132.030], ["M9", 102.000, 138.030], ["M9", 102.000, 144.030], ["M9", 106.000, 132.030], ["M9", 106.000, 138.030], ["M9", 106.000, 144.030],
+  ["M9", 134.000, 12.030], ["M9", 134.000, 18.030], ["M9", 134.000, 24.030], ["M9", 138.000, 12.030], ["M9", 138.000, 18.030], ["M9", 138.000, 24.030], ["M9", 142.000, 12.030], ["M9", 142.000, 18.030], ["M9", 142.000, 24.030], ["M9", 146.000, 12.030], ["M9", 146.000, 18.030], ["M9", 146.000, 24.030],
+  ["M9", 134.000, 52.030], ["M9", 134.000, 58.030], ["M9", 134.000, 64.030], ["M9", 138.000, 52.030], ["M9", 138.000, 58.030], ["M9", 138.000, 64.030], ["M9", 142.000, 52.030], ["M9", 142.000, 58.030], ["M9", 142.000, 64.030], ["M9", 146.000, 52.030], ["M9", 146.000, 58.030], ["M9", 146.000, 64.030],
+  ["M9", 134.000, 92.030], ["M9", 134.000, 98.030], ["M9", 134.000, 104.030], ["M9", 138.000, 92.030], ["M9", 138.000, 98.030], ["M9", 138.000, 104.030], ["M9", 142.000, 92.030], ["M9", 142.000, 98.030], ["M9", 142.000, 104.030], ["M9", 146.000, 92.030], ["M9", 146.000, 98.030], ["M9", 146.000, 104.030],
+  ["M9", 134.000, 132.030], ["M9", 134.000, 138.030], ["M9", 134.000, 144.030], ["M9", 138.000, 132.030], ["M9", 138.000, 138.030], ["M9", 138.000, 144.030], ["M9", 142.000, 132.030], ["M9", 142.000, 138.030], ["M9", 142.000, 144.030], ["M9", 146.000, 132.030], ["M9", 146.000, 138.030], ["M9", 146.000, 144.030],
+  ["M9", 174.000, 12.030], ["M9", 174.000, 18.030], ["M9", 174.000, 24.030], ["M9", 178.000, 12.030], ["M9", 178.000, 18.030], ["M9", 178.000, 24.030], ["M9", 182.000, 12.030], ["M9", 182.000, 18.030], ["M9", 182.000, 24.030], ["M9", 186.000, 12.030], ["M9", 186.000, 18.030], ["M9", 186.000, 24.030],
+  ["M9", 174.000, 52.030], ["M9", 174.000, 58.030], ["M9", 174.000, 64.030], ["M9", 178.000, 52.030], ["M9", 178.000, 58.030], ["M9", 178.000, 64.030], ["M9", 182.000, 52.030], ["M9", 182.000, 58.030], ["M9", 182.000, 64.030], ["M9", 186.000, 52.030], ["M9", 186.000, 58.030], ["M9", 186.000, 64.030],
+  ["M9", 174.000, 92.030], ["M9", 174.000, 98.030], ["M9", 174.000, 104.030], ["M9", 178.000, 92.030], ["M9", 178.000, 98.030], ["M9", 178.000, 104.030], ["M9", 182.000, 92.030], ["M9", 182.000, 98.030], ["M9", 182.000, 104.030], ["M9", 186.000, 92.030], ["M9", 186.000, 98.030], ["M9", 186.000, 104.030],
+  ["M9", 174.000, 132.030], ["M9", 174.000, 138.030], ["M9", 174.000, 144.030], ["M9", 178.000, 132.030], ["M9", 178.000, 138.030], ["M9", 178.000, 144.030], ["M9", 182.000, 132.030], ["M9", 182.000, 138.030], ["M9", 182.000, 144.030], ["M9", 186.000, 132.030], ["M9", 186.000, 138.030], ["M9", 186.000, 144.030],
+  ["M9", 214.000, 12.030], ["M9", 214.000, 18.030], ["M9", 214.000, 24.030], ["M9", 218.000, 12.030], ["M9", 218.000, 18.030], ["M9", 218.000, 24.030], ["M9", 222.000, 12.030], ["M9", 222.000, 18.030], ["M9", 222.000, 24.030], ["M9", 226.000, 12.030], ["M9", 226.000, 18.030], ["M9", 226.000, 24.030],
+  ["M9", 214.000, 52.030], ["M9", 214.000, 58.030], ["M9", 214.000, 64.030], ["M9", 218.000, 52.030], ["M9", 218.000, 58.030], ["M9", 218.000, 64.030], ["M9", 222.000, 52.030], ["M9", 222.000, 58.030], ["M9", 222.000, 64.030], ["M9", 226.000, 52.030], ["M9", 226.000, 58.030], ["M9", 226.000, 64.030],
+  ["M9", 214.000, 92.030], ["M9", 214.000, 98.030], ["M9", 214.000, 104.030], ["M9", 218.000, 92.030], ["M9", 218.000, 98.030], ["M9", 218.000, 104.030], ["M9", 222.000, 92.030], ["M9", 222.000, 98.030], ["M9", 222.000, 104.030], ["M9", 226.000, 92.030], ["M9", 226.000, 98.030], ["M9", 226.000, 104.030],
+  ["M9", 214.000, 132.030], ["M9", 214.000, 138.030], ["M9", 214.000, 144.030], ["M9", 218.000, 132.030], ["M9", 218.000, 138.030], ["M9", 218.000, 144.030], ["M9", 222.000, 132.030], ["M9", 222.000, 138.030], ["M9", 222.000, 144.030], ["M9", 226.000, 132.030], ["M9", 226.000, 138.030], ["M9", 226.000, 144.030],
+  ["M9", 254.000, 12.030], ["M9", 254.000, 18.030], ["M9", 254.000, 24.030], ["M9", 258.000, 12.030], ["M9", 258.000, 18.030], ["M9", 258.000, 24.030], ["M9", 262.000, 12.030], ["M9", 262.000, 18.030], ["M9", 262.000, 24.030], ["M9", 266.000, 12.030], ["M9", 266.000, 18.030], ["M9", 266.000, 24.030],
+  ["M9", 254.000, 52.030], ["M9", 254.000, 58.030], ["M9", 254.000, 64.030], ["M9", 258.000, 52.030], ["M9", 258.000, 58.030], ["M9", 258.000, 64.030], ["M9", 262.000, 52.030], ["M9", 262.000, 58.030], ["M9", 262.000, 64.030], ["M9", 266.000, 52.030], ["M9", 266.000, 58.030], ["M9", 266.000, 64.030],
+  ["M9", 254.000, 92.030], ["M9", 254.000, 98.030], ["M9", 254.000, 104.030], ["M9", 258.000, 92.030], ["M9", 258.000, 98.030], ["M9", 258.000, 104.030], ["M9", 262.000, 92.030], ["M9", 262.000, 98.030], ["M9", 262.000, 104.030], ["M9", 266.000, 92.030], ["M9", 266.000, 98.030], ["M9", 266.000, 104.030],
+  ["M9", 254.000, 132.030], ["M9", 254.000, 138.030], ["M9", 254.000, 144.030], ["M9", 258.000, 132.030], ["M9", 258.000, 138.030], ["M9", 258.000, 144.030], ["M9", 262.000, 132.030], ["M9", 262.000, 138.030], ["M9", 262.000, 144.030], ["M9", 266.000, 132.030], ["M9", 266.000, 138.030], ["M9", 266.000, 144.030],
+  ["M9", 294.000, 12.030], ["M9", 294.000, 18.030], ["M9", 294.000, 24.030], ["M9", 298.000, 12.030], ["M9", 298.000, 18.030], ["M9", 298.000, 24.030], ["M9", 302.000, 12.030], ["M9", 302.000, 18.030], ["M9", 302.000, 24.030], ["M9", 306.000, 12.030], ["M9", 306.000, 18.030], ["M9", 306.000, 24.030],
+  ["M9", 294.000, 52.030], ["M9", 294.000, 58.030], ["M9", 294.000, 64.030], ["M9", 298.000, 52.030], ["M9", 298.000, 58.030], ["M9", 298.000, 64.030], ["M9", 302.000, 52.030], ["M9", 302.000, 58.030], ["M9", 302.000, 64.030], ["M9", 306.000, 52.030], ["M9", 306.000, 58.030], ["M9", 306.000, 64.030],
+  ["M9", 294.000, 92.030], ["M9", 294.000, 98.030], ["M9", 294.000, 104.030], ["M9", 298.000, 92.030], ["M9", 298.000, 98.030], ["M9", 298.000, 104.030], ["M9", 302.000, 92.030], ["M9", 302.000, 98.030], ["M9", 302.000, 104.030], ["M9", 306.000, 92.030], ["M9", 306.000, 98.030], ["M9", 306.000, 104.030],
+  ["M9", 294.000, 132.030], ["M9", 294.000, 138.030], ["M9", 294.000, 144.030], ["M9", 298.000, 132.030], ["M9", 298.000, 138.030], ["M9", 298.000, 144.030], ["M9", 302.000, 132.030], ["M9", 302.000, 138.030], ["M9", 302.000, 144.030], ["M9", 306.000, 132.030], ["M9", 306.000, 138.030], ["M9", 306.000, 144.030],
 ]
 sources.VSS = [
-  ["M9", 34.000, 14.000], ["M9", 34.000, 20.000], ["M9", 34.000, 26.000], ["M9", 38.000, 14.000], ["M9", 38.000, 20.000], ["M9", 38.000, 26.000], ["M9", 42.000, 14.000], ["M9", 42.000, 20.000], ["M9", 42.000, 26.000], ["M9", 46.000, 14.000], ["M9", 46.000, 20.000], ["M9", 46.000, 26.000],
-  ["M9", 34.000, 54.000], ["M9", 34.000, 60.000], ["M9", 34.000, 66.000], ["M9", 38.000, 54.000], ["M9", 38.000, 60.000], ["M9", 38.000, 66.000], ["M9", 42.000, 54.000], ["M9", 42.000, 60.000], ["M9", 42.000, 66.000], ["M9", 46.000, 54.000], ["M9", 46.000, 60.000], ["M9", 46.000, 66.000],
-  ["M9", 34.000, 94.000], ["M9", 34.000, 100.000], ["M9", 34.000, 106.000], ["M9", 38.000, 94.000], ["M9", 38.000, 100.000], ["M9", 38.000, 106.000], ["M9", 42.000, 94.000], ["M9", 42.000, 100.000], ["M9", 42.000, 106.000], ["M9", 46.000, 94.000], ["M9", 46.000, 100.000], ["M9", 46.000, 106.000],
-  ["M9", 34.000, 134.000], ["M9", 34.000, 140.000], ["M9", 34.000, 146.000], ["M9", 38.000, 134.000], ["M9", 38.000, 140.000], ["M9", 38.000, 146.000], ["M9", 42.000, 134.000], ["M9", 42.000, 140.000], ["M9", 42.000, 146.000], ["M9", 46.000, 134.000], ["M9", 46.000, 140.000], ["M9", 46.000, 146.000],
-  ["M9", 74.000, 14.000], ["M9", 74.000, 20.000], ["M9", 74.000, 26.000], ["M9", 78.000, 14.000], ["M9", 78.000, 20.000], ["M9", 78.000, 26.000], ["M9", 82.000, 14.000], ["M9", 82.000, 20.000], ["M9", 82.000, 26.000], ["M9", 86.000, 14.000], ["M9", 86.000, 20.000], ["M9", 86.000, 26.000],
-  ["M9", 74.000, 54.000], ["M9", 74.000, 60.000], ["M9", 74.000, 66.000], ["M9", 78.000, 54.000], ["M9", 78.000, 60.000], ["M9", 78.000, 66.000], ["M9", 82.000, 54.000], ["M9", 82.000, 60.000], ["M9", 82.000, 66.000], ["M9", 86.000, 54.000], ["M9", 86.000, 60.000], ["M9", 86.000, 66.000],
-  ["M9", 74.000, 94.000], ["M9", 74.000, 100.000], ["M9", 74.000, 106.000], ["M9", 78.000, 94.000], ["M9", 78.000, 100.000], ["M9", 78.000, 106.000], ["M9", 82.000, 94.000], ["M9", 82.000, 100.000], ["M9", 82.000, 106.000], ["M9", 86.000, 94.000], ["M9", 86.000, 100.000], ["M9", 86.000, 106.000],
-  ["M9", 74.000, 134.000], ["M9", 74.000, 140.000], ["M9", 74.000, 146.000], ["M9", 78.000, 134.000], ["M9", 78.000, 140.000], ["M9", 78.000, 146.000], ["M9", 82.000, 134.000], ["M9", 82.000, 140.000], ["M9", 82.000, 146.000], ["M9", 86.000, 134.000], ["M9", 86.000, 140.000], ["M9", 86.000, 146.000],
-  ["M9", 114.000, 14.000], ["M9", 114.000, 20.000], ["M9", 114.000, 26.000], ["M9", 118.000, 14.000], ["M9", 118.000, 20.000], ["M9", 118.000, 26.000], ["M9", 122.000, 14.000], ["M9", 122.000, 20.000], ["M9", 122.000, 26.000], ["M9", 126.000, 14.000], ["M9", 126.000, 20.000], ["M9", 126.000, 26.000],
-  ["M9", 114.000, 54.000], ["M9", 114.000, 60.000], ["M9", 114.000, 66.000], ["M9", 118.000, 54.000], ["M9", 118.000, 60.000], ["M9", 118.000, 66.000], ["M9", 122.000, 54.000], ["M9", 122.000, 60.000], ["M9", 122.000, 66.000], ["M9", 126.000, 54.000], ["M9", 126.000, 60.000], ["M9", 126.000, 66.000],
-  ["M9", 114.000, 94.000], ["M9", 114.000, 100.000], ["M9", 114.000, 106.000], ["M9", 118.000, 94.000], ["M9", 118.000, 100.000], ["M9", 118.000, 106.000], ["M9", 122.000, 94.000], ["M9", 122.000, 100.000], ["M9", 122.000, 106.000], ["M9", 126.000, 94.000], ["M9", 126.000, 100.000], ["M9", 126.000, 106.000],
-  ["M9", 114.000, 134.000], ["M9", 114.000, 140.000], ["M9", 114.000, 146.000], ["M9", 118.000, 134.000], ["M9", 118.000, 140.000], ["M9", 118.000, 146.000], ["M9", 122.000, 134.000], ["M9", 122.000, 140.000], ["M9", 122.000, 146.000], ["M9", 126.000, 134.000], ["M9", 126.000, 140.000], ["M9", 126.000, 146.000],
-  ["M9", 154.000, 14.000], ["M9", 154.000, 20.000], ["M9", 154.000, 26.000], ["M9", 158.000, 14.000], ["M9", 158.000, 20.000], ["M9", 158.000, 26.000], ["M9", 162.000, 14.000], ["M9", 162.000, 20.000], ["M9", 162.000, 26.000], ["M9", 166.000, 14.000], ["M9", 166.000, 20.000], ["M9", 166.000, 26.000],
-  ["M9", 154.000, 54.000], ["M9", 154.000, 60.000], ["M9", 154.000, 66.000], ["M9", 158.000, 54.000], ["M9", 158.000, 60.000], ["M9", 158.000, 66.000], ["M9", 162.000, 54.000], ["M9", 162.000, 60.000], ["M9", 162.000, 66.000], ["M9", 166.000, 54.000], ["M9", 166.000, 60.000], ["M9", 166.000, 66.000],
-  ["M9", 154.000, 94.000], ["M9", 154.000, 100.000], ["M9", 154.000, 106.000], ["M9", 158.000, 94.000], ["M9", 158.000, 100.000], ["M9", 158.000, 106.000], ["M9", 162.000, 94.000], ["M9", 162.000, 100.000], ["M9", 162.000, 106.000], ["M9", 166.000, 94.000], ["M9", 166.000, 100.000], ["M9", 166.000, 106.000],
-  ["M9", 154.000, 134.000], ["M9", 154.000, 140.000], ["M9", 154.000, 146.000], ["M9", 158.000, 134.000], ["M9", 158.000, 140.000], ["M9", 158.000, 146.000], ["M9", 162.000, 134.000], ["M9", 162.000, 140.000], ["M9", 162.000, 146.000], ["M9", 166.000, 134.000], ["M9", 166.000, 140.000], ["M9", 166.000, 146.000],
-  ["M9", 194.000, 14.000], ["M9", 194.000, 20.000], ["M9", 194.000, 26.000], ["M9", 198.000, 14.000], ["M9", 198.000, 20.000], ["M9", 198.000, 26.000], ["M9", 202.000, 14.000], ["M9", 202.000, 20.000], ["M9", 202.000, 26.000], ["M9", 206.000, 14.000], ["M9", 206.000, 20.000], ["M9", 206.000, 26.000],
-  ["M9", 194.000, 54.000], ["M9", 194.000, 60.000], ["M9", 194.000, 66.000], ["M9", 198.000, 54.000], ["M9", 198.000, 60.000], ["M9", 198.000, 66.000], ["M9", 202.000, 54.000], ["M9", 202.000, 60.000], ["M9", 202.000, 66.000], ["M9", 206.000, 54.000], ["M9", 206.000, 60.000], ["M9", 206.000, 66.000],
-  ["M9", 194.000, 94.000], ["M9", 194.000, 100.000], ["M9", 194.000, 106.000], ["M9", 198.000, 94.000], ["M9", 198.000, 100.000], ["M9", 198.000, 106.000], ["M9", 202.000, 94.000], ["M9", 202.000, 100.000], ["M9", 202.000, 106.000], ["M9", 206.000, 94.000], ["M9", 206.000, 100.000], ["M9", 206.000, 106.000],
-  ["M9", 194.000, 134.000], ["M9", 194.000, 140.000], ["M9", 194.000, 146.000], ["M9", 198.000, 134.000], ["M9", 198.000, 140.000], ["M9", 198.000, 146.000], ["M9", 202.000, 134.000], ["M9", 202.000, 140.000], ["M9", 202.000, 146.000], ["M9", 206.000, 134.000], ["M9", 206.000, 140.000], ["M9", 206.000, 146.000],
-  ["M9", 234.000, 14.000], ["M9", 234.000, 20.000], ["M9", 234.000, 26.000], ["M9", 238.000, 14.000], ["M9", 238.000, 20.000], ["M9", 238.000, 26.000], ["M9", 242.000, 14.000], ["M9", 242.000, 20.000], ["M9", 242.000, 26.000], ["M9", 246.000, 14.000], ["M9", 246.000, 20.000], ["M9", 246.000, 26.000],
-  ["M9", 234.000, 54.000], ["M9", 234.000, 60.000], ["M9", 234.000, 66.000], ["M9", 238.000, 54.000], ["M9", 238.000, 60.000], ["M9", 238.000, 66.000], ["M9", 242.000, 54.000], ["M9", 242.000, 60.000], ["M9", 242.000, 66.000], ["M9", 246.000, 54.000], ["M9", 246.000, 60.000], ["M9", 246.000, 66.000],
-  ["M9", 234.000, 94.000], ["M9", 234.000, 100.000], ["M9", 234.000, 106.000], ["M9", 238.000, 94.000], ["M9", 238.000, 100.000], ["M9", 238.000, 106.000], ["M9", 242.000, 94.000], ["M9", 242.000, 100.000], ["M9", 242.000, 106.000], ["M9", 246.000, 94.000], ["M9", 246.000, 100.000], ["M9", 246.000, 106.000],
-  ["M9", 234.000, 134.000], ["M9", 234.000, 140.000], ["M9", 234.000, 146.000], ["M9", 238.000, 134.000], ["M9", 238.000, 140.000], ["M9", 238.000, 146.000], ["M9", 242.000, 134.000], ["M9", 242.000, 140.000], ["M9", 242.000, 146.000], ["M9", 246.000, 134.000], ["M9", 246.000, 140.000], ["M9", 246.000, 146.000],
-  ["M9", 274.000, 14.000], ["M9", 274.000, 20.000], ["M9", 274.000, 26.000], ["M9", 278.000, 14.000], ["M9", 278.000, 20.000], ["M9", 278.000, 26.000], ["M9", 282.000, 14.000], ["M9", 282.000, 20.000], ["M9", 282.000, 26.000], ["M9", 286.000, 14.000], ["M9", 286.000, 20.000], ["M9", 286.000, 26.000],
-  ["M9", 274.000, 54.000], ["M9", 274.000, 60.000], ["M9", 274.000, 66.000], ["M9", 278.000, 54.000], ["M9", 278.000, 60.000], ["M9", 278.000, 66.000], ["M9", 282.000, 54.000], ["M9", 282.000, 60.000], ["M9", 282.000, 66.000], ["M9", 286.000, 54.000], ["M9", 286.000, 60.000], ["M9", 286.000, 66.000],
-  ["M9", 274.000, 94.000], ["M9", 274.000, 100.000], ["M9", 274.000, 106.000], ["M9", 278.000, 94.000], ["M9", 278.000, 100.000], ["M9", 278.000, 106.000], ["M9", 282.000, 94.000], ["M9", 282.000, 100.000], ["M9", 282.000, 106.000], ["M9", 286.000, 94.000], ["M9", 286.000, 100.000], ["M9", 286.000, 106.000],
-  ["M9", 274.000, 134.000], ["M9", 274.000, 140.000], ["M9", 274.000, 146.000], ["M9", 278.000, 134.000], ["M9", 278.000, 140.000], ["M9", 278.000, 146.000], ["M9", 282.000, 134.000], ["M9", 282.000, 140.000], ["M9", 282.000, 146.000], ["M9", 286.000, 134.000], ["M9", 286.000, 140.000], ["M9", 286.000, 146.000],
-  ["M9", 314.000, 14.000], ["M9", 314.000, 20.000], ["M9", 314.000, 26.000], ["M9", 318.000, 14.000], ["M9", 318.000, 20.000], ["M9", 318.000, 26.000], ["M9", 322.000, 14.000], ["M9", 322.000, 20.000], ["M9", 322.000, 26.000], ["M9", 326.000, 14.000], ["M9", 326.000, 20.000], ["M9", 326.000, 26.000],
-  ["M9", 314.000, 54.000], ["M9", 314.000, 60.000], ["M9", 314.000, 66.000], ["M9", 318.000, 54.000], ["M9", 318.000, 60.000], ["M9", 318.000, 66.000], ["M9", 322.000, 54.000], ["M9", 322.000, 60.000], ["M9", 322.000, 66.000], ["M9", 326.000, 54.000], ["M9", 326.000, 60.000], ["M9", 326.000, 66.000],
-  ["M9", 314.000, 94.000], ["M9", 314.000, 100.000], ["M9", 314.000, 106.000], ["M9", 318.000, 94.000], ["M9", 318.000, 100.000], ["M9", 318.000, 106.000], ["M9", 322.000, 94.000], ["M9", 322.000, 100.000], ["M9", 322.000, 106.000], ["M9", 326.000, 94.000], ["M9", 326.000, 100.000], ["M9", 326.000, 106.000],
-  ["M9", 314.000, 134.000], ["M9", 314.000, 140.000], ["M9", 314.000, 146.000], ["M9", 318.000, 134.000], ["M9", 318.000, 140.000], ["M9", 318.000, 146.000], ["M9", 322.000, 134.000], ["M9", 322.000, 140.000], ["M9", 322.000, 146.000], ["M9", 326.000, 134.000], ["M9", 326.000, 140.000], ["M9", 326.000, 146.000],
+  ["M9", 34.000, 12.030], ["M9", 34.000, 18.030], ["M9", 34.000, 24.030], ["M9", 38.000, 12.030], ["M9", 38.000, 18.030], ["M9", 38.000, 24.030], ["M9", 42.000, 12.030], ["M9", 42.000, 18.030], ["M9", 42.000, 24.030], ["M9", 46.000, 12.030], ["M9", 46.000, 18.030], ["M9", 46.000, 24.030],
+  ["M9", 34.000, 52.030], ["M9", 34.000, 58.030], ["M9", 34.000, 64.030], ["M9", 38.000, 52.030], ["M9", 38.000, 58.030], ["M9", 38.000, 64.030], ["M9", 42.000, 52.030], ["M9", 42.000, 58.030], ["M9", 42.000, 64.030], ["M9", 46.000, 52.030], ["M9", 46.000, 58.030], ["M9", 46.000, 64.030],
+  ["M9", 34.000, 92.030], ["M9", 34.000, 98.030], ["M9", 34.000, 104.030], ["M9", 38.000, 92.030], ["M9", 38.000, 98.030], ["M9", 38.000, 104.030], ["M9", 42.000, 92.030], ["M9", 42.000, 98.030], ["M9", 42.000, 104.030], ["M9", 46.000, 92.030], ["M9", 46.000, 98.030], ["M9", 46.000, 104.030],
+  ["M9", 34.000, 132.030], ["M9", 34.000, 138.030], ["M9", 34.000, 144.030], ["M9", 38.000, 132.030], ["M9", 38.000, 138.030], ["M9", 38.000, 144.030], ["M9", 42.000, 132.030], ["M9", 42.000, 138.030], ["M9", 42.000, 144.030], ["M9", 46.000, 132.030], ["M9", 46.000, 138.030], ["M9", 46.000, 144.030],
+  ["M9", 74.000, 12.030], ["M9", 74.000, 18.030], ["M9", 74.000, 24.030], ["M9", 78.000, 12.030], ["M9", 78.000, 18.030], ["M9", 78.000, 24.030], ["M9", 82.000, 12.030], ["M9", 82.000, 18.030], ["M9", 82.000, 24.030], ["M9", 86.000, 12.030], ["M9", 86.000, 18.030], ["M9", 86.000, 24.030],
+  ["M9", 74.000, 52.030], ["M9", 74.000, 58.030], ["M9", 74.000, 64.030], ["M9", 78.000, 52.030], ["M9", 78.000, 58.030], ["M9", 78.000, 64.030], ["M9", 82.000, 52.030], ["M9", 82.000, 58.030], ["M9", 82.000, 64.030], ["M9", 86.000, 52.030], ["M9", 86.000, 58.030], ["M9", 86.000, 64.030],
+  ["M9", 74.000, 92.030], ["M9", 74.000, 98.030], ["M9", 74.000, 104.030], ["M9", 78.000, 92.030], ["M9", 78.000, 98.030], ["M9", 78.000, 104.030], ["M9", 82.000, 92.030], ["M9", 82.000, 98.030], ["M9", 82.000, 104.030], ["M9", 86.000, 92.030], ["M9", 86.000, 98.030], ["M9", 86.000, 104.030],
+  ["M9", 74.000, 132.030], ["M9", 74.000, 138.030], ["M9", 74.000, 144.030], ["M9", 78.000, 132.030], ["M9", 78.000, 138.030], ["M9", 78.000, 144.030], ["M9", 82.000, 132.030], ["M9", 82.000, 138.030], ["M9", 82.000, 144.030], ["M9", 86.000, 132.030], ["M9", 86.000, 138.030], ["M9", 86.000, 144.030],
+  ["M9", 114.000, 12.030], ["M9", 114.000, 18.030], ["M9", 114.000, 24.030], ["M9", 118.000, 12.030], ["M9", 118.000, 18.030], ["M9", 118.000, 24.030], ["M9", 122.000, 12.030], ["M9", 122.000, 18.030], ["M9", 122.000, 24.030], ["M9", 126.000, 12.030], ["M9", 126.000, 18.030], ["M9", 126.000, 24.030],
+  ["M9", 114.000, 52.030], ["M9", 114.000, 58.030], ["M9", 114.000, 64.030], ["M9", 118.000, 52.030], ["M9", 118.000, 58.030], ["M9", 118.000, 64.030], ["M9", 122.000, 52.030], ["M9", 122.000, 58.030], ["M9", 122.000, 64.030], ["M9", 126.000, 52.030], ["M9", 126.000, 58.030], ["M9", 126.000, 64.030],
+  ["M9", 114.000, 92.030], ["M9", 114.000, 98.030], ["M9", 114.000, 104.030], ["M9", 118.000, 92.030], ["M9", 118.000, 98.030], ["M9", 118.000, 104.030], ["M9", 122.000, 92.030], ["M9", 122.000, 98.030], ["M9", 122.000, 104.030], ["M9", 126.000, 92.030], ["M9", 126.000, 98.030], ["M9", 126.000, 104.030],
+  ["M9", 114.000, 132.030], ["M9", 114.000, 138.030], ["M9", 114.000, 144.030], ["M9", 118.000, 132.030], ["M9", 118.000, 138.030], ["M9", 118.000, 144.030], ["M9", 122.000, 132.030], ["M9", 122.000, 138.030], ["M9", 122.000, 144.030], ["M9", 126.000, 132.030], ["M9", 126.000, 138.030], ["M9", 126.000, 144.030],
+  ["M9", 154.000, 12.030], ["M9", 154.000, 18.030], ["M9", 154.000, 24.030], ["M9", 158.000, 12.030], ["M9", 158.000, 18.030], ["M9", 158.000, 24.030], ["M9", 162.000, 12.030], ["M9", 162.000, 18.030], ["M9", 162.000, 24.030], ["M9", 166.000, 12.030], ["M9", 166.000, 18.030], ["M9", 166.000, 24.030],
+  ["M9", 154.000, 52.030], ["M9", 154.000, 58.030], ["M9", 154.000, 64.030], ["M9", 158.000, 52.030], ["M9", 158.000, 58.030], ["M9", 158.000, 64.030], ["M9", 162.000, 52.030], ["M9", 162.000, 58.030], ["M9", 162.000, 64.030], ["M9", 166.000, 52.030], ["M9", 166.000, 58.030], ["M9", 166.000, 64.030],
+  ["M9", 154.000, 92.030], ["M9", 154.000, 98.030], ["M9", 154.000, 104.030], ["M9", 158.000, 92.030], ["M9", 158.000, 98.030], ["M9", 158.000, 104.030], ["M9", 162.000, 92.030], ["M9", 162.000, 98.030], ["M9", 162.000, 104.030], ["M9", 166.000, 92.030], ["M9", 166.000, 98.030], ["M9", 166.000, 104.030],
+  ["M9", 154.000, 132.030], ["M9", 154.000, 138.030], ["M9", 154.000, 144.030], ["M9", 158.000, 132.030], ["M9", 158.000, 138.030], ["M9", 158.000, 144.030], ["M9", 162.000, 132.030], ["M9", 162.000, 138.030], ["M9", 162.000, 144.030], ["M9", 166.000, 132.030], ["M9", 166.000, 138.030], ["M9", 166.000, 144.030],
+  ["M9", 194.000, 12.030], ["M9", 194.000, 18.030], ["M9", 194.000, 24.030], ["M9", 198.000, 12.030], ["M9", 198.000, 18.030], ["M9", 198.000, 24.030], ["M9", 202.000, 12.030], ["M9", 202.000, 18.030], ["M9", 202.000, 24.030], ["M9", 206.000, 12.030], ["M9", 206.000, 18.030], ["M9", 206.000, 24.030],
+  ["M9", 194.000, 52.030], ["M9", 194.000, 58.030], ["M9", 194.000, 64.030], ["M9", 198.000, 52.030], ["M9", 198.000, 58.030], ["M9", 198.000, 64.030], ["M9", 202.000, 52.030], ["M9", 202.000, 58.030], ["M9", 202.000, 64.030], ["M9", 206.000, 52.030], ["M9", 206.000, 58.030], ["M9", 206.000, 64.030],
+  ["M9", 194.000, 92.030], ["M9", 194.000, 98.030], ["M9", 194.000, 104.030], ["M9", 198.000, 92.030], ["M9", 198.000, 98.030], ["M9", 198.000, 104.030], ["M9", 202.000, 92.030], ["M9", 202.000, 98.030], ["M9", 202.000, 104.030], ["M9", 206.000, 92.030], ["M9", 206.000, 98.030], ["M9", 206.000, 104.030],
+  ["M9", 194.000, 132.030], ["M9", 194.000, 138.030], ["M9", 194.000, 144.030], ["M9", 198.000, 132.030], ["M9", 198.000, 138.030], ["M9", 198.000, 144.030], ["M9", 202.000, 132.030], ["M9", 202.000, 138.030], ["M9", 202.000, 144.030], ["M9", 206.000, 132.030], ["M9", 206.000, 138.030], ["M9", 206.000, 144.030],
+  ["M9", 234.000, 12.030], ["M9", 234.000, 18.030], ["M9", 234.000, 24.030], ["M9", 238.000, 12.030], ["M9", 238.000, 18.030], ["M9", 238.000, 24.030], ["M9", 242.000, 12.030], ["M9", 242.000, 18.030], ["M9", 242.000, 24.030], ["M9", 246.000, 12.030], ["M9", 246.000, 18.030], ["M9", 246.000, 24.030],
+  ["M9", 234.000, 52.030], ["M9", 234.000, 58.030], ["M9", 234.000, 64.030], ["M9", 238.000, 52.030], ["M9", 238.000, 58.030], ["M9", 238.000, 64.030], ["M9", 242.000, 52.030], ["M9", 242.000, 58.030], ["M9", 242.000, 64.030], ["M9", 246.000, 52.030], ["M9", 246.000, 58.030], ["M9", 246.000, 64.030],
+  ["M9", 234.000, 92.030], ["M9", 234.000, 98.030], ["M9", 234.000, 104.030], ["M9", 238.000, 92.030], ["M9", 238.000, 98.030], ["M9", 238.000, 104.030], ["M9", 242.000, 92.030], ["M9", 242.000, 98.030], ["M9", 242.000, 104.030], ["M9", 246.000, 92.030], ["M9", 246.000, 98.030], ["M9", 246.000, 104.030],
+  ["M9", 234.000, 132.030], ["M9", 234.000, 138.030], ["M9", 234.000, 144.030], ["M9", 238.000, 132.030], ["M9", 238.000, 138.030], ["M9", 238.000, 144.030], ["M9", 242.000, 132.030], ["M9", 242.000, 138.030], ["M9", 242.000, 144.030], ["M9", 246.000, 132.030], ["M9", 246.000, 138.030], ["M9", 246.000, 144.030],
+  ["M9", 274.000, 12.030], ["M9", 274.000, 18.030], ["M9", 274.000, 24.030], ["M9", 278.000, 12.030], ["M9", 278.000, 18.030], ["M9", 278.000, 24.030], ["M9", 282.000, 12.030], ["M9", 282.000, 18.030], ["M9", 282.000, 24.030], ["M9", 286.000, 12.030], ["M9", 286.000, 18.030], ["M9", 286.000, 24.030],
+  ["M9", 274.000, 52.030], ["M9", 274.000, 58.030], ["M9", 274.000, 64.030], ["M9", 278.000, 52.030], ["M9", 278.000, 58.030], ["M9", 278.000, 64.030], ["M9", 282.000, 52.030], ["M9", 282.000, 58.030], ["M9", 282.000, 64.030], ["M9", 286.000, 52.030], ["M9", 286.000, 58.030], ["M9", 286.000, 64.030],
+  ["M9", 274.000, 92.030], ["M9", 274.000, 98.030], ["M9", 274.000, 104.030], ["M9", 278.000, 92.030], ["M9", 278.000, 98.030], ["M9", 278.000, 104.030], ["M9", 282.000, 92.030], ["M9", 282.000, 98.030], ["M9", 282.000, 104.030], ["M9", 286.000, 92.030], ["M9", 286.000, 98.030], ["M9", 286.000, 104.030],
+  ["M9", 274.000, 132.030], ["M9", 274.000, 138.030], ["M9", 274.000, 144.030], ["M9", 278.000, 132.030], ["M9", 278.000, 138.030], ["M9", 278.000, 144.030], ["M9", 282.000, 132.030], ["M9", 282.000, 138.030], ["M9", 282.000, 144.030], ["M9", 286.000, 132.030], ["M9", 286.000, 138.030], ["M9", 286.000, 144.030],
 ]
+
