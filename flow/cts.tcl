@@ -19,16 +19,27 @@ if {![info exists ::sram_clock_pins]} {
   # SRAM clock pins
   # Left on the tree, the macros would be balanced against the registers and
   # every SRAM input would need hold buffers. They are taken off here and
-  # joined to the register tree afterwards, a planned time ahead.
+  # joined to the register tree afterwards, a planned time ahead. A macro
+  # behind its own clock gate is taken off with the gate, at the gate's
+  # clock pin.
   set ::sram_clock_pins {}
+  set gated 0
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      set iterm [$inst findITerm clk]
-      lappend ::sram_clock_pins [list $inst [$iterm getNet]]
-      $iterm disconnect
+    if {![[$inst getMaster] isBlock]} {
+      continue
     }
+    set entry [$inst findITerm clk]
+    foreach iterm [[$entry getNet] getITerms] {
+      set driver [$iterm getInst]
+      if {[$iterm isOutputSignal] && [string match ICG* [[$driver getMaster] getName]]} {
+        set entry [$driver findITerm CLK]
+        incr gated
+      }
+    }
+    lappend ::sram_clock_pins [list $inst [$entry getNet] $entry]
+    $entry disconnect
   }
-  utl::info FLW 921 "[llength $::sram_clock_pins] SRAM clock pins taken off the clock net."
+  utl::info FLW 921 "[llength $::sram_clock_pins] SRAM clock pins taken off the clock net, $gated behind their own clock gate."
 
   # Clock gates with a late enable
   # A gate sits at the head of its own subtree, so its enable loses that
@@ -36,9 +47,11 @@ if {![info exists ::sram_clock_pins]} {
   # A gate whose enable has less slack than that with ideal clocks is copied
   # until each copy drives at most gate_split_loads registers, grouped by
   # place, so that the copies sit near their leaves. After the tree, these
-  # copies drive their registers directly and are hung at leaf level.
+  # copies drive their registers directly and are hung at leaf level. At 16
+  # registers a copy, the clock pins of the head entries saw 64 ps of slew
+  # at TT, over the 60 ps that sign-off allows, so each copy drives 12.
   set gate_split_slack 200.0
-  set gate_split_loads 32
+  set gate_split_loads 12
   set ::late_gates {}
 
   proc split_by_place {entries size} {
@@ -114,9 +127,11 @@ if {![info exists ::sram_clock_pins]} {
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Each SRAM gets two clock buffers of its own: one beside its clock pin, and
-# one that taps the tree right at the input of a tree cell, so that neither
-# the macro's 25 fF pin nor the wire between them slows the tree's own nets.
+# Each SRAM gets a buffer that taps the tree right at the input of a tree
+# cell, and its own clock gate beside its clock pin, so that neither the
+# macro's 25 fF pin nor the wire between them slows the tree's own nets. The
+# gate is sized up to x5: at x1 it put the macros about 115 ps behind their
+# registers at the fast corner.
 # The tap climbs the clock path of the SRAM's nearest input register, one
 # ungated level at a time from its leaf, and stays at the first level that
 # puts the SRAM sram_clock_offset ahead of the mean arrival at the registers
@@ -131,6 +146,7 @@ estimate_parasitics -placement
 set sram_clock_offset     25.0
 set sram_clock_offset_max 55.0
 set sram_clock_cell       BUFx8_ASAP7_75t_L
+set sram_gate_cell        ICGx5_ASAP7_75t_L
 
 proc inside {box x y} {
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
@@ -208,9 +224,8 @@ proc centre_of {inst} {
 
 set index 0
 foreach entry $::sram_clock_pins {
-  lassign $entry inst root
+  lassign $entry inst root clock
   set name  [$inst getName]
-  set clock [$inst findITerm clk]
   lassign [centre_of $inst] macro_x macro_y
 
   # Registers that drive the SRAM's inputs, and the nearest of them
@@ -233,31 +248,44 @@ foreach entry $::sram_clock_pins {
   }
   set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 
+  # A macro behind its own gate needs no buffer beside its pin: the gate,
+  # at full size, stands there and takes the tap's wire.
   set master [[ord::get_db] findMaster $sram_clock_cell]
-  set buffer [odb::dbInst_create $block $master sram_clock_buffer_$index]
   set tap    [odb::dbInst_create $block $master sram_clock_tap_$index]
-  set net    [odb::dbNet_create $block sram_clock_$index]
   set link   [odb::dbNet_create $block sram_clock_link_$index]
-  $net setSigType CLOCK
   $link setSigType CLOCK
-  $buffer setLocation {*}[buffer_site $inst $clock]
-  $buffer setPlacementStatus PLACED
   $tap setPlacementStatus PLACED
-  [$buffer findITerm Y] connect $net
-  [$buffer findITerm A] connect $link
   [$tap findITerm Y] connect $link
-  $clock connect $net
-
-  # The two top nets of the tree are left out. A tap there passes the whole
-  # tree by, and its long wire puts the SRAM further ahead than the estimate
-  # shows.
-  set path [ungated_path $nearest]
-  if {[llength $path] > 2} {
-    set path [lrange $path 0 end-2]
+  set site [buffer_site $inst [$inst findITerm clk]]
+  if {[$clock getInst] ne $inst} {
+    set gate [$clock getInst]
+    $gate swapMaster [[ord::get_db] findMaster $sram_gate_cell]
+    $gate setLocation {*}$site
+    $gate setPlacementStatus PLACED
+    [$gate findITerm CLK] connect $link
+  } else {
+    set buffer [odb::dbInst_create $block $master sram_clock_buffer_$index]
+    set net    [odb::dbNet_create $block sram_clock_$index]
+    $net setSigType CLOCK
+    $buffer setLocation {*}$site
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm Y] connect $net
+    [$buffer findITerm A] connect $link
+    $clock connect $net
   }
+
+  # The two top nets of the tree are taken only for a macro that is still
+  # behind its registers below them. A tap there passes the whole tree by,
+  # and its long wire puts the SRAM further ahead than the estimate shows.
+  # The line buffers' gates, whose registers sit on deep leaves, needed it.
+  set path [ungated_path $nearest]
+  set low  [expr {max([llength $path] - 2, 1)}]
   set best_tap    ""
   set best_offset -1e9
   foreach tree_tap $path {
+    if {[lsearch -exact $path $tree_tap] >= $low && $best_offset >= 0} {
+      break
+    }
     set offset [expr {$mean - [sram_arrival $name $tap $tree_tap]}]
     if {$offset >= $sram_clock_offset && $offset > $sram_clock_offset_max && $best_offset >= 0} {
       break
@@ -285,16 +313,17 @@ detailed_placement
 # The tree builder puts one or two buffer levels below every gate, so a gate
 # clock pin sits 60 to 140 ps ahead of the registers, and an enable from a
 # port (egress_ready at 433 ps) loses that much setup. Each copy of a
-# late-enable gate drives its 32 registers itself instead, and its clock pin
+# late-enable gate drives its 12 registers itself instead, and its clock pin
 # moves to the tree net that puts them late_gate_offset after the mean
-# arrival at the port registers, within late_gate_window of it. The egress
+# arrival at the clk registers, within late_gate_window of it. The egress
 # output register may run up to 25 ps late by plan. The copies' enables get
 # a two-level buffer tree of their own, which repair leaves alone, since
 # repair strung seven inverters on it.
 set late_gate_offset 20.0
-set late_gate_window 25.0
+set late_gate_window 20.0
 set late_gate_cell   ICGx5_ASAP7_75t_SL
 set enable_buffer    BUFx6f_ASAP7_75t_SL
+set port_enable_cell BUFx16f_ASAP7_75t_SL
 set enable_loads     8
 
 proc clock_sinks {net} {
@@ -329,8 +358,20 @@ proc mean_arrival {pins} {
   expr {[tcl::mathop::+ {*}$arrivals] / double([llength $arrivals])}
 }
 
-# Reference: the mean arrival at the registers on port paths, the gated ones
-# aside
+# Reference: the mean arrival at every clk register, from which the port
+# budgets count
+set register_pins {}
+foreach pin [all_registers -clock [get_clocks clk] -clock_pins] {
+  set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+  if {![[$inst getMaster] isBlock] && ![string match ICG* [[$inst getMaster] getName]]} {
+    dict set register_pins [get_full_name $pin] 1
+  }
+}
+estimate_parasitics -placement
+set reference [mean_arrival [dict keys $register_pins]]
+utl::info FLW 925 [format "Mean clock arrival at %d clk registers: %.1f ps." [dict size $register_pins] $reference]
+
+# Port registers of clk, the late-enable gates' registers aside
 set late_sinks {}
 foreach name $::late_gates {
   set gate [$block findInst $name]
@@ -342,16 +383,103 @@ set port_clock_pins {}
 set inputs [lsearch -all -inline -not [lmap port [all_inputs -no_clocks] { get_full_name $port }] scan_en]
 foreach pin [concat [get_fanout -from [get_ports $inputs] -endpoints_only -flat] \
                     [get_fanin -to [all_outputs] -startpoints_only -flat]] {
-  set cell [get_cells -of_objects $pin]
-  set clock_pin [get_pins -quiet [get_full_name $cell]/CLK]
-  if {$clock_pin ne "" && ![dict exists $late_sinks [get_full_name $clock_pin]]} {
-    dict set port_clock_pins [get_full_name $clock_pin] 1
+  set clock_pin "[get_full_name [get_cells -of_objects $pin]]/CLK"
+  if {[dict exists $register_pins $clock_pin] && ![dict exists $late_sinks $clock_pin]} {
+    dict set port_clock_pins $clock_pin 1
   }
 }
 set port_clock_pins [dict keys $port_clock_pins]
+
+# ==============================================================================
+# Port branches
+# ==============================================================================
+
+# The tree builder spreads the registers over about 50 ps at the slow
+# corner, and the port registers at the west and east edges have come out
+# up to 33 ps ahead of the mean. The port registers of each leaf net that
+# sit more than port_window ahead of the reference move onto a branch of
+# their own, one or two buffers below that leaf net, sized to bring their
+# mean arrival onto the reference. A buffer level tracks the tree's own
+# delay across the corners.
+set port_window  6.0
+set port_levels  2
+set ::branch_masters {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+
+# One buffer between a clock net and some of its sinks, sized to bring the
+# mean arrival at the measured pins closest to the target. It stays only if
+# it comes closer than the sinks were without it. Returns the offset and the
+# new net, or the old offset and an empty string.
+proc delay_branch {feed iterms pins reference target name} {
+  set block  [ord::get_db_block]
+  set before [expr {[mean_arrival $pins] - $reference}]
+  set xs [lmap iterm $iterms { lindex [centre_of [$iterm getInst]] 0 }]
+  set ys [lmap iterm $iterms { lindex [centre_of [$iterm getInst]] 1 }]
+
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $::branch_masters 0]] ${name}_buffer]
+  set branch [odb::dbNet_create $block $name]
+  $branch setSigType CLOCK
+  $buffer setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+                      [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $branch
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $branch
+  }
+
+  set best_master ""
+  set best_offset 1e9
+  foreach master $::branch_masters {
+    $buffer swapMaster [[ord::get_db] findMaster $master]
+    estimate_parasitics -placement
+    set offset [expr {[mean_arrival $pins] - $reference}]
+    if {abs($offset - $target) < abs($best_offset - $target)} {
+      set best_master $master
+      set best_offset $offset
+    }
+  }
+  if {abs($best_offset - $target) >= abs($before - $target)} {
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $feed
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $branch
+    estimate_parasitics -placement
+    return [list $before ""]
+  }
+  $buffer swapMaster [[ord::get_db] findMaster $best_master]
+  return [list $best_offset $branch]
+}
+
+set leaves {}
+foreach pin $port_clock_pins {
+  dict lappend leaves [[[$block findITerm $pin] getNet] getName] $pin
+}
+
+set ::branch_index 0
+dict for {leaf pins} $leaves {
+  set offset [expr {[mean_arrival $pins] - $reference}]
+  if {$offset >= -$port_window} {
+    continue
+  }
+  set iterms [lmap pin $pins { $block findITerm $pin }]
+  set feed   [$block findNet $leaf]
+  set before $offset
+  set levels 0
+  while {$levels < $port_levels && $offset < -$port_window} {
+    lassign [delay_branch $feed $iterms $pins $reference 0.0 port_clock_$::branch_index] offset feed
+    incr ::branch_index
+    if {$feed eq ""} {
+      break
+    }
+    incr levels
+  }
+  utl::info FLW 927 [format "%s: %d port registers from %.1f to %.1f ps against the mean, %d buffer levels" \
+    $leaf [llength $pins] $before $offset $levels]
+}
 estimate_parasitics -placement
-set reference [mean_arrival $port_clock_pins]
-utl::info FLW 925 [format "Mean clock arrival at %d port registers: %.1f ps." [llength $port_clock_pins] $reference]
 
 set ungated_clock_pins [lmap pin $port_clock_pins { $block findITerm $pin }]
 set master [[ord::get_db] findMaster $late_gate_cell]
@@ -388,22 +516,38 @@ foreach name $::late_gates {
       set least   $distance
     }
   }
+  # The latest tap that leaves the registers no later than the target, and
+  # one buffer in front of the gate for the rest
   set best_tap    ""
-  set best_offset 1e9
-  foreach tree_tap [lrange [ungated_path $nearest] 0 2] {
+  set best_offset -1e9
+  set taps        {}
+  foreach tree_tap [lrange [ungated_path $nearest] 0 3] {
     lassign $tree_tap tree_net cell
     [$gate findITerm CLK] disconnect
     [$gate findITerm CLK] connect $tree_net
     estimate_parasitics -placement
     set offset [expr {[mean_arrival $pins] - $reference}]
-    if {abs($offset - $late_gate_offset) < abs($best_offset - $late_gate_offset)} {
+    lappend taps [list $offset $tree_tap]
+    if {$offset <= $late_gate_offset && $offset > $best_offset} {
       set best_offset $offset
       set best_tap    $tree_tap
     }
   }
+  if {$best_tap eq ""} {
+    lassign [lindex [lsort -real -index 0 $taps] 0] best_offset best_tap
+  }
   lassign $best_tap tree_net cell
   [$gate findITerm CLK] disconnect
   [$gate findITerm CLK] connect $tree_net
+  estimate_parasitics -placement
+  if {$best_offset < $late_gate_offset - $port_window} {
+    lassign [delay_branch $tree_net [list [$gate findITerm CLK]] $pins $reference $late_gate_offset \
+      late_gate_clock_$::branch_index] best_offset branch
+    incr ::branch_index
+    if {$branch ne ""} {
+      set tree_net $branch
+    }
+  }
   set level [expr {abs($best_offset) <= $late_gate_window ? "" : ", outside the window"}]
   utl::info FLW 926 [format "%s: %d registers, %.1f ps after the mean from %s%s" \
     $name [llength $sinks] $best_offset [$tree_net getName] $level]
@@ -414,9 +558,33 @@ set enable_nets {}
 foreach name $::late_gates {
   dict lappend enable_nets [[[$block findInst $name] findITerm ENA] getNet] [$block findInst $name]
 }
+# An enable straight from a port's input buffer, egress_ready's, drives its
+# gates from that buffer at full size, since a second level cost about 45 ps
+# of the 433 ps budget.
+proc port_buffer {net} {
+  foreach iterm [$net getITerms] {
+    set driver [$iterm getInst]
+    if {[$iterm isOutputSignal] && [string match BUF* [[$driver getMaster] getName]]} {
+      set input [[$driver findITerm A] getNet]
+      if {$input ne "NULL" && [llength [$input getBTerms]]} {
+        return $driver
+      }
+    }
+  }
+  return ""
+}
+
 set master [[ord::get_db] findMaster $enable_buffer]
 set index 0
+set ::port_enable_buffers {}
 dict for {net gates} $enable_nets {
+  set driver [port_buffer $net]
+  if {$driver ne ""} {
+    $driver swapMaster [[ord::get_db] findMaster $port_enable_cell]
+    lappend ::port_enable_buffers [$driver getName]
+    utl::info FLW 928 "[$net getName]: [llength $gates] gates straight from the port buffer [$driver getName]."
+    continue
+  }
   set entries [lmap gate $gates { list [$gate findITerm ENA] {*}[centre_of $gate] }]
   foreach group [split_by_place $entries $enable_loads] {
     set buffer [odb::dbInst_create $block $master late_enable_buffer_$index]
@@ -457,11 +625,17 @@ set guarded_inputs [get_ports {ingest_valid ingest_data* ingest_tag* ingest_line
 set_input_delay {*}[at_mean_arrival clk] -min -add_delay -15 $guarded_inputs
 
 estimate_parasitics -placement
-set late_enable_cells [get_cells late_enable_buffer_*]
+set late_enable_cells [concat [get_cells -quiet late_enable_buffer_*] [get_cells -quiet $::port_enable_buffers]]
 set_dont_touch $late_enable_cells
 set_dont_touch [get_nets -of_objects [get_pins -of_objects $late_enable_cells]]
 repair_timing_helper
-unset_dont_touch $late_enable_cells
+
+# The port's own enable buffer stays untouched through routing and the ECO
+# stage, since a resize to BUFx12f left 90 ps of slew at the gates.
+set leaf_enable_cells [get_cells -quiet late_enable_buffer_*]
+if {[llength $leaf_enable_cells]} {
+  unset_dont_touch $leaf_enable_cells
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
