@@ -127,8 +127,13 @@ routed-checks: $(ROUTED_DEF)
 	$(PYTHON) scripts/region_util.py $(ROUTED_DEF)
 	$(PYTHON) scripts/slvt_share.py $(ROUTED_DEF)
 
-signoff:
-	$(SIGNOFF) run $(CONFIG)
+# The whole sign-off: every result built from the checkout, the own checks
+# on the placed and routed design, then every sign-off check, with its
+# figures recorded in runs/signoff.csv.
+SIGNOFF_ARGS ?= -j 8 --record
+
+signoff: all checks routed-checks scan-flush clock-report bank-latency equivalence
+	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_ARGS)
 
 clean:
 	rm -rf $(BUILD_DIR)
