@@ -18,7 +18,7 @@ RCMP_SDC    ?= $(PROJECT_DIR)/sdc/rcmp_func.sdc
 NUM_CORES   ?= 8
 
 .PHONY: synth floorplan place cts route final picture route-picture def timing clock-report \
-        bank-latency handoff FORCE
+        bank-latency pin-order handoff-tables handoff FORCE
 FORCE:
 
 # ==============================================================================
@@ -190,10 +190,37 @@ clock-report: $(FINAL_DIR)/rcmp.gds
 	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=6_clock_report \
 	  TIMING_STAGE=6_final
 
+# ==============================================================================
+# Hand-off tables
+# ==============================================================================
+
+# The tables name the commit whose layout they come from. Make has brought
+# the layout up to date with the work tree before they are written, so that
+# is the checked-out commit, and a work tree with changes outside the
+# tables themselves is named as such.
+ifndef LAYOUT_COMMIT
+LAYOUT_COMMIT := $(or $(shell git -C $(PROJECT_DIR) rev-parse --short=7 HEAD 2> /dev/null),unknown)$(if $(shell git -C $(PROJECT_DIR) \
+  status --porcelain --untracked-files=no -- . ':!doc/pin_order.rst' ':!doc/bank_latency.rst' 2> /dev/null), \
+  with changes in the work tree)
+endif
+
+BANK_LATENCY_TABLE = $(BUILD_DIR)/reports/bank_latency.rst
+PIN_ORDER_TABLE    = $(BUILD_DIR)/reports/pin_order.rst
+
 # Write and read cycles of every bank beside its worst slack
 bank-latency: $(FINAL_DIR)/rcmp.gds
 	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/bank_latency.tcl RUN_LOG_NAME_STEM=6_bank_latency \
-	  TIMING_STAGE=6_final
+	  TIMING_STAGE=6_final BANK_LATENCY_FILE=$(BANK_LATENCY_TABLE) LAYOUT_COMMIT='$(LAYOUT_COMMIT)'
+
+# Pin order along each edge of the routed DEF
+pin-order: $(FINAL_DIR)/rcmp.gds
+	@mkdir -p $(dir $(PIN_ORDER_TABLE))
+	python3 $(PROJECT_DIR)/scripts/pin_order.py $(RESULTS)/6_final.def --out $(PIN_ORDER_TABLE) \
+	  --layout-commit '$(LAYOUT_COMMIT)'
+
+# Both tables written again into doc/, to be committed with the layout
+handoff-tables: bank-latency pin-order
+	cp $(PIN_ORDER_TABLE) $(BANK_LATENCY_TABLE) $(PROJECT_DIR)/doc/
 
 # ==============================================================================
 # Hand-off views
@@ -202,7 +229,7 @@ bank-latency: $(FINAL_DIR)/rcmp.gds
 HANDOFF_DIR     = $(BUILD_DIR)/handoff
 HANDOFF_NEW     = $(HANDOFF_DIR).new
 HANDOFF_CORNERS = SS TT FF
-HANDOFF_VIEWS   = rcmp.gds rcmp.lef rcmp.v rcmp.spef rcmp_func.sdc rcmp_shift.sdc pin_order.txt \
+HANDOFF_VIEWS   = rcmp.gds rcmp.lef rcmp.v rcmp.spef rcmp_func.sdc rcmp_shift.sdc pin_order.rst \
                   bank_latency.rst chains.txt $(foreach corner,$(HANDOFF_CORNERS),rcmp_$(corner).lib)
 HANDOFF_RUN     = $(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/handoff.tcl HANDOFF_DIR=$(HANDOFF_NEW) HANDOFF_SDC=$(RCMP_SDC)
 
@@ -210,20 +237,19 @@ HANDOFF_RUN     = $(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/handoff.tcl HANDOFF_DIR=$(H
 # hand-off only once every view is there. Each corner's timing model is
 # written in a session of its own, since with several corners loaded the
 # fast model takes the slow clock-to-output.
-handoff: $(FINAL_DIR)/rcmp.gds bank-latency
+handoff: $(FINAL_DIR)/rcmp.gds bank-latency pin-order
 	rm -rf $(HANDOFF_NEW)
 	mkdir -p $(HANDOFF_NEW)
 	cp $(FINAL_DIR)/rcmp.gds $(HANDOFF_NEW)/rcmp.gds
 	cp $(RESULTS)/6_final.spef $(HANDOFF_NEW)/rcmp.spef
 	cp $(PROJECT_DIR)/sdc/rcmp_func.sdc $(PROJECT_DIR)/sdc/rcmp_shift.sdc $(HANDOFF_NEW)
-	cp $(BUILD_DIR)/reports/bank_latency.rst $(BUILD_DIR)/scan/chains.txt $(HANDOFF_NEW)
+	cp $(PIN_ORDER_TABLE) $(BANK_LATENCY_TABLE) $(BUILD_DIR)/scan/chains.txt $(HANDOFF_NEW)
 	$(HANDOFF_RUN) RUN_LOG_NAME_STEM=6_handoff > /dev/null \
 	  || { tail -20 $(BUILD_DIR)/logs/6_handoff.log; exit 1; }
 	for corner in $(HANDOFF_CORNERS); do \
 	  $(HANDOFF_RUN) RUN_LOG_NAME_STEM=6_handoff_$$corner HANDOFF_CORNER=$$corner > /dev/null \
 	    || { tail -20 $(BUILD_DIR)/logs/6_handoff_$$corner.log; exit 1; }; \
 	done
-	python3 $(PROJECT_DIR)/scripts/pin_order.py $(RESULTS)/6_final.def --out $(HANDOFF_NEW)/pin_order.txt
 	@cd $(HANDOFF_NEW) && for view in $(HANDOFF_VIEWS); do \
 	  test -s $$view || { echo "handoff: $$view is missing or empty"; exit 1; }; \
 	done
