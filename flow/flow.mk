@@ -18,7 +18,7 @@ RCMP_SDC    ?= $(PROJECT_DIR)/sdc/rcmp_func.sdc
 NUM_CORES   ?= 8
 
 .PHONY: synth floorplan place cts route final picture route-picture def timing clock-report \
-        bank-latency pin-order handoff-tables handoff FORCE
+        bank-latency pin-order handoff-tables handoff handoff-check FORCE
 FORCE:
 
 # ==============================================================================
@@ -228,37 +228,69 @@ handoff-tables: bank-latency pin-order
 
 HANDOFF_DIR     = $(BUILD_DIR)/handoff
 HANDOFF_NEW     = $(HANDOFF_DIR).new
-HANDOFF_CORNERS = SS TT FF
-HANDOFF_VIEWS   = rcmp.gds rcmp.lef rcmp.v rcmp.spef rcmp_func.sdc rcmp_shift.sdc pin_order.rst \
-                  bank_latency.rst chains.txt $(foreach corner,$(HANDOFF_CORNERS),rcmp_$(corner).lib)
-HANDOFF_RUN     = $(ORFS) run RUN_SCRIPT=$(FLOW_DIR)/handoff.tcl HANDOFF_DIR=$(HANDOFF_NEW) HANDOFF_SDC=$(RCMP_SDC)
+HANDOFF_WORK    = $(BUILD_DIR)/objects/handoff
+HANDOFF_CORNERS = SS FF
+HANDOFF_MODES   = func shift
+HANDOFF_PAIRS   = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
+HANDOFF_VIEWS   = rcmp.gds rcmp.lef rcmp.v rcmp_physical.v \
+                  $(foreach corner,$(HANDOFF_CORNERS),rcmp_$(corner).spef rcmp_$(corner).lib) \
+                  $(foreach pair,$(HANDOFF_PAIRS),rcmp_$(pair).sdc) \
+                  pin_order.rst bank_latency.rst chains.txt
+HANDOFF_RUN     = $(ORFS) run HANDOFF_CORNERS='$(HANDOFF_CORNERS)' LAYOUT_COMMIT='$(LAYOUT_COMMIT)'
 
-# The views are collected in a folder of their own, which replaces the last
-# hand-off only once every view is there. Each corner's timing model is
-# written in a session of its own, since with several corners loaded the
-# fast model takes the slow clock-to-output.
-handoff: $(FINAL_DIR)/rcmp.gds bank-latency pin-order
-	rm -rf $(HANDOFF_NEW)
-	mkdir -p $(HANDOFF_NEW)
-	cp $(FINAL_DIR)/rcmp.gds $(HANDOFF_NEW)/rcmp.gds
-	cp $(RESULTS)/6_final.spef $(HANDOFF_NEW)/rcmp.spef
-	cp $(PROJECT_DIR)/sdc/rcmp_func.sdc $(PROJECT_DIR)/sdc/rcmp_shift.sdc $(HANDOFF_NEW)
-	cp $(PIN_ORDER_TABLE) $(BANK_LATENCY_TABLE) $(BUILD_DIR)/scan/chains.txt $(HANDOFF_NEW)
-	$(HANDOFF_RUN) RUN_LOG_NAME_STEM=6_handoff > /dev/null \
-	  || { tail -20 $(BUILD_DIR)/logs/6_handoff.log; exit 1; }
-	for corner in $(HANDOFF_CORNERS); do \
-	  $(HANDOFF_RUN) RUN_LOG_NAME_STEM=6_handoff_$$corner HANDOFF_CORNER=$$corner > /dev/null \
-	    || { tail -20 $(BUILD_DIR)/logs/6_handoff_$$corner.log; exit 1; }; \
-	done
-	@cd $(HANDOFF_NEW) && for view in $(HANDOFF_VIEWS); do \
+# One session of the flow's tool: $(call handoff_session,SCRIPT,FOLDER,NAME,VARIABLES)
+handoff_session = $(HANDOFF_RUN) RUN_SCRIPT=$(FLOW_DIR)/$(1) HANDOFF_DIR=$(2) RUN_LOG_NAME_STEM=6_handoff_$(3) $(4) \
+  > /dev/null || { tail -20 $(BUILD_DIR)/logs/6_handoff_$(3).log; exit 1; }
+
+# Every view of a folder read back in fresh sessions and compared with the
+# counts and port slacks that the writing sessions took from the routed
+# database. The SRAM cells of the GDS are empty, since the kit's SRAMs have
+# no layout.
+define handoff_readback
+	@cd $(1) && for view in $(HANDOFF_VIEWS); do \
 	  test -s $$view || { echo "handoff: $$view is missing or empty"; exit 1; }; \
 	done
-	@commit=$$(git -C $(PROJECT_DIR) rev-parse HEAD) || exit 1; \
-	changes=$$(git -C $(PROJECT_DIR) status --porcelain --untracked-files=no | wc -l); \
-	{ echo "rcmp hand-off views"; \
-	  echo "commit $$commit, $$changes tracked files changed in the work tree"; \
-	  echo; \
-	  cd $(HANDOFF_NEW) && stat -c '%-18n %12s bytes' $(HANDOFF_VIEWS); } > $(HANDOFF_NEW)/MANIFEST
+	rm -f $(HANDOFF_WORK)/readback_*.txt
+	$(call handoff_session,handoff_check.tcl,$(1),check_abstract,HANDOFF_CHECK=abstract)
+	$(call handoff_session,handoff_check.tcl,$(1),check_netlist,HANDOFF_CHECK=netlist)
+	$(call handoff_session,handoff_check.tcl,$(1),check_physical,HANDOFF_CHECK=physical)
+	for pair in $(HANDOFF_PAIRS); do \
+	  $(call handoff_session,handoff_check.tcl,$(1),check_$$pair,HANDOFF_CHECK=constraints \
+	    HANDOFF_MODE=$${pair%_*} HANDOFF_CORNER=$${pair#*_}); \
+	done
+	python3 $(PROJECT_DIR)/scripts/gds_check.py $(1)/rcmp.gds --def $(RESULTS)/6_final.def \
+	  --allow-empty 'fakeram7_.*' > $(HANDOFF_WORK)/readback_gds.txt \
+	  || { cat $(HANDOFF_WORK)/readback_gds.txt; exit 1; }
+	@cat $(HANDOFF_WORK)/readback_*.txt
+endef
+
+# The views are collected in a folder of their own, which replaces the last
+# hand-off only once every view has been read back. Each corner's timing
+# model is written in a session of its own, since with several corners
+# loaded the fast model takes the slow clock-to-output.
+handoff: $(FINAL_DIR)/rcmp.gds bank-latency pin-order
+	rm -rf $(HANDOFF_NEW) $(HANDOFF_WORK)
+	mkdir -p $(HANDOFF_NEW) $(HANDOFF_WORK)
+	cp $(FINAL_DIR)/rcmp.gds $(HANDOFF_NEW)/rcmp.gds
+	cp $(PIN_ORDER_TABLE) $(BANK_LATENCY_TABLE) $(BUILD_DIR)/scan/chains.txt $(HANDOFF_NEW)
+	$(call handoff_session,handoff.tcl,$(HANDOFF_NEW),views,HANDOFF_STEP=views)
+	for corner in $(HANDOFF_CORNERS); do \
+	  $(call handoff_session,handoff.tcl,$(HANDOFF_NEW),model_$$corner,HANDOFF_STEP=model \
+	    HANDOFF_CORNER=$$corner HANDOFF_SDC=$(PROJECT_DIR)/sdc/rcmp_func.sdc); \
+	done
+	for pair in $(HANDOFF_PAIRS); do \
+	  for step in constraints resolve; do \
+	    $(call handoff_session,handoff.tcl,$(HANDOFF_NEW),$${step}_$$pair,HANDOFF_STEP=$$step \
+	      HANDOFF_MODE=$${pair%_*} HANDOFF_CORNER=$${pair#*_} HANDOFF_SDC=$(PROJECT_DIR)/sdc/rcmp_$${pair%_*}.sdc); \
+	  done; \
+	done
+	$(call handoff_readback,$(HANDOFF_NEW))
+	python3 $(PROJECT_DIR)/scripts/handoff_readme.py $(HANDOFF_NEW) --commit '$(LAYOUT_COMMIT)' \
+	  --views $(HANDOFF_VIEWS) --readback $(HANDOFF_WORK)/readback_*.txt
 	rm -rf $(HANDOFF_DIR)
 	mv $(HANDOFF_NEW) $(HANDOFF_DIR)
-	@cat $(HANDOFF_DIR)/MANIFEST
+	@cd $(HANDOFF_DIR) && ls -l $(HANDOFF_VIEWS) README.txt
+
+# The last hand-off read back again, as delivered
+handoff-check:
+	$(call handoff_readback,$(HANDOFF_DIR))
