@@ -11,34 +11,62 @@ rcmp integration notes
 ========
 
 The block is handed over as the views in the following table. ``make
-handoff`` builds them from the repository into ``build/rcmp/handoff``,
-with a manifest of their sizes and the commit; none is kept in the
+handoff`` builds them from the final routed database into
+``build/rcmp/handoff``, with a README that gives the commit of the layout,
+the size of each file and the read-back results. None is kept in the
 repository.
 
-====================  =========================================================
-File                  Contents
-====================  =========================================================
-rcmp.gds              layout, after the GDS merge
-rcmp.lef              abstract of the routed block
-rcmp.v                routed netlist without physical-only cells
-rcmp.spef             parasitics from the flow's extraction
-rcmp_SS.lib           timing view at SS, written in a session of its own
-rcmp_TT.lib           timing view at TT
-rcmp_FF.lib           timing view at FF
-rcmp_func.sdc         constraints of the functional mode
-rcmp_shift.sdc        constraints of the scan shift mode
-pin_order.txt         every signal pin with its edge, layer and position
-bank_latency.rst      write and read cycles and worst slack of each bank
-chains.txt            scan chains, flop by flop, with their inversions
-====================  =========================================================
+======================  =======================================================
+File                    Contents
+======================  =======================================================
+rcmp.gds                layout, after the GDS merge
+rcmp.lef                abstract of the routed block
+rcmp.v                  routed netlist without fill, tap and decap cells
+rcmp_physical.v         routed netlist with every cell
+rcmp_SS.spef            parasitics for SS
+rcmp_FF.spef            parasitics for FF
+rcmp_SS.lib             timing model at SS, functional mode
+rcmp_FF.lib             timing model at FF, functional mode
+rcmp_func_SS.sdc        functional mode constraints for SS
+rcmp_func_FF.sdc        functional mode constraints for FF
+rcmp_shift_SS.sdc       scan shift mode constraints for SS
+rcmp_shift_FF.sdc       scan shift mode constraints for FF
+pin_order.rst           pin order along each die edge
+bank_latency.rst        write and read cycles and worst slack of each bank
+chains.txt              scan chains, flop by flop, with their inversions
+======================  =======================================================
 
-The SDC files source the sign-off command's helper for the port budgets,
-which counts them from the mean clock arrival at the registers. The SRAM
-timing in every Liberty view is the typical-only model's, with a 10%
-derate.
+Each timing model is written in a session of its own, since with both
+corners loaded the fast model takes the slow clock-to-output. The SRAM
+macros have typical-only models, so their arcs carry a 10% derate at every
+corner and the figures of paths through them are estimates. The kit's SRAM
+cells have no layout and are empty in the GDS. The kit has one set of
+extraction rules, so both SPEF files hold the same extraction.
+
+The block's own constraints in ``sdc/`` count the port budgets from the
+mean clock arrival at the registers, through the sign-off command's SDC
+procedures. The hand-off SDC files resolve every value to a number and
+source nothing. Their port delays count from the clock edge at the clock
+port, so they hold the block's insertion delay at one corner, and each file
+must be used with the Liberty and SPEF of its own corner. Read in a session
+without those procedures, each gives the setup and hold slack of every port
+within 1 ps of the block's own constraints.
+
+``make handoff`` reads every view back in fresh sessions and compares it
+with the routed database before it replaces the last hand-off: pins and
+size of the abstract, pins and arcs of the models, instance and port counts
+of both netlists, nets of the SPEF, the GDS against the routed DEF, and the
+port slacks of each SDC. ``make handoff-check`` repeats this on a delivered
+folder.
 
 2. Pin order
 ============
+
+The order of every pin along its edge, with its layer and position, is in
+the pin order page (``doc/pin_order.rst``), and the per-bank latency table
+is in ``doc/bank_latency.rst``. Both are generated from the routed layout
+of the commit that they name. ``make handoff-tables`` writes them again
+from the current routed build, to be committed with a new layout.
 
 2.1 West edge
 -------------
@@ -91,5 +119,5 @@ are on clk and chain 15 on ring_clk, so both clocks must pulse in shift
 mode. The ASAP7 scan flop has an inverting output, so a chain inverts the
 bits that pass an odd number of inverting stages. The order and the
 inversion of every chain are written by the flow to
-``build/rcmp/scan/chains.txt``. The state after a shift is undefined until
-both resets have been applied.
+``build/rcmp/scan/chains.txt``, which the hand-off includes. The state
+after a shift is undefined until both resets have been applied.

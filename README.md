@@ -73,7 +73,7 @@ holds clock pins to 60 ps at TT.
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification (`spec.rst`), interface (`interface.rst`), design review, integration notes |
+| `doc/` | specification (`spec.rst`), interface (`interface.rst`), design review, integration notes, generated pin order and per-bank latency pages |
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | testbench, SRAM and clock-gate models for simulation |
 | `model/` | Python reference model and its tests |
@@ -96,6 +96,8 @@ OpenROAD, Verilator, KLayout and Python 3 with pytest.
 
     bash tests/run_ci.sh      # the test command: model, bench, coverage, mutants, 8 lanes, flow to GDS, own checks, routed timing
     make                      # synthesis to GDS, pictures, per-bank latency and the hand-off views in build/rcmp
+    make handoff-check        # the hand-off views read back again
+    make handoff-tables       # doc/pin_order.rst and doc/bank_latency.rst written again from the routed build
     make signoff              # the whole sign-off run (about 50 minutes)
 
 `build/` holds every result and is not committed. CI takes about 15 minutes.
