@@ -29,38 +29,54 @@ the number of nodes ahead of that copy on the ring (interface, section
 2. Hand-off views
 =================
 
-``make handoff`` builds the views of the following table from the
-repository into ``build/rcmp/handoff``, together with a MANIFEST that lists
-every file with its size and the commit that it was built from. None of
-them is kept in the repository.
+The block is handed over as the views in the following table. ``make
+handoff`` builds them from the final routed database into
+``build/rcmp/handoff``, with a README that gives the commit of the layout,
+the size of each file and the read-back results. None is kept in the
+repository.
 
-=========================  =====================  =================================================
-View                       Corners and modes      Use
-=========================  =====================  =================================================
-GDS                        none                   layout with the standard cells and macros merged
-abstract LEF               none                   outline, pins and blockages for the top floorplan
-Verilog netlist            none                   routed netlist, once with and once without the
-                                                  physical-only cells (fill, taps, decaps)
-SPEF                       slow and fast          parasitics of the routed block
-Liberty timing model       SS and FF, func        block timing for the top's timing analysis
-SDC                        func and shift         the block's constraints, every value a number
-pin order table            none                   every signal pin with edge, order, layer and
-                                                  position (section 6)
-per-bank latency table     SS and FF              write and read cycles and worst slacks of all
-                                                  32 banks
-scan chain file            none                   order and inversion of every scan chain
-                                                  (section 8)
-=========================  =====================  =================================================
+======================  =======================================================
+File                    Contents
+======================  =======================================================
+rcmp.gds                layout, after the GDS merge
+rcmp.lef                abstract of the routed block
+rcmp.v                  routed netlist without fill, tap and decap cells
+rcmp_physical.v         routed netlist with every cell
+rcmp_SS.spef            parasitics for SS
+rcmp_FF.spef            parasitics for FF
+rcmp_SS.lib             timing model at SS, functional mode
+rcmp_FF.lib             timing model at FF, functional mode
+rcmp_func_SS.sdc        functional mode constraints for SS
+rcmp_func_FF.sdc        functional mode constraints for FF
+rcmp_shift_SS.sdc       scan shift mode constraints for SS
+rcmp_shift_FF.sdc       scan shift mode constraints for FF
+pin_order.rst           pin order along each die edge
+bank_latency.rst        write and read cycles and worst slack of each bank
+chains.txt              scan chains, flop by flop, with their inversions
+======================  =======================================================
 
-The netlist without physical-only cells serves simulation and timing, and
-the one with them serves a top-level LVS. The SDC files source no script
-and read no variable of the flow, so a top-level tool reads them as they
-are. The Liberty models cover the func mode only, and shift-mode timing at
-the top is taken from the netlist, the SPEF and the shift SDC.
+Each timing model is written in a session of its own, since with both
+corners loaded the fast model takes the slow clock-to-output. The SRAM
+macros have typical-only models, so their arcs carry a 10% derate at every
+corner and the figures of paths through them are estimates. The kit's SRAM
+cells have no layout and are empty in the GDS. The kit has one set of
+extraction rules, so both SPEF files hold the same extraction.
 
-The SRAM arcs inside both Liberty models come from typical-only macro
-models, which every corner reads, with a 10% derate on their delays. All
-timing that passes through a macro is therefore an estimate (section 10).
+The block's own constraints in ``sdc/`` count the port budgets from the
+mean clock arrival at the registers, through the sign-off command's SDC
+procedures. The hand-off SDC files resolve every value to a number and
+source nothing. Their port delays count from the clock edge at the clock
+port, so they hold the block's insertion delay at one corner, and each file
+must be used with the Liberty and SPEF of its own corner. Read in a session
+without those procedures, each gives the setup and hold slack of every port
+within 1 ps of the block's own constraints.
+
+``make handoff`` reads every view back in fresh sessions and compares it
+with the routed database before it replaces the last hand-off: pins and
+size of the abstract, pins and arcs of the models, instance and port counts
+of both netlists, nets of the SPEF, the GDS against the routed DEF, and the
+port slacks of each SDC. ``make handoff-check`` repeats this on a delivered
+folder.
 
 The corners are listed in the following table.
 
@@ -155,13 +171,13 @@ comes straight from a flop.
 6. Pin order
 ============
 
-The pin order of the routed block is written to the hand-off's pin order
-table by ``scripts/pin_order.py``, which reads the routed DEF, lists every
-signal pin with its edge, order, direction, layer and position, and fails
-if a pin leaves its planned edge, its bus order or its place between its
-neighbours. Pins on the west and east edges are on M4 and pins on the north
-and south edges on M5, five tracks (0.24 um) apart. The edges are listed in
-the following table, each from its south or west end.
+The order of every pin along its edge, with its layer and position, is in
+the pin order page (``doc/pin_order.rst``), and the per-bank latency table
+is in ``doc/bank_latency.rst``. Both are generated by ``scripts/pin_order.py``
+and ``scripts/bank_latency.tcl`` from the routed layout of the commit that
+they name, and ``make handoff-tables`` writes them again. Pins on the west
+and east edges are on M4 and pins on the north and south edges on M5, five
+tracks (0.24 um) apart. The edges are listed in the following table, each from its south or west end.
 
 =====  ===================================================================================
 Edge   Pins in order
