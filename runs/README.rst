@@ -18,9 +18,11 @@ place_02   placement       -33.4      -405.4     n/a     n/a       n/a    51,581
 route_01   detailed route  -36.2      -179.5     +4.7     n/a       0      51,581
 route_02   GDS, whole run  +17.8      0          +8.6     n/a       0      51,581
 route_03   GDS, whole run  +23.6      0          +7.4     n/a       0      51,581
+place_03   global route    -21.9      -188.8     n/a     28 edges  n/a    47,294
+route_04   GDS, partial    +4.7       0          +0.03    n/a       n/a    47,294
 =========  ==============  =========  =========  ======  ========  =====  ================
 
-Overflow is the global placement's. Hold and DRC are not measured before the
+Overflow is the global placement's up to place_02 and the global route's from place_03 on. Hold and DRC are not measured before the
 clock tree and routing.
 
 From route_02 on, slack is sign-off's on the routed DEF. runs/signoff.csv

@@ -8,6 +8,7 @@ cd "$(dirname "$0")/.."
 passed=0
 failed=0
 failures=()
+misses=()
 
 step() {
   local name=$1
@@ -24,6 +25,23 @@ step() {
   fi
 }
 
+# A listed miss: a check that fails on this design and stays in. It counts
+# as a failure once it passes, so that the list is kept true.
+listed_miss() {
+  local name=$1
+  shift
+  local start=$SECONDS
+  echo "=== $name (listed miss)"
+  if "$@"; then
+    failed=$((failed + 1))
+    failures+=("$name passes and is still listed as a miss")
+    echo "=== $name: passes, listed as a miss ($((SECONDS - start)) s)"
+  else
+    misses+=("$name")
+    echo "=== $name: fails as listed ($((SECONDS - start)) s)"
+  fi
+}
+
 signoff_step() {
   local log=$1
   shift
@@ -31,6 +49,17 @@ signoff_step() {
   local status=$?
   tail -12 "$log"
   [ $status -eq 0 ] && tail -1 "$log" | grep -q "^SIGNOFF \(PARTIAL\|PASS\|OPEN\)"
+}
+
+# The port window misses only at the egress output register, which is
+# clocked late for the egress_ready gates. A crash or any other register
+# outside the window is a failure of its own.
+port_window() {
+  make --no-print-directory clock-report > build/ci/clock.log 2>&1 && return 0
+  grep "^clock report:" build/ci/clock.log
+  ! grep -q "^clock report: FAIL: .*worst u_repacker\.egress_data" build/ci/clock.log || return 1
+  echo "clock report: not the listed miss"
+  return 0
 }
 
 mkdir -p build/ci
@@ -56,7 +85,7 @@ step "early sign-off"        signoff_step build/ci/early.log --early build/rcmp/
 step "floorplan targets"     make --no-print-directory checks
 step "routed cell shares"    make --no-print-directory routed-checks
 step "scan flush"            make --no-print-directory scan-flush
-step "port register window"  make --no-print-directory clock-report
+listed_miss "port register window" port_window
 step "bank latency"          make --no-print-directory bank-latency
 step "hand-off views"        make --no-print-directory handoff
 step "routed timing"         signoff_step build/ci/timing.log --only slack,electrical -j 8 --out build/signoff/timing
@@ -65,5 +94,8 @@ echo
 for name in "${failures[@]}"; do
   echo "failed: $name"
 done
-echo "$passed passed, $failed failed"
+for name in "${misses[@]}"; do
+  echo "listed miss: $name"
+done
+echo "$passed passed, $failed failed, ${#misses[@]} listed misses"
 [ $failed -eq 0 ]

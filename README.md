@@ -13,62 +13,54 @@ and status.
 
 ![Routed layout](runs/layout.png)
 
-Routed layout at commit cac69f4 (336 x 160 um): bank rows north and south
-of the spine, line buffers and extent log in the east region, ingest logic
-in the west strip.
+Routed layout of commit 68d510a (316 x 156.06 um): bank rows north and
+south of the spine, line buffers and the extent log in the east region,
+ingest logic in the west strip.
 
 ## Status
 
-The block is **not signed off**. The whole sign-off run on the layout of
-commit cac69f4 (runs/route_03.rst) passes every check but the static IR
-drop, which misses the 2% limit at the two extent-log macros. The figures
-below come from that run unless a row names another. Slack and power figures
-rest on the typical-only SRAM models and are estimates. The RTL and the
-outline are frozen at commit ce74c83.
+The block is **not signed off**. No whole sign-off run has been made on the
+present outline of 316 x 156.06 um (49,315 um2, within the 49,500 um2
+goal). The figures below come from partial sign-off runs and the project's
+own checks on the layout that commit 68d510a builds, or, where a row says
+so, from an intermediate clock-tree setting of the same outline
+(runs/route_04.rst). Slack and power rest on the typical-only SRAM models
+and are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Main clock at SS 0.63 V 100 C, OCV, 20 ps uncertainty, func and shift | setup slack at least 0 | +23.6 ps | sign-off slack |
-| Hold at FF, 8 ps uncertainty | hold slack at least 0 | +7.4 ps | sign-off slack |
-| Ring clock 200 MHz, asynchronous, crossings bounded | met | met | sign-off slack, crossings |
-| Port budgets: ingest 300 ps, egress 433 ps, descriptor 270 ps, ring 2.5 ns | met | met | sign-off sdc, slack |
-| Registers on port paths near the mean clock arrival | within 30 ps | -29.0 ps worst at SS | make clock-report, sign-off clocks |
-| Static IR drop per rail | at most 2% | VDD 4.9%, VSS 2.4% at the extent-log macros; elsewhere 1.8% and 1.1% | sign-off ir |
-| Write latency, every bank | at most 6 cycles | 6 cycles in all 32 banks | make bank-latency |
-| Read latency, every bank | at most 7 cycles | 7 cycles in all 32 banks | make bank-latency |
-| Worst setup slack of a bank's paths | at least 0 | +91.4 ps (half 1, bank 9) | make bank-latency |
-| SLVT share of standard cells | at most 32% | 7.0% | make routed-checks |
-| Sustained ingest rate, compressible pages | 1.0 line/cycle | 1.0004 | sign-off bench (workload) |
-| Rate after the store has filled | 1.0 line/cycle | 1.0008 | sign-off bench (recovery) |
-| Scan: full scan, 16 chains, shift at 100 MHz | every chain flushes | 19,320 flops, no wrong or unknown bit | make scan-flush |
-| DRC, LVS, routing | clean | clean | sign-off drc, lvs, routing |
-| Testbench, 12 runs at 16 lanes, 9 at 8 lanes | pass | pass | sign-off bench, make sim-lanes8 |
-| The same runs in the four-state simulator, SRAM contents random at start | pass | 12 of 12 and 9 of 9 (runs/four_state_bench.rst) | make bench-four-state, bench-four-state-lanes8 |
+| Main clock at SS 0.63 V 100 C, OCV, 20 ps uncertainty, func and shift | setup slack at least 0 | +4.7 ps | sign-off slack, 68d510a |
+| Hold at FF, 8 ps uncertainty | hold slack at least 0 | +0.03 ps (egress_ready) | sign-off slack, 68d510a |
+| Registers on port paths near the mean clock arrival | within 30 ps | +37.9 ps at SS (egress output register, a listed miss) | make clock-report, 68d510a |
+| Static IR drop per rail | at most 2% | pass on both rails | sign-off ir, intermediate setting |
+| Power at the workload | estimate 116 to 146 mW | 207.5 mW (263.6 mW before the SRAM clock gates) | sign-off power, intermediate setting |
+| Clock pin slew at TT | at most 60 ps | 64.3 ps at the head entries before the gates were split to 12 loads; not measured since | sign-off clocks, intermediate setting |
+| Die area | at most 49,500 um2 | 49,315 um2 | spec section 6.1 |
+| Write and read latency, every bank | 6 and 7 cycles | 6 and 7 in all 32 banks, worst bank setup slack +103.7 ps | make bank-latency, 68d510a (doc/bank_latency.rst) |
+| Scan: 16 chains, shift at 100 MHz | every chain flushes | pass | make scan-flush, 68d510a |
+| Netlist against RTL | equal | routed netlist equal to the synthesized one, and that to the RTL | make equivalence, 68d510a |
+| Testbench, 12 runs at 16 lanes, 9 at 8 lanes | pass | pass, with the SRAM clock-gate check in every macro model | sign-off bench, make sim-lanes8 |
+| The same runs in the four-state simulator | pass | 12 of 12 and 9 of 9 (runs/four_state_bench.rst) | make bench-four-state |
 | Line and branch coverage | at least 90% | 100% and 100% | sign-off coverage |
-| Mutants | 85% of 30, 70% of 20 | 29 of 30, 20 of 20 | sign-off mutants |
-| Netlist against RTL | equal | routed netlist proved equal to the synthesized one, with all 19,435 registers and clock gates paired by name, and the synthesized netlist to the RTL | make equivalence, sign-off equiv, rtl |
-| Outline | about 2:1 from 58% | 336 x 160 um (53,760 um2), 55.1% at placement | spec section 6.1 |
-| Cells | about 80,000 planned | 49,435 at synthesis, 64,580 routed | synthesis, sign-off size |
+| Mutants | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | sign-off mutants |
+| Sustained ingest rate | 1.0 line/cycle | 1.0004 (1.0008 after the store fills) | sign-off bench |
 
-Closed: specification, interface and design review; reference model and
-cases; RTL at 16 lanes (8 lanes verified on nine runs); testbench, coverage
-and mutants; constraints for func and shift; floorplan, power grid, scan,
-clock tree, routing and GDS at full size; setup, hold, electrical, clock,
-crossing, DRC and LVS checks at SS, TT and FF in both modes; the scan flush
-of the routed netlist; its equivalence to the RTL, proved through the
-synthesized netlist; the per-bank latency table; the hand-off views.
+Closed: specification, interface (with every meeting point of two requests
+and its covering run) and design review; reference model and cases; RTL at
+16 lanes with each SRAM clock gated on its access; testbench, coverage and
+mutants; the four-state bench runs; constraints for func and shift; the
+outline within the die-area goal; floorplan, power grid, scan, clock tree,
+routing and GDS; the static drop; the two-step equivalence of the routed
+netlist; the scan flush; the per-bank latency table and pin order; the
+hand-off views with their read-back.
 
-Open (signoff/pending): the static IR drop at the extent-log macros, which
-sign-off powers at 4.96 mW each (their Liberty's power plus the 0.8 mW the
-requirements assume); the placed slack before repair. A layout with
-the extent-log macros between the bump columns met the IR limit (1.06% and
-1.31%), but its clock tree put the ingest port registers 33 ps before the
-mean arrival, so it was not kept (runs/route_03.rst).
-
-The block is flat, so no flat-timing merge across levels of hierarchy is
-needed. The SDC sets no clock-path slew limit (set_max_transition
--clock_path), so no own clock-slew script is needed; sign-off's clocks check
-holds clock pins to 60 ps at TT.
+Open (signoff/pending and runs/route_04.rst): the egress_ready path to the
+output register's clock gates leaves about 5 ps between setup at SS and hold
+at FF, and the output register must be clocked 20 ps late to meet it, which
+puts it 37.9 ps after the mean arrival, outside the 30 ps window; the placed
+slack before repair (-94.0 ps at a 520-load select); a whole sign-off run,
+release 1.0 and its record. The clocks, power and ir checks were last run on
+an intermediate clock-tree setting.
 
 ## Layout of the repository
 
@@ -99,7 +91,7 @@ OpenROAD, Verilator, KLayout and Python 3 with pytest.
     make                      # synthesis to GDS, pictures, per-bank latency and the hand-off views in build/rcmp
     make handoff-check        # the hand-off views read back again
     make handoff-tables       # doc/pin_order.rst and doc/bank_latency.rst written again from the routed build
-    make signoff              # the whole sign-off run (about 50 minutes)
+    make signoff              # every result, the own checks, then the whole sign-off with --record (about 70 minutes)
     make bench-four-state     # the bench's runs in the four-state simulator (bench-four-state-lanes8 at 8 lanes)
 
-`build/` holds every result and is not committed. CI takes about 15 minutes.
+`build/` holds every result and is not committed. CI takes about 20 minutes and reports the port register window as a listed miss.
