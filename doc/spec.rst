@@ -436,10 +436,13 @@ every port  shift  30%    30%    7 ns of 10
 
 egress_ready is the hardest port path. After the outside BUFx4 (34 ps), the
 clock gate's enable setup (37 to 60 ps), uncertainty (20 ps) and derate
-(15 ps), about 90 ps remain for the ready net's buffer tree and wire, which
-holds only in SLVT. The gate's clock pin comes earlier than its registers
-by the gate's own delay (about 40 ps at 32 loads), which the registers
-make up by running up to 25 ps after the mean arrival.
+(15 ps), about 90 ps remain for the ready net's buffer and wire, which
+holds only in SLVT. The port buffer drives the enables of all 44 gate
+copies itself. The gate's clock pin comes earlier than its registers by the
+gate's own delay (about 35 ps at 12 loads), which the registers make up by
+running late. On the present layout setup and hold of these enables leave
+about 5 ps between them, and the registers run 37.9 ps after the mean at
+SS, outside the 30 ps window (run route_04).
 
 8.2 Area
 --------
@@ -458,6 +461,15 @@ Power is estimated at the typical corner and full rate. The macros take
 65.6 mW (1.5 mW per 256x32, 4 mW per 64x256, 0.8 mW per 64x28, typical-only
 models, so an estimate). Logic and clock are estimated at 50 to 80 mW. The
 static drop limit is 2% per rail (14 mV at 0.7 V).
+
+Sign-off measured 263.6 mW on the workload with free-running SRAM clocks
+(run route_03). The macro models charge every clock edge of a macro, about
+1.3 pJ, whether or not it is accessed, and sign-off adds the powers above
+to each instance on top of that, so every macro drew its full clock power
+in every cycle. With each macro's clock gated on its access, the same
+workload measured 207.5 mW (run route_04, an intermediate clock-tree
+setting, estimate). The rest of the gap to the estimate was not broken
+down.
 
 8.4 Reset lengths
 -----------------
