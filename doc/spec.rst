@@ -439,7 +439,7 @@ clock gate's enable setup (37 to 60 ps), uncertainty (20 ps) and derate
 (15 ps), about 90 ps remain for the ready net's buffer and wire, which
 holds only in SLVT. The port buffer drives the enables of all 44 gate
 copies itself. The gate's clock pin comes earlier than its registers by the
-gate's own delay (about 35 ps at 12 loads), which the registers make up by
+gate's own delay (about 45 ps at 16 loads, slow corner), which the registers make up by
 running late. On the present layout setup and hold of these enables leave
 about 5 ps between them, and the registers run 37.9 ps after the mean at
 SS, outside the 30 ps window (run route_04).
