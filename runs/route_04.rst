@@ -29,7 +29,8 @@ Figure                                 target +12 ps, 16 a gate    target +20 ps
 setup, SS (sign-off)                   -4.2 ps (egress_ready to    +4.7 ps
                                        an output gate enable)
 hold, FF (sign-off)                    +2.8 ps                     +0.03 ps
-electrical                             pass                        not run
+electrical                             pass                        pass (CI run on a clean
+                                                                   clone)
 power                                  207.5 mW (263.6 before)     not run
 static drop                            pass on both rails          not run
 clock pin slew, TT                     64.3 ps at the head         not run
