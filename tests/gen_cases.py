@@ -136,6 +136,16 @@ def ingest(tag, words, order=range(64)):
     return [(s, tag, lines[s]) for s in order]
 
 
+# Pages whose egress lines differ when word-0 deltas are taken in slice
+# order instead of arrival order
+def order_dependent(stream):
+    count = 0
+    for page in model.split_pages(stream):
+        if page.content_specified and page.compressed().lines != model.compress_page(page.words()).lines:
+            count += 1
+    return count
+
+
 # ----------------------------------------------------------------------------
 # Vector files
 # ----------------------------------------------------------------------------
@@ -289,7 +299,20 @@ def errors():
     exact(0x5000)
     exact(0x5002)
     exact(0x500E, 3)
+
+    # Lines out of order and repeated in pages whose word 15 differs from
+    # line to line, so that each line's word-0 delta depends on the line
+    # accepted before it. The first copy of the repeated line 21 holds other
+    # data, which the second copy replaces.
+    stream.extend(ingest(0x500F, small_deltas(generator), list(range(10)) + [12, 11, 10] + list(range(13, 64))))
+    stream.extend(ingest(0x5010, small_deltas(generator), list(range(31)) + [30] + list(range(31, 64))))
+    lines = ingest(0x5011, small_deltas(generator))
+    stream.extend(lines[:21] + [(21, 0x5011, generator.getrandbits(512))] + lines[21:])
     write_case("errors", stream)
+    dependent = order_dependent(stream)
+    print(f"errors    pages with order-dependent word-0 deltas {dependent}")
+    if dependent < 3:
+        raise ValueError("errors: fewer than three pages whose word-0 deltas depend on line order")
 
 
 LONE_STARTS = 299
