@@ -474,6 +474,12 @@ module rcmp_tb #(
   longint closed_offers     = 0;
   longint largest_lag       = 0;
 
+  // egress offer left waiting on the last edge
+  bit           offer_waiting  = 1'b0;
+  logic [511:0] waiting_data   = '0;
+  logic         waiting_last   = 1'b0;
+  longint       waiting_offers = 0;
+
   // resets
   longint main_assert_cycle     = 0;
   longint main_release_cycle    = 0;
@@ -766,9 +772,22 @@ module rcmp_tb #(
                      closed_q[0].page.sequence_number, closed_q[0].page.tag));
     end
 
+    // An offer not accepted on the last edge stays as it was. Only rst_n ends
+    // it, and that case is left to the reset checks above.
+    if (offer_waiting && rst_n && !hold) begin
+      if (egress_valid !== 1'b1 || egress_data !== waiting_data || egress_last !== waiting_last) begin
+        fail($sformatf("egress offer changed while egress_ready was low: valid %b last %b (was %b), data %0s",
+                       egress_valid, egress_last, waiting_last, (egress_data !== waiting_data) ? "changed" : "unchanged"));
+      end
+      waiting_offers++;
+    end
+
     // egress
-    ready        = egress_decision();
-    egress_ready = ready;
+    ready         = egress_decision();
+    egress_ready  = ready;
+    offer_waiting = egress_valid === 1'b1 && !ready && rst_n;
+    waiting_data  = egress_data;
+    waiting_last  = egress_last;
     if (egress_valid === 1'b1 && ready) begin
       accept_egress();
       if (egress_mode == EGRESS_AFTER_VALID && random_chance(50)) begin
@@ -2743,9 +2762,10 @@ module rcmp_tb #(
     if (release_rounds != 0) begin
       $display("slot release: %0d rounds, %0d with a page waiting for the released slot", release_rounds, release_waits);
     end
-    $display("summary: %0d egress lines compared, %0d of unspecified pages counted, %0d descriptors, %0d ingest lines offered while closed, %0d egress_ready patterns, %0d ring packets, %0d counter reads (status lag up to %0d of %0d cycles allowed), %0d log records, %0d main and %0d ring resets",
-             lines_compared, lines_unspecified, descriptors_seen, closed_offers, triggers_fired, packets_exchanged,
-             counters_compared, largest_lag, status_lag_cycles, records_compared, main_resets, ring_resets);
+    $display("summary: %0d egress lines compared, %0d of unspecified pages counted, %0d descriptors, %0d ingest lines offered while closed, %0d egress_ready patterns, %0d waiting egress offers held, %0d ring packets, %0d counter reads (status lag up to %0d of %0d cycles allowed), %0d log records, %0d main and %0d ring resets",
+             lines_compared, lines_unspecified, descriptors_seen, closed_offers, triggers_fired, waiting_offers,
+             packets_exchanged, counters_compared, largest_lag, status_lag_cycles, records_compared, main_resets,
+             ring_resets);
     steps.print_cycles();
     if (!failed) begin
       $display("BENCH PASS");
