@@ -1577,15 +1577,18 @@ module rcmp_tb #(
 
     // Words not marked snapshot come from the snapshot as it stands, so a
     // record stays readable after LOG_SEL has moved on, until this node
-    // executes a read of LOG_OFF_LO.
+    // executes a read of LOG_OFF_LO. Writes to the snapshot addresses are
+    // ignored and take no snapshot (interface section 4.5).
     task automatic check_log_snapshot();
       int          first;
       int          second;
+      logic [15:0] offset_high;
       logic [15:0] tag;
       logic [15:0] info;
       bit          valid;
       flit_t       send [$];
       flit_t       expected [$];
+      logic [7:0]  snapshot_addresses [6];
 
       first = pick_log_index();
       if (first < 0) begin
@@ -1613,12 +1616,27 @@ module rcmp_tb #(
       send     = {header_flit(header(0, 5, REG_PAGES_IN)), data_flit(16'h8765)};
       expected = {header_flit(header(0, 4, REG_PAGES_IN)), data_flit(16'h8765)};
       ring_expect(send, expected, "snapshot read for a far node");
+
+      // writes to every snapshot address, executed by this node
+      snapshot_addresses = '{REG_STATUS, REG_PAGES_IN, REG_PAGES_OUT, REG_LINES_OUT, REG_DISCARDS, REG_LOG_OFF_LO};
+      foreach (snapshot_addresses[i]) begin
+        ring_write(snapshot_addresses[i], 16'h0000);
+        ring_write(snapshot_addresses[i], 16'hFFFF);
+      end
+
+      // the following words of the record, still from the first snapshot
+      ring_read(REG_LOG_OFF_HI, offset_high, valid);
       ring_read(REG_LOG_TAG, tag, valid);
       ring_read(REG_LOG_INFO, info, valid);
-      if (tag !== log_record[first].tag || info[5:0] != 6'(first)) begin
-        fail($sformatf("LOG_TAG %04h and LOG_INFO %04h changed without an executed read of LOG_OFF_LO (record %0d still expected)",
-                       tag, info, first));
+      if (offset_high !== {4'd0, log_record[first].offset[27:16]} || tag !== log_record[first].tag
+          || info[5:0] != 6'(first)) begin
+        fail($sformatf("LOG_OFF_HI %04h, LOG_TAG %04h and LOG_INFO %04h changed without an executed read of LOG_OFF_LO, after reads for other nodes and writes to the snapshot addresses (record %0d still expected)",
+                       offset_high, tag, info, first));
       end
+
+      // the writes changed no register, counter or flag
+      check_register_values();
+      check_final_status(0);
       check_log_record(second);
       records_compared++;
     endtask
