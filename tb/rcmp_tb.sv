@@ -462,6 +462,7 @@ module rcmp_tb #(
   longint progress_cycle   = 0;
   longint ingest_stall_run = 0;
   longint line_zero_accepts = 0;
+  longint line_last_accepts = 0;
   int     generated_pages  = 0;
 
   // evidence for the summary line
@@ -700,6 +701,9 @@ module rcmp_tb #(
     end
     if (offer.line == 6'd0) begin
       line_zero_accepts++;
+    end
+    if (offer.line == 6'd63) begin
+      line_last_accepts++;
     end
     if (release_watch) begin
       release_accepts.push_back(accept_at);
@@ -1494,13 +1498,10 @@ module rcmp_tb #(
       end
     endtask
 
-    // Exact counters once traffic has stopped. PAGES_IN and line_error are not
-    // checked where a discarded page is involved, because the interface does
-    // not say whether a discarded page counts as closed or as an error page.
+    // Exact counters once traffic has stopped. A discarded page counts only in
+    // DISCARDS and the discard bit, so the page list of a case, which leaves
+    // it out, gives PAGES_IN.
     task automatic check_final_status(input int expected_discards);
-      logic [15:0] value;
-      bit          valid;
-
       wait_drained();
       repeat (int'(status_lag_cycles)) begin
         @(negedge clk);
@@ -1510,20 +1511,18 @@ module rcmp_tb #(
       end
       check_counter(REG_PAGES_OUT, COUNT_PAGES_OUT, "PAGES_OUT", 1'b1);
       check_counter(REG_LINES_OUT, COUNT_LINES_OUT, "LINES_OUT", 1'b1);
-      if (expected_discards <= 0) begin
-        check_counter(REG_PAGES_IN, COUNT_PAGES_IN, "PAGES_IN", 1'b1);
-        check_status_flags(1'b1, 0);
-      end else begin
-        ring_read(REG_STATUS, value, valid);
-        if (!valid || value[0] != 1'b1 || value[2] != 1'b1) begin
-          fail($sformatf("STATUS reads %04h (status_valid %0b), expected ingest_open and discard set", value, valid));
-        end
-      end
-      if (expected_discards >= 0) begin
-        ring_read(REG_DISCARDS, value, valid);
-        if (value != 16'(expected_discards)) begin
-          fail($sformatf("DISCARDS reads %0d, expected %0d", value, expected_discards));
-        end
+      check_counter(REG_PAGES_IN, COUNT_PAGES_IN, "PAGES_IN", 1'b1);
+      check_status_flags(1'b1, int'(expected_discards != 0));
+      check_discards(expected_discards);
+    endtask
+
+    task automatic check_discards(input int expected_discards);
+      logic [15:0] value;
+      bit          valid;
+
+      ring_read(REG_DISCARDS, value, valid);
+      if (!valid || value != 16'(expected_discards)) begin
+        fail($sformatf("DISCARDS reads %0d (status_valid %0b), expected %0d", value, valid, expected_discards));
       end
     endtask
 
@@ -1875,8 +1874,20 @@ module rcmp_tb #(
         end
       end
       wait_cycles(16);
-      $display("discard: page 11 line 0 taken after %0d discards, ingest stalled for %0d cycles, egress released at cycle %0d",
-               discards, ingest_stall_run, clock_cycle);
+      $display("discard: page 11 line 0 taken after %0d discards, ingest stalled for %0d cycles",
+               discards, ingest_stall_run);
+
+      // Design review I1: status with egress still stopped and the status
+      // copy settled. Every truncated page of the case is discarded, so only
+      // the pages ended by line 63 count in PAGES_IN, and line_error stays
+      // clear.
+      wait_ingest_stalled(int'(status_lag_cycles));
+      set_count(COUNT_PAGES_IN, line_last_accepts);
+      check_counter(REG_PAGES_IN, COUNT_PAGES_IN, "PAGES_IN", 1'b1);
+      check_status_flags(1'b1, 1);
+      check_discards(discards);
+      $display("discard: PAGES_IN %0d and STATUS checked with the store full, egress released at cycle %0d",
+               line_last_accepts, clock_cycle);
       egress_mode = EGRESS_HIGH;
       check_final_status(discards);
     endtask
