@@ -126,17 +126,17 @@ The cases of the interface read-through are listed in the following table.
 ===  =====================================================  ========  ===========================================================  ==========================
 No.  Failing case                                           Severity  Fix                                                          Covered by
 ===  =====================================================  ========  ===========================================================  ==========================
-I1   A truncated page is discarded with a full store. The   minor     The interface states that a discarded page counts only in    none: discard reads
-     interface did not say whether it counts in PAGES_IN              DISCARDS and the discard bit, as the RTL does.               neither after a discard
+I1   A truncated page is discarded with a full store. The   minor     The interface states that a discarded page counts only in    discard
+     interface did not say whether it counts in PAGES_IN              DISCARDS and the discard bit, as the RTL does.
      or sets line_error, so no run could check either.
 I2   The interface drove every output straight from a       minor     The interface states the gate. The 300 ps output budget of   sign-off slack on the
      flop, but ingest_ready is its register ANDed with                ingest_ready holds with it.                                  ingest ports (route_03)
      the synchronised reset.
-I3   A ring write to a snapshot address: the interface      minor     Only an executed read takes a snapshot. A write to a         none
+I3   A ring write to a snapshot address: the interface      minor     Only an executed read takes a snapshot. A write to a         ring
      did not say whether it takes a snapshot.                         snapshot address is ignored.
-I4   After a swapped or repeated line the model took the    medium    The model takes word-0 deltas in arrival order, as the       model tests only; no case
-     delta of word 0 in slice order, the interface and                interface and RTL do. The cases are unchanged, since the     holds an order-dependent
-     RTL against the line accepted before. The generator              generator had kept every case where the two agree.           page
+I4   After a swapped or repeated line the model took the    medium    The model takes word-0 deltas in arrival order, as the       errors, reset_ring, model
+     delta of word 0 in slice order, the interface and                interface and RTL do. The errors case holds three pages      tests
+     RTL against the line accepted before. The generator              where the two orders give other egress lines.
      refused such pages, so no case checks the rule.
 ===  =====================================================  ========  ===========================================================  ==========================
 

@@ -503,7 +503,7 @@ M4   close read, record write and ring    close read, then held record write, th
                                           held record
 M5   two ring packets at one node         executed one at a time in arrival order; a       4.1,     ring
                                           header ends an incomplete packet                 4.5
-M6   ring write to a snapshot address     write ignored, snapshot unchanged                4.5      none
+M6   ring write to a snapshot address     write ignored, snapshot unchanged                4.5      ring
 M7   snapshot and a status transfer on    order free; the snapshot holds one whole         4.5      ring, not aimed at that edge
      one ring_clk edge                    transfer, old or new
 M8   COMMIT and the start of a            order free; new values reach the main domain     4.4      ring
@@ -513,9 +513,11 @@ M9   LOG_SEL commit and a record read     order free; old record until LOG_INFO 
 M10  base commit and a page's record      order free between old and new base; never       5.2      ring, reset_ring, reset_min
                                           half a base; once taken, kept by later pages
 M11  egress_ready and a head-entry        every line once and in order; offer held until   2, 7     backpressure, scheduler,
-     refill on one clk edge               accepted; a line per cycle while ready is high            onezero_guard, workload
-M12  truncated page and the next page's   truncated page discarded, counted only in        6.3      discard, without PAGES_IN
-     first line at one slot, store full   DISCARDS and the discard bit                              and line_error
+     refill on one clk edge               accepted; a line per cycle while ready is high            onezero_guard, workload; the held
+                                                                                                    offer in every run that holds
+                                                                                                    egress_ready low
+M12  truncated page and the next page's   truncated page discarded, counted only in        6.3      discard
+     first line at one slot, store full   DISCARDS and the discard bit
 M13  rst_n and a transfer of either       main copy cleared, ingest closed until the       3.3      reset_min, reset_main
      mirror                               next configuration transfer; ring side keeps
                                           a whole status value
@@ -531,12 +533,33 @@ M17  ring_rst_n and a packet in flight    flits dropped, then ignored until a st
                                           first cycle after the reset ordinary
 ===  ===================================  ===============================================  =======  ===================================
 
-No run covers M6: the ring run writes to every status address but then
-reads only snapshot words, which take a new snapshot. The testbench
-compares every accepted egress line and so finds a line that changed before
-it was accepted, but it does not check directly that an offer stays
-unchanged while ``egress_ready`` is low (M11). The discard run checks
-DISCARDS, the discard bit, the egress lines and the descriptors but not
-PAGES_IN or the line_error bit after a discard (M12). M7 is met only where
-the random ring_clk phase of the ring run happens to put a snapshot on a
-capture edge.
+The ring run covers M6 after traffic has stopped. It reads LOG_OFF_LO,
+moves LOG_SEL to another record and waits twice the status lag that
+section 4.5 allows, then writes to every snapshot address and reads the
+other words of the record, which must still be those of the first record. It then reads the
+configuration registers, the counters and the flags, which the writes must
+have left unchanged. A write to a snapshot address between the two words of
+a counter is not checked, because the counters are equal in the old and a
+new snapshot once traffic has stopped.
+
+The testbench compares every accepted egress line. On every clk edge
+outside rst_n it also checks that an offer not accepted on the edge before
+is unchanged, with ``egress_valid`` still high (M11). Every run that holds
+``egress_ready`` low while a line is offered makes this check, at 8 lanes
+too. The end of an offer by rst_n is checked by the reset runs (M16).
+
+The discard run reads PAGES_IN, STATUS and DISCARDS twice (M12), first
+with egress still stopped after its 300 discards and ingest stalled for
+longer than the status lag, then after the store has drained. PAGES_IN
+must count only the pages that ended with line 63, and line_error must stay
+clear.
+
+The errors run and the reset_ring run compare three pages in which the
+delta of a line's word 0 depends on the line accepted before it (section
+6.2): a page with three lines in reverse order, one with a line repeated,
+and one whose line 21 first arrives with other data and then again. Their
+words change from line to line, so a delta taken in slice order gives other
+egress lines. The 8-lane errors and reset_ring runs compare them too.
+
+M7 is met only where the random ring_clk phase of the ring run happens to
+put a snapshot on a capture edge.
