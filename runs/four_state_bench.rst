@@ -15,7 +15,13 @@ ran the short reset check. This record covers the twelve runs of the bench
 that design.json lists and the nine eight-lane runs of ``make sim-lanes8``,
 all run in the four-state simulator on commit 80e63ce. The RTL and the bench
 are those of commit 01ac2e9. The sources are the RTL that design.json lists,
-the SRAM models in tb/macros/ and the clock-gate model in tb/cells/.
+the SRAM models in tb/macros/ and the clock-gate model in tb/cells/. The
+Verilator runs and the four-state runs with the SRAM models started at
+random were repeated on commit 68d041c, whose bench adds the checks of the
+meeting points M6, M11 and M12 and whose errors case adds three pages, and
+the tables give those figures. The runs with four-state SRAM models were
+repeated too and now stop at clk cycle 4 (section 4.6), so their column
+keeps the figures of commit 80e63ce.
 
 Each run is selected as sign-off selects it, by its plusargs (``+test`` and
 ``+seed``) with ``+period_ns=0.667`` appended. The eight-lane runs use the
@@ -57,22 +63,23 @@ Run                      Verilator          SRAM models four-state          SRAM
 -----------------------  -----------------  ------------------------------  -----------------
 Test, seed               Cycles    Wall s   Result                          Cycles    Wall s
 =======================  ========  =======  ==============================  ========  =======
-workload, 1              3,683     0.17     pass, 3,683 cycles, 0.3 s       3,683     0.3
-backpressure, 2          15,173    0.43     pass, 15,173 cycles, 0.9 s      15,173    0.6
-recovery, 3              4,459     0.15     pass, 4,459 cycles, 0.4 s       4,459     0.3
-errors, 4                3,326     0.12     fail at clk cycle 820, 0.2 s    2,891     0.2
-discard, 5               2,642     0.11     pass, 2,642 cycles, 0.2 s       2,642     0.2
-oneline_burst, 6         95,001    2.69     pass, 95,001 cycles, 1.2 s      95,001    1.2
-onezero_guard, 7         3,193     0.11     pass, 3,193 cycles, 0.3 s       3,193     0.3
-ring, 8                  85,912    2.12     fail at clk cycle 1,481, 0.2 s  85,912    5.7
-reset_main, 9            5,158     0.22     pass, 5,158 cycles, 0.3 s       5,158     0.4
-reset_ring, 10           5,308     0.21     fail at clk cycle 861, 0.1 s    5,345     0.3
-reset_min, 11            35,529    0.94     pass, 35,529 cycles, 1.4 s      35,529    1.4
-scheduler, 12            3,574     0.14     pass, 3,574 cycles, 0.3 s       3,574     0.3
+workload, 1              3,683     0.15     pass, 3,683 cycles, 0.3 s       3,683     0.7
+backpressure, 2          15,173    0.52     pass, 15,173 cycles, 0.9 s      15,173    1.1
+recovery, 3              4,459     0.16     pass, 4,459 cycles, 0.4 s       4,459     0.6
+errors, 4                3,633     0.11     fail at clk cycle 820, 0.2 s    3,116     0.5
+discard, 5               3,092     0.08     pass, 2,642 cycles, 0.2 s       3,092     0.5
+oneline_burst, 6         109,237   2.52     pass, 95,001 cycles, 1.2 s      109,237   3.6
+onezero_guard, 7         3,193     0.10     pass, 3,193 cycles, 0.3 s       3,193     0.6
+ring, 8                  87,096    2.48     fail at clk cycle 1,481, 0.2 s  87,096    7.7
+reset_main, 9            5,158     0.17     pass, 5,158 cycles, 0.3 s       5,158     0.5
+reset_ring, 10           5,308     0.16     fail at clk cycle 861, 0.1 s    5,345     0.6
+reset_min, 11            35,529    0.98     pass, 35,529 cycles, 1.4 s      35,529    2.9
+scheduler, 12            3,574     0.09     pass, 3,574 cycles, 0.3 s       3,574     0.5
 =======================  ========  =======  ==============================  ========  =======
 
 Every run passes with the SRAM models started at random. With four-state
-SRAM models 9 of the 12 pass, and each failing run stops within about 0.3 s.
+SRAM models 9 of the 12 passed on commit 80e63ce, and each failing run
+stopped within about 0.3 s.
 
 The following table gives the eight-lane runs, each with seed 1.
 
@@ -81,19 +88,20 @@ Run                      Verilator          SRAM models four-state          SRAM
 -----------------------  -----------------  ------------------------------  -----------------
 Test                     Cycles    Wall s   Result                          Cycles    Wall s
 =======================  ========  =======  ==============================  ========  =======
-workload                 6,307     0.19     pass, 6,307 cycles, 0.3 s       6,307     0.3
-backpressure             25,063    0.56     pass, 25,947 cycles, 0.6 s      25,947    0.7
-recovery                 7,012     0.15     pass, 7,012 cycles, 0.4 s       7,012     0.4
-errors                   5,430     0.12     fail at clk cycle 936, 0.2 s    5,430     0.3
-oneline_burst            137,109   2.24     pass, 137,109 cycles, 1.2 s     137,109   1.9
+workload                 6,307     0.21     pass, 6,307 cycles, 0.3 s       6,307     0.6
+backpressure             25,063    0.82     pass, 25,947 cycles, 0.6 s      25,947    1.2
+recovery                 7,012     0.26     pass, 7,012 cycles, 0.4 s       7,012     0.5
+errors                   6,299     0.23     fail at clk cycle 936, 0.2 s    6,299     0.5
+oneline_burst            137,109   2.38     pass, 137,109 cycles, 1.2 s     137,109   1.5
 onezero_guard            4,298     0.11     pass, 4,298 cycles, 0.4 s       4,298     0.4
-reset_main               7,289     0.16     pass, 7,289 cycles, 0.3 s       7,289     0.3
-reset_ring               6,802     0.14     fail at clk cycle 1,184, 0.2 s  6,802     0.3
-scheduler                5,130     0.10     pass, 5,130 cycles, 0.3 s       5,130     0.3
+reset_main               7,289     0.16     pass, 7,289 cycles, 0.3 s       7,289     0.4
+reset_ring               7,589     0.25     fail at clk cycle 1,184, 0.2 s  7,589     0.4
+scheduler                5,130     0.16     pass, 5,130 cycles, 0.3 s       5,130     0.5
 =======================  ========  =======  ==============================  ========  =======
 
-Both targets together take 18 s with the SRAM models started at random.
-Random starts with seeds 2 and 3 also passed all 21 runs.
+Both targets together take 29 s with the SRAM models started at random
+(18 s on commit 80e63ce). Random starts with seeds 2 and 3 also passed all
+21 runs on commit 80e63ce and were not repeated.
 
 4. Differences from Verilator
 =============================
@@ -114,8 +122,8 @@ there, so this is no RTL fault. Verilator's memories start at zero.
 
 With random SRAM contents these runs pass, and their unspecified pages take
 other lengths. At 16 lanes the errors run counts 199 egress lines of
-unspecified pages against 123 in Verilator, so it ends at 2,891 cycles
-instead of 3,326.
+unspecified pages against 123 in Verilator, and it ends at 3,116 cycles
+instead of 3,633.
 
 4.2 Extent-log record not written since reset
 ---------------------------------------------
@@ -163,10 +171,22 @@ reset_main, reset_ring up to its failure and scheduler) was searched for SRAM
 accesses with X on enable, address or write data. None was found after the
 third clk edge except those that follow from section 4.1.
 
+4.6 SRAM clock-gate check with four-state SRAM models
+-----------------------------------------------------
+
+The SRAM models now check at every clk edge that each macro's gated clock
+rose exactly when its ce_in was high. With four-state SRAM models, every
+run at 16 and at 8 lanes stops at clk cycle 4 on this check in the first
+bank macro. Its ce_in is still X at the edge at 1.667 ns, before reset has
+acted (section 4.3), and the check takes that as a low ce_in while the
+gated clock is seen to rise. Commit 0664f24 stops in the same place. With
+the SRAM models in two states the X becomes a known value and every run
+passes. The cause was not pursued further.
+
 5. CI
 =====
 
-CI runs both targets with the SRAM models started at random, in about 21 s,
+CI runs both targets with the SRAM models started at random, in about 29 s,
 after the four-state reset check. The step was seen to fail with a run
 unknown to the bench (``LANES8_RUNS`` naming ``no_such_run``, 1 of 2 runs
 passed) and with ``SRAM_START=x`` (9 of 12 runs passed). The script also
@@ -181,6 +201,8 @@ The following were not run or not checked:
 
 * the waveform search of section 4.5 on oneline_burst, ring, reset_min and
   the eight-lane runs, whose dumps are large
+* the runs with four-state SRAM models past clk cycle 4 on commit 68d041c
+  (section 4.6)
 * the bench's close_bypass test, which design.json does not list
 * gate-level netlists
 * X written into an SRAM in the CI setup, where the two-state SRAM models
