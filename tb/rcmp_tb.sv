@@ -462,6 +462,7 @@ module rcmp_tb #(
   longint progress_cycle   = 0;
   longint ingest_stall_run = 0;
   longint line_zero_accepts = 0;
+  longint line_last_accepts = 0;
   int     generated_pages  = 0;
 
   // evidence for the summary line
@@ -473,6 +474,12 @@ module rcmp_tb #(
   longint triggers_fired    = 0;
   longint closed_offers     = 0;
   longint largest_lag       = 0;
+
+  // egress offer left waiting on the last edge
+  bit           offer_waiting  = 1'b0;
+  logic [511:0] waiting_data   = '0;
+  logic         waiting_last   = 1'b0;
+  longint       waiting_offers = 0;
 
   // resets
   longint main_assert_cycle     = 0;
@@ -695,6 +702,9 @@ module rcmp_tb #(
     if (offer.line == 6'd0) begin
       line_zero_accepts++;
     end
+    if (offer.line == 6'd63) begin
+      line_last_accepts++;
+    end
     if (release_watch) begin
       release_accepts.push_back(accept_at);
     end
@@ -766,9 +776,22 @@ module rcmp_tb #(
                      closed_q[0].page.sequence_number, closed_q[0].page.tag));
     end
 
+    // An offer not accepted on the last edge stays as it was. Only rst_n ends
+    // it, and that case is left to the reset checks above.
+    if (offer_waiting && rst_n && !hold) begin
+      if (egress_valid !== 1'b1 || egress_data !== waiting_data || egress_last !== waiting_last) begin
+        fail($sformatf("egress offer changed while egress_ready was low: valid %b last %b (was %b), data %0s",
+                       egress_valid, egress_last, waiting_last, (egress_data !== waiting_data) ? "changed" : "unchanged"));
+      end
+      waiting_offers++;
+    end
+
     // egress
-    ready        = egress_decision();
-    egress_ready = ready;
+    ready         = egress_decision();
+    egress_ready  = ready;
+    offer_waiting = egress_valid === 1'b1 && !ready && rst_n;
+    waiting_data  = egress_data;
+    waiting_last  = egress_last;
     if (egress_valid === 1'b1 && ready) begin
       accept_egress();
       if (egress_mode == EGRESS_AFTER_VALID && random_chance(50)) begin
@@ -1475,13 +1498,10 @@ module rcmp_tb #(
       end
     endtask
 
-    // Exact counters once traffic has stopped. PAGES_IN and line_error are not
-    // checked where a discarded page is involved, because the interface does
-    // not say whether a discarded page counts as closed or as an error page.
+    // Exact counters once traffic has stopped. A discarded page counts only in
+    // DISCARDS and the discard bit, so the page list of a case, which leaves
+    // it out, gives PAGES_IN.
     task automatic check_final_status(input int expected_discards);
-      logic [15:0] value;
-      bit          valid;
-
       wait_drained();
       repeat (int'(status_lag_cycles)) begin
         @(negedge clk);
@@ -1491,20 +1511,18 @@ module rcmp_tb #(
       end
       check_counter(REG_PAGES_OUT, COUNT_PAGES_OUT, "PAGES_OUT", 1'b1);
       check_counter(REG_LINES_OUT, COUNT_LINES_OUT, "LINES_OUT", 1'b1);
-      if (expected_discards <= 0) begin
-        check_counter(REG_PAGES_IN, COUNT_PAGES_IN, "PAGES_IN", 1'b1);
-        check_status_flags(1'b1, 0);
-      end else begin
-        ring_read(REG_STATUS, value, valid);
-        if (!valid || value[0] != 1'b1 || value[2] != 1'b1) begin
-          fail($sformatf("STATUS reads %04h (status_valid %0b), expected ingest_open and discard set", value, valid));
-        end
-      end
-      if (expected_discards >= 0) begin
-        ring_read(REG_DISCARDS, value, valid);
-        if (value != 16'(expected_discards)) begin
-          fail($sformatf("DISCARDS reads %0d, expected %0d", value, expected_discards));
-        end
+      check_counter(REG_PAGES_IN, COUNT_PAGES_IN, "PAGES_IN", 1'b1);
+      check_status_flags(1'b1, int'(expected_discards != 0));
+      check_discards(expected_discards);
+    endtask
+
+    task automatic check_discards(input int expected_discards);
+      logic [15:0] value;
+      bit          valid;
+
+      ring_read(REG_DISCARDS, value, valid);
+      if (!valid || value != 16'(expected_discards)) begin
+        fail($sformatf("DISCARDS reads %0d (status_valid %0b), expected %0d", value, valid, expected_discards));
       end
     endtask
 
@@ -1558,15 +1576,18 @@ module rcmp_tb #(
 
     // Words not marked snapshot come from the snapshot as it stands, so a
     // record stays readable after LOG_SEL has moved on, until this node
-    // executes a read of LOG_OFF_LO.
+    // executes a read of LOG_OFF_LO. Writes to the snapshot addresses are
+    // ignored and take no snapshot (interface section 4.5).
     task automatic check_log_snapshot();
       int          first;
       int          second;
+      logic [15:0] offset_high;
       logic [15:0] tag;
       logic [15:0] info;
       bit          valid;
       flit_t       send [$];
       flit_t       expected [$];
+      logic [7:0]  snapshot_addresses [6];
 
       first = pick_log_index();
       if (first < 0) begin
@@ -1594,12 +1615,27 @@ module rcmp_tb #(
       send     = {header_flit(header(0, 5, REG_PAGES_IN)), data_flit(16'h8765)};
       expected = {header_flit(header(0, 4, REG_PAGES_IN)), data_flit(16'h8765)};
       ring_expect(send, expected, "snapshot read for a far node");
+
+      // writes to every snapshot address, executed by this node
+      snapshot_addresses = '{REG_STATUS, REG_PAGES_IN, REG_PAGES_OUT, REG_LINES_OUT, REG_DISCARDS, REG_LOG_OFF_LO};
+      foreach (snapshot_addresses[i]) begin
+        ring_write(snapshot_addresses[i], 16'h0000);
+        ring_write(snapshot_addresses[i], 16'hFFFF);
+      end
+
+      // the following words of the record, still from the first snapshot
+      ring_read(REG_LOG_OFF_HI, offset_high, valid);
       ring_read(REG_LOG_TAG, tag, valid);
       ring_read(REG_LOG_INFO, info, valid);
-      if (tag !== log_record[first].tag || info[5:0] != 6'(first)) begin
-        fail($sformatf("LOG_TAG %04h and LOG_INFO %04h changed without an executed read of LOG_OFF_LO (record %0d still expected)",
-                       tag, info, first));
+      if (offset_high !== {4'd0, log_record[first].offset[27:16]} || tag !== log_record[first].tag
+          || info[5:0] != 6'(first)) begin
+        fail($sformatf("LOG_OFF_HI %04h, LOG_TAG %04h and LOG_INFO %04h changed without an executed read of LOG_OFF_LO, after reads for other nodes and writes to the snapshot addresses (record %0d still expected)",
+                       offset_high, tag, info, first));
       end
+
+      // the writes changed no register, counter or flag
+      check_register_values();
+      check_final_status(0);
       check_log_record(second);
       records_compared++;
     endtask
@@ -1838,8 +1874,20 @@ module rcmp_tb #(
         end
       end
       wait_cycles(16);
-      $display("discard: page 11 line 0 taken after %0d discards, ingest stalled for %0d cycles, egress released at cycle %0d",
-               discards, ingest_stall_run, clock_cycle);
+      $display("discard: page 11 line 0 taken after %0d discards, ingest stalled for %0d cycles",
+               discards, ingest_stall_run);
+
+      // Design review I1: status with egress still stopped and the status
+      // copy settled. Every truncated page of the case is discarded, so only
+      // the pages ended by line 63 count in PAGES_IN, and line_error stays
+      // clear.
+      wait_ingest_stalled(int'(status_lag_cycles));
+      set_count(COUNT_PAGES_IN, line_last_accepts);
+      check_counter(REG_PAGES_IN, COUNT_PAGES_IN, "PAGES_IN", 1'b1);
+      check_status_flags(1'b1, 1);
+      check_discards(discards);
+      $display("discard: PAGES_IN %0d and STATUS checked with the store full, egress released at cycle %0d",
+               line_last_accepts, clock_cycle);
       egress_mode = EGRESS_HIGH;
       check_final_status(discards);
     endtask
@@ -2743,9 +2791,10 @@ module rcmp_tb #(
     if (release_rounds != 0) begin
       $display("slot release: %0d rounds, %0d with a page waiting for the released slot", release_rounds, release_waits);
     end
-    $display("summary: %0d egress lines compared, %0d of unspecified pages counted, %0d descriptors, %0d ingest lines offered while closed, %0d egress_ready patterns, %0d ring packets, %0d counter reads (status lag up to %0d of %0d cycles allowed), %0d log records, %0d main and %0d ring resets",
-             lines_compared, lines_unspecified, descriptors_seen, closed_offers, triggers_fired, packets_exchanged,
-             counters_compared, largest_lag, status_lag_cycles, records_compared, main_resets, ring_resets);
+    $display("summary: %0d egress lines compared, %0d of unspecified pages counted, %0d descriptors, %0d ingest lines offered while closed, %0d egress_ready patterns, %0d waiting egress offers held, %0d ring packets, %0d counter reads (status lag up to %0d of %0d cycles allowed), %0d log records, %0d main and %0d ring resets",
+             lines_compared, lines_unspecified, descriptors_seen, closed_offers, triggers_fired, waiting_offers,
+             packets_exchanged, counters_compared, largest_lag, status_lag_cycles, records_compared, main_resets,
+             ring_resets);
     steps.print_cycles();
     if (!failed) begin
       $display("BENCH PASS");
