@@ -94,6 +94,11 @@ if {![info exists ::sram_clock_pins]} {
         set twin $gate
       } else {
         set twin [odb::dbInst_create $block [$gate getMaster] "[$gate getName]_copy$copy"]
+        # A copy joins the gate's placement group, or the legalizer moves it
+        # out of the group's region, up to 50 um from its registers.
+        if {[$gate getGroup] ne "NULL"} {
+          [$gate getGroup] addInst $twin
+        }
         set net  [odb::dbNet_create $block "[$gated getName]_copy$copy"]
         foreach pin {CLK ENA SE} {
           [$twin findITerm $pin] connect [[$gate findITerm $pin] getNet]
@@ -314,13 +319,21 @@ detailed_placement
 # clock pin sits 60 to 140 ps ahead of the registers, and an enable from a
 # port (egress_ready at 433 ps) loses that much setup. Each copy of a
 # late-enable gate drives its 12 registers itself instead, and its clock pin
-# moves to the tree net that puts them late_gate_offset after the mean
-# arrival at the clk registers, within late_gate_window of it. The egress
-# output register may run up to 25 ps late by plan. The copies' enables get
-# a two-level buffer tree of their own, which repair leaves alone, since
-# repair strung seven inverters on it.
+# moves onto the tree near them (below). A copy whose enable comes from a
+# port is tapped for the best balance of setup and hold at its enable, with
+# its registers between late_gate_early and late_gate_offset of the mean
+# arrival at the clk registers, inside the 30 ps port-register window with
+# room for what routing adds: the egress output register may run up to
+# 25 ps late by plan. Near the port buffer, the balance alone put them up
+# to 39 ps early. Any other copy, whose enable comes from registers with
+# room, is tapped to put its registers closest to late_gate_target: at
+# 20 ps, the ingest ready register behind one of them came out 26 ps after
+# the mean at SS. The enables from registers get a two-level buffer tree
+# of their own, which repair leaves alone, since repair strung seven
+# inverters on it.
 set late_gate_offset 20.0
-set late_gate_window 20.0
+set late_gate_early  -20.0
+set late_gate_target 10.0
 set late_gate_cell   ICGx5_ASAP7_75t_SL
 set enable_buffer    BUFx6f_ASAP7_75t_SL
 set port_enable_cell BUFx16f_ASAP7_75t_SL
@@ -421,6 +434,10 @@ proc delay_branch {feed iterms pins reference target name} {
   $buffer setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
                       [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
   $buffer setPlacementStatus PLACED
+  set group [[[lindex $iterms 0] getInst] getGroup]
+  if {$group ne "NULL"} {
+    $group addInst $buffer
+  }
   [$buffer findITerm A] connect $feed
   [$buffer findITerm Y] connect $branch
   foreach iterm $iterms {
@@ -481,6 +498,85 @@ dict for {leaf pins} $leaves {
 }
 estimate_parasitics -placement
 
+# Constraints with the built tree
+# The late-enable gates are tapped by the slack at their enables, which
+# counts from the mean clock arrival only once the constraints are read
+# for the built tree.
+set ::clock_tree_built 1
+set ::env(RCMP_CLOCK_TREE_BUILT) 1
+read_sdc $::env(RCMP_SDC_FILE)
+
+# An enable straight from a port's input buffer, egress_ready's, drives its
+# gates from that buffer at full size, since a second level cost about 45 ps
+# of the 433 ps budget. The buffer moves to the middle of its gates, in
+# their placement group, so that the farthest gate is half the column away.
+proc port_buffer {net} {
+  foreach iterm [$net getITerms] {
+    set driver [$iterm getInst]
+    if {[$iterm isOutputSignal] && [string match BUF* [[$driver getMaster] getName]]} {
+      set input [[$driver findITerm A] getNet]
+      if {$input ne "NULL" && [llength [$input getBTerms]]} {
+        return $driver
+      }
+    }
+  }
+  return ""
+}
+
+set enable_nets {}
+foreach name $::late_gates {
+  dict lappend enable_nets [[[$block findInst $name] findITerm ENA] getNet] [$block findInst $name]
+}
+set ::port_enable_buffers {}
+dict for {net gates} $enable_nets {
+  set driver [port_buffer $net]
+  if {$driver eq ""} {
+    continue
+  }
+  $driver swapMaster [[ord::get_db] findMaster $port_enable_cell]
+  set xs [lmap gate $gates { lindex [centre_of $gate] 0 }]
+  set ys [lmap gate $gates { lindex [centre_of $gate] 1 }]
+  $driver setLocation [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}] \
+                      [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+  set group [[lindex $gates 0] getGroup]
+  if {$group ne "NULL" && [$driver getGroup] eq "NULL"} {
+    $group addInst $driver
+  }
+  lappend ::port_enable_buffers [$driver getName]
+  utl::info FLW 928 "[$net getName]: [llength $gates] gates straight from the port buffer [$driver getName]."
+}
+
+# Each copy drives its registers itself. Its clock pin goes to one of the
+# four lowest ungated nets on the clock paths of the late_gate_neighbours
+# nearest ungated port registers, directly or through one buffer of
+# late_gate_buffers. Of these, it takes the one with the best balance of
+# setup at the slow corner and hold at the fast corner on its enable, among
+# those that leave its registers inside the limits above, else the one
+# nearest to them. Hold
+# counts late_gate_hold_bias less, since sign-off's reference register has
+# come out earlier than the flow's at the fast corner, and since routing
+# has put these gates' clocks later against their enables than estimated.
+# A net whose driver stands more than late_gate_reach away is passed over,
+# so that the wire priced before routing stays short: in a first trial
+# without that bound, gates on nets four and five levels up came out up to
+# 35 ps from their estimate after routing.
+set late_gate_hold_bias  12.0
+set late_gate_reach      35.0
+set late_gate_neighbours 3
+set late_gate_buffers    {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+
+# Distance in um from a point to the driver of a net
+proc net_reach {net x y} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lassign [centre_of [$iterm getInst]] driver_x driver_y
+      return [expr {(abs($driver_x - $x) + abs($driver_y - $y)) / double($dbu)}]
+    }
+  }
+  return 0.0
+}
+
 set ungated_clock_pins [lmap pin $port_clock_pins { $block findITerm $pin }]
 set master [[ord::get_db] findMaster $late_gate_cell]
 foreach name $::late_gates {
@@ -504,85 +600,102 @@ foreach name $::late_gates {
   $gate swapMaster $master
   set pins [lmap iterm $sinks { format "%s/%s" [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]
 
-  # Tap from the clock path of the nearest ungated port register
+  # Tree nets on the clock paths of the nearest ungated port registers
   lassign [centre_of $gate] gate_x gate_y
-  set nearest ""
-  set least   1e12
+  set distances {}
   foreach iterm $ungated_clock_pins {
     lassign [centre_of [$iterm getInst]] x y
-    set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
-    if {$distance < $least} {
-      set nearest $iterm
-      set least   $distance
+    lappend distances [list [expr {abs($x - $gate_x) + abs($y - $gate_y)}] $iterm]
+  }
+  set tree_nets {}
+  foreach entry [lrange [lsort -real -index 0 $distances] 0 [expr {$late_gate_neighbours - 1}]] {
+    set level 0
+    foreach tree_tap [lrange [ungated_path [lindex $entry 1]] 0 3] {
+      set tree_net [lindex $tree_tap 0]
+      if {($level == 0 || [net_reach $tree_net $gate_x $gate_y] <= $late_gate_reach)
+          && [lsearch -exact $tree_nets $tree_net] < 0} {
+        lappend tree_nets $tree_net
+      }
+      incr level
     }
   }
-  # The latest tap that leaves the registers no later than the target, and
-  # one buffer in front of the gate for the rest
-  set best_tap    ""
-  set best_offset -1e9
-  set taps        {}
-  foreach tree_tap [lrange [ungated_path $nearest] 0 3] {
-    lassign $tree_tap tree_net cell
-    [$gate findITerm CLK] disconnect
-    [$gate findITerm CLK] connect $tree_net
-    estimate_parasitics -placement
-    set offset [expr {[mean_arrival $pins] - $reference}]
-    lappend taps [list $offset $tree_tap]
-    if {$offset <= $late_gate_offset && $offset > $best_offset} {
-      set best_offset $offset
-      set best_tap    $tree_tap
+
+  # A buffer beside the gate, for the candidates that use one
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $late_gate_buffers 0]] late_gate_clock_${::branch_index}_buffer]
+  set branch [odb::dbNet_create $block late_gate_clock_$::branch_index]
+  incr ::branch_index
+  $branch setSigType CLOCK
+  $buffer setLocation $gate_x $gate_y
+  $buffer setPlacementStatus PLACED
+  if {[$gate getGroup] ne "NULL"} {
+    [$gate getGroup] addInst $buffer
+  }
+  [$buffer findITerm Y] connect $branch
+
+  set clock_pin [$gate findITerm CLK]
+  set enable    [get_pins $name/ENA]
+  set from_port [expr {[port_buffer [[$gate findITerm ENA] getNet]] ne ""}]
+  set best    ""
+  set nearest_limits ""
+  foreach tree_net $tree_nets {
+    [$buffer findITerm A] connect $tree_net
+    foreach cell [concat direct $late_gate_buffers] {
+      $clock_pin disconnect
+      if {$cell eq "direct"} {
+        $clock_pin connect $tree_net
+      } else {
+        $buffer swapMaster [[ord::get_db] findMaster $cell]
+        $clock_pin connect $branch
+      }
+      estimate_parasitics -placement
+      set offset [expr {[mean_arrival $pins] - $reference}]
+      set setup  [get_property $enable slack_max]
+      set hold   [expr {[get_property $enable slack_min] - $late_gate_hold_bias}]
+      set score  [expr {$from_port ? min($setup, $hold) : -abs($offset - $late_gate_target)}]
+      set candidate [list $score $offset $setup $hold $tree_net $cell]
+      set outside [expr {max($offset - $late_gate_offset, $late_gate_early - $offset, 0.0)}]
+      if {$nearest_limits eq "" || $outside < [lindex $nearest_limits 0]} {
+        set nearest_limits [list $outside $candidate]
+      }
+      if {$offset <= $late_gate_offset && $offset >= $late_gate_early
+          && ($best eq "" || $score > [lindex $best 0])} {
+        set best $candidate
+      }
     }
+    [$buffer findITerm A] disconnect
   }
-  if {$best_tap eq ""} {
-    lassign [lindex [lsort -real -index 0 $taps] 0] best_offset best_tap
+  if {$best eq ""} {
+    set best [lindex $nearest_limits 1]
   }
-  lassign $best_tap tree_net cell
-  [$gate findITerm CLK] disconnect
-  [$gate findITerm CLK] connect $tree_net
+  lassign $best score offset setup hold tree_net cell
+  $clock_pin disconnect
+  if {$cell eq "direct"} {
+    $clock_pin connect $tree_net
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $branch
+    set source [$tree_net getName]
+  } else {
+    $buffer swapMaster [[ord::get_db] findMaster $cell]
+    [$buffer findITerm A] connect $tree_net
+    $clock_pin connect $branch
+    set source "[$tree_net getName] through $cell"
+  }
   estimate_parasitics -placement
-  if {$best_offset < $late_gate_offset - $port_window} {
-    lassign [delay_branch $tree_net [list [$gate findITerm CLK]] $pins $reference $late_gate_offset \
-      late_gate_clock_$::branch_index] best_offset branch
-    incr ::branch_index
-    if {$branch ne ""} {
-      set tree_net $branch
-    }
-  }
-  set level [expr {abs($best_offset) <= $late_gate_window ? "" : ", outside the window"}]
-  utl::info FLW 926 [format "%s: %d registers, %.1f ps after the mean from %s%s" \
-    $name [llength $sinks] $best_offset [$tree_net getName] $level]
+  set level [expr {$offset <= $late_gate_offset && $offset >= $late_gate_early ? "" : ", outside the limits"}]
+  utl::info FLW 926 [format "%s: %d registers, %.1f ps after the mean from %s, enable setup %.1f ps, hold %.1f ps%s" \
+    $name [llength $sinks] $offset $source $setup [expr {$hold + $late_gate_hold_bias}] $level]
 }
 
 # Enable trees
+# The other late enables, from registers, get a tree of their own.
 set enable_nets {}
 foreach name $::late_gates {
   dict lappend enable_nets [[[$block findInst $name] findITerm ENA] getNet] [$block findInst $name]
 }
-# An enable straight from a port's input buffer, egress_ready's, drives its
-# gates from that buffer at full size, since a second level cost about 45 ps
-# of the 433 ps budget.
-proc port_buffer {net} {
-  foreach iterm [$net getITerms] {
-    set driver [$iterm getInst]
-    if {[$iterm isOutputSignal] && [string match BUF* [[$driver getMaster] getName]]} {
-      set input [[$driver findITerm A] getNet]
-      if {$input ne "NULL" && [llength [$input getBTerms]]} {
-        return $driver
-      }
-    }
-  }
-  return ""
-}
-
 set master [[ord::get_db] findMaster $enable_buffer]
 set index 0
-set ::port_enable_buffers {}
 dict for {net gates} $enable_nets {
-  set driver [port_buffer $net]
-  if {$driver ne ""} {
-    $driver swapMaster [[ord::get_db] findMaster $port_enable_cell]
-    lappend ::port_enable_buffers [$driver getName]
-    utl::info FLW 928 "[$net getName]: [llength $gates] gates straight from the port buffer [$driver getName]."
+  if {[port_buffer $net] ne ""} {
     continue
   }
   set entries [lmap gate $gates { list [$gate findITerm ENA] {*}[centre_of $gate] }]
