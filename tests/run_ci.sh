@@ -51,17 +51,6 @@ signoff_step() {
   [ $status -eq 0 ] && tail -1 "$log" | grep -q "^SIGNOFF \(PARTIAL\|PASS\|OPEN\)"
 }
 
-# The port window misses only at the egress output register, which is
-# clocked late for the egress_ready gates. A crash or any other register
-# outside the window is a failure of its own.
-port_window() {
-  make --no-print-directory clock-report > build/ci/clock.log 2>&1 && return 0
-  grep "^clock report:" build/ci/clock.log
-  ! grep -q "^clock report: FAIL: .*worst u_repacker\.egress_data" build/ci/clock.log || return 1
-  echo "clock report: not the listed miss"
-  return 0
-}
-
 mkdir -p build/ci
 
 # Netlists of this build
@@ -85,7 +74,7 @@ step "early sign-off"        signoff_step build/ci/early.log --early build/rcmp/
 step "floorplan targets"     make --no-print-directory checks
 step "routed cell shares"    make --no-print-directory routed-checks
 step "scan flush"            make --no-print-directory scan-flush
-listed_miss "port register window" port_window
+step "port register window"  make --no-print-directory clock-report
 step "bank latency"          make --no-print-directory bank-latency
 step "hand-off views"        make --no-print-directory handoff
 step "routed timing"         signoff_step build/ci/timing.log --only slack,electrical -j 8 --out build/signoff/timing
