@@ -250,41 +250,41 @@ have been applied.
 
 The figures that depend on the final layout are given in the following
 table. Unless a row names another source, they come from the whole sign-off
-run on the layout of commit cac69f4 (run records route_03 and
-signoff_route_03 in ``runs/``, recorded figures in ``runs/signoff.csv``).
-A new layout replaces this table as a whole, from its own sign-off run,
-``make clock-report``, ``make bank-latency`` and the scan chain file.
+run on the layout of commit 951abbf (run record route_05 in ``runs/``,
+recorded figures in ``runs/signoff.csv``). A new layout replaces this table
+as a whole, from its own sign-off run, ``make clock-report``,
+``make bank-latency`` and the scan chain file.
 
 ===================================  ========================================================  ======================
 Figure                               Value                                                     Source
 ===================================  ========================================================  ======================
-power, TT, testbench workload        263.6 mW, SRAMs from their models                         sign-off power
-static drop, VDD                     34.2 mV (4.89%) at the extent-log macros, 12.3 mV         sign-off ir
-                                     (1.76%) at every other pin
-static drop, VSS                     16.9 mV (2.41%) at the extent-log macros, 7.7 mV          sign-off ir
-                                     (1.1%) at every other pin
-setup slack, SS, func and shift      +23.6 ps                                                  sign-off slack
-hold slack, FF, func and shift       +7.4 ps                                                   sign-off slack
-clk mean insertion and skew          322 ps and 49.0 ps at SS, 194 ps and 29.8 ps at FF        ``make clock-report``
-port registers from the clk mean     within 30 ps, worst -29.0 ps at SS                        ``make clock-report``
+power, TT, testbench workload        207.5 mW, SRAMs from their models                         sign-off power
+static drop, VDD                     9.37 mV (1.34%) at the SRAM clock taps in the bank        sign-off ir
+                                     field; at the macros 3.9 mV (256x32), 5.0 mV (64x256),
+                                     3.2 mV (64x28)
+static drop, VSS                     8.61 mV (1.23%) at the SRAM clock taps in the bank        sign-off ir
+                                     field; at the macros 3.5 mV (256x32), 4.9 mV (64x256),
+                                     5.7 mV (64x28)
+setup slack, SS, func and shift      +18.9 ps (egress_ready to a clock gate enable)            sign-off slack
+hold slack, FF, func and shift       +2.6 ps (egress_ready to a clock gate enable)             sign-off slack
+clock-pin slew, TT                   87.4 ps at the egress FIFO's head entries, 186 pins       sign-off clocks
+                                     over the 60 ps limit
+clk mean insertion and skew          342 ps and 75.4 ps at SS, 204 ps and 67.1 ps at FF        ``make clock-report``
+port registers from the clk mean     within 30 ps, worst +26.2 ps at SS                        ``make clock-report``
 bank latency                         6 write and 7 read cycles in all 32 banks                 ``make bank-latency``
-bank slack                           setup +91.4 to +198.8 ps at SS, hold at least +17.7 ps    ``make bank-latency``
+bank slack                           setup +76.4 to +186.8 ps at SS, hold at least +19.1 ps    ``make bank-latency``
                                      at FF
-scan chains 0, 3, 7 and 11           1,255 flops each, clk                                     scan chain file
-scan chains 1, 2, 4 to 6, 8 to 10,   1,256 flops each, clk                                     scan chain file
-12 to 14
+scan chains 0 to 14                  1,256 flops each, clk                                     scan chain file
 scan chain 15                        484 flops, ring_clk                                       scan chain file
-scan flops in all                    19,320, every chain flushed without a wrong or unknown    ``make scan-flush``
+scan flops in all                    19,324, every chain flushed without a wrong or unknown    ``make scan-flush``
                                      bit
 ===================================  ========================================================  ======================
 
-The chain lengths follow from the flop count of the frozen RTL, whose clk
-flops are split evenly over chains 0 to 14, so they are the same on every
-layout of it.
-They were read from the scan chain file of the latest flow run of the
-frozen RTL. The static drop at the two extent-log macros is over the 2%
-limit, so the block is not signed off. That miss stands in the sign-off
-pending list with its cause.
+The chain lengths follow from the flop count of the netlist, whose clk
+flops are split evenly over chains 0 to 14. They were read from the scan
+chain file of the same flow run. The clock-pin slew at the head entries is
+over the limit, so the block is not signed off. That miss stands in the
+sign-off pending list with its cause.
 
 10. Estimates
 =============
@@ -295,5 +295,4 @@ the per-bank slacks and the SRAM arcs of the Liberty models are estimates.
 The macro power is that of the models, and sign-off adds the requirement's
 power per macro at full rate (1.5 mW per 256x32, 4 mW per 64x256 and
 0.8 mW per 64x28), so the power and the static drop of section 9 are
-estimates too. The extent-log macros carry 4.96 mW each in that analysis,
-which sets their drop.
+estimates too.

@@ -385,12 +385,16 @@ its test enable (section 4.5).
 The tree builder puts one or two buffer levels below every clock gate, so
 a gate's clock pin sits 60 to 140 ps ahead of its registers, and an enable
 that comes from a port loses that much setup. The clock gates of the
-egress output register and of the ingest line register are therefore
-copied until each copy drives at most 32 registers, and after the tree is
-built each copy drives its registers directly and takes its clock from the
-tree level that puts them about 20 ps after the mean arrival at the port
-registers, within the 25 ps that section 8.1 allows. Their enables get a
-two-level buffer tree of their own.
+egress output register and of the store's issue register are therefore
+copied until each copy drives at most 12 registers. After the tree is
+built, each copy drives its registers directly and takes its clock from a
+nearby tree net, directly or through one buffer. The copies of the egress
+output gate stay in the egress output region beside their registers, and
+each is tapped for the best balance of setup and hold at its enable,
+egress_ready, with its registers within 20 ps of the mean clock arrival
+before routing. The issue gate's copies put their registers about 10 ps
+after the mean, and their enables get a two-level buffer tree of their
+own.
 
 7.2 Power
 ---------
@@ -437,12 +441,16 @@ every port  shift  30%    30%    7 ns of 10
 egress_ready is the hardest port path. After the outside BUFx4 (34 ps), the
 clock gate's enable setup (37 to 60 ps), uncertainty (20 ps) and derate
 (15 ps), about 90 ps remain for the ready net's buffer and wire, which
-holds only in SLVT. The port buffer drives the enables of all 44 gate
-copies itself. The gate's clock pin comes earlier than its registers by the
-gate's own delay (about 45 ps at 16 loads, slow corner), which the registers make up by
-running late. On the present layout setup and hold of these enables leave
-about 5 ps between them, and the registers run 37.9 ps after the mean at
-SS, outside the 30 ps window (run route_04).
+holds only in SLVT. The port buffer stands in the middle of the 44 gate
+copies in the egress output region and drives all their enables itself.
+Setup at SS and hold at FF on these enables leave 45 to 60 ps between
+them, since sign-off's derates on the clock paths that the gates do not
+share with the reference register take the rest. Each gate is tapped to
+share that between the two, with its registers within 20 ps of the mean
+arrival before routing. On the present layout the worst enable setup is
++18.9 ps and the worst hold +2.6 ps, the worst paths of the block, and
+every port register lies within 26.2 ps of the mean at SS (run route_05,
+whole sign-off).
 
 8.2 Area
 --------
@@ -467,8 +475,8 @@ Sign-off measured 263.6 mW on the workload with free-running SRAM clocks
 1.3 pJ, whether or not it is accessed, and sign-off adds the powers above
 to each instance on top of that, so every macro drew its full clock power
 in every cycle. With each macro's clock gated on its access, the same
-workload measured 207.5 mW (run route_04, an intermediate clock-tree
-setting, estimate). The rest of the gap to the estimate was not broken
+workload measured 207.5 mW on the present layout (run route_05, whole
+sign-off, an estimate). The rest of the gap to the estimate was not broken
 down.
 
 8.4 Reset lengths

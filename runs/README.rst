@@ -20,7 +20,7 @@ route_02   GDS, whole run  +17.8      0          +8.6     n/a       0      51,58
 route_03   GDS, whole run  +23.6      0          +7.4     n/a       0      51,581
 place_03   global route    -21.9      -188.8     n/a     28 edges  n/a    47,294
 route_04   GDS, partial    +4.7       0          +0.03    n/a       n/a    47,294
-route_05   GDS, whole run  +21.0      0          +3.7     n/a       0      47,294
+route_05   GDS, whole run  +18.9      0          +2.6     n/a       0      47,294
 =========  ==============  =========  =========  ======  ========  =====  ================
 
 Overflow is the global placement's up to place_02 and the global route's from place_03 on. Hold and DRC are not measured before the

@@ -48,7 +48,7 @@ Each trial ran from the placed database of route_04 to the routed one,
 with the flow at 8 threads. The figures in the following table are the
 routed design's, from the flow's own timing after the repair stage, whose
 hold counts a 15 ps guard band on the input, and from sign-off's slack
-check where it was run.
+check, run alone, where it was run.
 
 =====  ==============================================  ===========  ===========  =============================
 Trial  Change                                          Setup (SS)   Hold (FF)    Result
@@ -84,9 +84,10 @@ The following table compares route_04 with trial F.
 =====================================  ==============================  ==============================
 Figure                                 route_04                        route_05 (trial F)
 =====================================  ==============================  ==============================
-setup, SS (sign-off)                   +4.7 ps                         +21.0 ps (egress_ready to a
-                                                                       gate enable)
-hold, FF (sign-off)                    +0.03 ps (egress_ready)         +3.7 ps (egress_ready)
+setup, SS (sign-off)                   +4.7 ps                         +18.9 ps (egress_ready to a
+                                                                       gate enable, whole run)
+hold, FF (sign-off)                    +0.03 ps (egress_ready)         +2.6 ps (egress_ready, whole
+                                                                       run)
 worst port register against the clk    +37.9 ps SS, +19.2 ps FF        +26.2 ps SS (ingest ready
 mean (make clock-report)               (egress output register)        register), +19.4 ps FF
 =====================================  ==============================  ==============================
@@ -115,8 +116,10 @@ Its verdict lines are the following.
     N/A   rebuilt, frozen, antenna, levels, faults, record
     SIGNOFF FAIL rcmp (not signed off): 27 passed; failed: clocks
 
-Its figures are setup +18.9 ps, hold +2.6 ps, power 207.5 mW, static drop
-1.34% (VDD) and 1.23% (VSS), recorded in runs/signoff.csv. The project's own
+Its figures are setup +18.9 ps and hold +2.6 ps, both at egress_ready to
+an output gate enable (the slack check alone on the same layout read +21.0
+and +3.7 ps), power 207.5 mW, static drop 1.34% (VDD) and 1.23% (VSS),
+recorded in runs/signoff.csv. The project's own
 checks in the same run passed: floorplan targets, region utilization, SLVT
 share (9.2% of the routed cells), scan flush of 16 chains and 19,324 flops,
 clock report (worst port register +26.2 ps at SS), bank latency (6 and 7

@@ -13,33 +13,35 @@ and status.
 
 ![Routed layout](runs/layout.png)
 
-Routed layout of commit 68d510a (316 x 156.06 um): bank rows north and
+Routed layout of commit 951abbf (316 x 156.06 um): bank rows north and
 south of the spine, line buffers and the extent log in the east region,
 ingest logic in the west strip.
 
 ## Status
 
-The block is **not signed off**. No whole sign-off run has been made on the
-present outline of 316 x 156.06 um (49,315 um2, within the 49,500 um2
-goal). The figures below come from partial sign-off runs and the project's
-own checks on the layout that commit 68d510a builds, or, where a row says
-so, from an intermediate clock-tree setting of the same outline
-(runs/route_04.rst). Slack and power rest on the typical-only SRAM models
-and are estimates.
+The block is **not signed off**. The whole sign-off run (`make signoff` on a
+fresh clone of commit 951abbf, runs/route_05.rst) passed 27 checks and
+failed one: `clocks`, with 87.4 ps of clock-pin slew at TT at the egress
+FIFO's head entries, over the 60 ps limit. Every figure below comes from
+that run or from the project's own checks in it, unless a row says
+otherwise. Slack, power and the static drop rest on the typical-only SRAM
+models and are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Main clock at SS 0.63 V 100 C, OCV, 20 ps uncertainty, func and shift | setup slack at least 0 | +4.7 ps | sign-off slack, 68d510a |
-| Hold at FF, 8 ps uncertainty | hold slack at least 0 | +0.03 ps (egress_ready) | sign-off slack, 68d510a |
-| Registers on port paths near the mean clock arrival | within 30 ps | +37.9 ps at SS (egress output register, a listed miss) | make clock-report, 68d510a |
-| Static IR drop per rail | at most 2% | pass on both rails | sign-off ir, intermediate setting |
-| Power at the workload | estimate 116 to 146 mW | 207.5 mW (263.6 mW before the SRAM clock gates) | sign-off power, intermediate setting |
-| Clock pin slew at TT | at most 60 ps | 64.3 ps at the head entries before the gates were split to 12 loads; not measured since | sign-off clocks, intermediate setting |
-| Die area | at most 49,500 um2 | 49,315 um2 | spec section 6.1 |
-| Write and read latency, every bank | 6 and 7 cycles | 6 and 7 in all 32 banks, worst bank setup slack +103.7 ps | make bank-latency, 68d510a (doc/bank_latency.rst) |
-| Scan: 16 chains, shift at 100 MHz | every chain flushes | pass | make scan-flush, 68d510a |
-| Netlist against RTL | equal | routed netlist equal to the synthesized one, and that to the RTL | make equivalence, 68d510a |
-| Testbench, 12 runs at 16 lanes, 9 at 8 lanes | pass | pass, with the SRAM clock-gate check in every macro model | sign-off bench, make sim-lanes8 |
+| Main clock at SS 0.63 V 100 C, OCV, 20 ps uncertainty, func and shift | setup slack at least 0 | +18.9 ps | sign-off slack, 951abbf |
+| Hold at FF, 8 ps uncertainty | hold slack at least 0 | +2.6 ps | sign-off slack, 951abbf |
+| egress_ready to the output register's gate enables | setup and hold at least 0 | +18.9 ps setup, +2.6 ps hold (the worst paths of the block) | sign-off slack, 951abbf |
+| Registers on port paths near the mean clock arrival | within 30 ps | +26.2 ps at SS (ingest ready register), +19.4 ps at FF | make clock-report, 951abbf |
+| Clock pin slew at TT | at most 60 ps | **87.4 ps** at the head entries, 186 of 19,324 pins over (open) | sign-off clocks, 951abbf |
+| Static IR drop per rail | at most 2% | 1.34% VDD, 1.23% VSS | sign-off ir, 951abbf |
+| Power at the workload | estimate 116 to 146 mW | 207.5 mW | sign-off power, 951abbf |
+| Die area | at most 49,500 um2 | 49,315 um2 | sign-off goals, 951abbf |
+| Write and read latency, every bank | 6 and 7 cycles | 6 and 7 in all 32 banks, worst bank setup slack +76.4 ps | make bank-latency, 951abbf (doc/bank_latency.rst) |
+| SLVT share | at most 32% | 9.2% of the routed cells | make routed-checks, 951abbf |
+| Scan: 16 chains, shift at 100 MHz | every chain flushes | pass, 19,324 flops | make scan-flush, 951abbf |
+| Netlist against RTL | equal | routed netlist equal to the synthesized one, and that to the RTL | make equivalence, 951abbf |
+| Testbench, 12 runs at 16 lanes, 9 at 8 lanes | pass | pass | sign-off bench, make sim-lanes8 |
 | The same runs in the four-state simulator | pass | 12 of 12 and 9 of 9 (runs/four_state_bench.rst) | make bench-four-state |
 | Line and branch coverage | at least 90% | 100% and 100% | sign-off coverage |
 | Mutants | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | sign-off mutants |
@@ -50,17 +52,17 @@ and its covering run) and design review; reference model and cases; RTL at
 16 lanes with each SRAM clock gated on its access; testbench, coverage and
 mutants; the four-state bench runs; constraints for func and shift; the
 outline within the die-area goal; floorplan, power grid, scan, clock tree,
-routing and GDS; the static drop; the two-step equivalence of the routed
-netlist; the scan flush; the per-bank latency table and pin order; the
-hand-off views with their read-back.
+routing and GDS; setup, hold and the egress_ready window; the port register
+window; the static drop; the two-step equivalence of the routed netlist;
+the scan flush; the per-bank latency table and pin order; the hand-off
+views with their read-back.
 
-Open (signoff/pending and runs/route_04.rst): the egress_ready path to the
-output register's clock gates leaves about 5 ps between setup at SS and hold
-at FF, and the output register must be clocked 20 ps late to meet it, which
-puts it 37.9 ps after the mean arrival, outside the 30 ps window; the placed
-slack before repair (-94.0 ps at a 520-load select); a whole sign-off run,
-release 1.0 and its record. The clocks, power and ir checks were last run on
-an intermediate clock-tree setting.
+Open (signoff/pending and runs/route_05.rst): the clock-pin slew at the
+egress head entries. Their leaf buffers stand at one end of the egress
+output region, up to 65 um from their registers. Three attempts to move
+them into the region each shifted the egress gate clocks and broke
+egress_ready hold, so the layout of 951abbf stands. Release 1.0 is made
+from that layout with the miss listed (below).
 
 ## Layout of the repository
 
@@ -94,4 +96,4 @@ OpenROAD, Verilator, KLayout and Python 3 with pytest.
     make signoff              # every result, the own checks, then the whole sign-off with --record (about 70 minutes)
     make bench-four-state     # the bench's runs in the four-state simulator (bench-four-state-lanes8 at 8 lanes)
 
-`build/` holds every result and is not committed. CI takes about 20 minutes and reports the port register window as a listed miss.
+`build/` holds every result and is not committed. CI takes about 20 minutes.
