@@ -64,6 +64,20 @@ them into the region each shifted the egress gate clocks and broke
 egress_ready hold, so the layout of 951abbf stands. Release 1.0 is made
 from that layout with the miss listed (below).
 
+CI on a clean clone of 80cef2f passed all 17 steps in 17 minutes.
+
+## Release 1.0
+
+Release 1.0 is the layout of commit 951abbf, with the hand-off views that
+`make handoff` builds from it (GDS, LEF, netlists, SPEF and Liberty at SS
+and FF, resolved SDC per mode and corner, pin order, per-bank latency, scan
+chains). The release run (`signoff run signoff/rcmp.toml --release` on the
+fresh clone's build, at commit 80cef2f) gave **SIGNOFF FAIL**: 28 checks
+passed and `clocks` failed on the open clock-pin slew at the head entries.
+The release goes out with that miss listed; the block is not signed off.
+runs/release_1_0.rst holds the verdict lines, the main figures and the
+hand-off file list with sizes.
+
 ## Layout of the repository
 
 | Folder | Contents |
