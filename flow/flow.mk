@@ -50,7 +50,7 @@ ROUTE_INPUTS     = $(STAMPS)/cts $(FLOW_DIR)/global_route.tcl $(TOOLS_DIR)/eco.t
 FINAL_INPUTS     = $(STAMPS)/route
 
 $(STAMPS)/synth: FORCE
-	$(call write_stamp,$(LANES) $(RTL_FILES),$(SYNTH_INPUTS))
+	$(call write_stamp,$(LANES) $(patsubst $(PROJECT_DIR)/%,%,$(RTL_FILES)),$(SYNTH_INPUTS))
 
 $(STAMPS)/floorplan: $(SYNTH_DIR)/rcmp.v FORCE
 	$(call write_stamp,$(FLOW_DONT_USE),$(FLOORPLAN_INPUTS))
