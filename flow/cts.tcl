@@ -719,6 +719,115 @@ global_connect
 detailed_placement
 
 # ==============================================================================
+# Leaf buffers beside their registers
+# ==============================================================================
+
+# The tree builder's buffers join no placement group, and the legalizer
+# keeps cells outside a group out of its region. The leaf buffers of the
+# egress head entries, whose registers all stand in the egress output
+# region, were left at its north and south ends, up to 80 um from their
+# registers, and their clock pins saw 87 ps of slew at TT (limit 60). A
+# buffer behind a clock gate whose registers all share one group joins
+# that group at its registers' centre. Every other cell is locked while the
+# legalizer finds each buffer a free site: in earlier trials, moving such
+# buffers into the group at the tree stage moved the gates and registers
+# that share the region, and the egress gate taps, judged on the old
+# places, lost up to 24 ps of hold on egress_ready. The region is about a
+# third full, so the sites are near. Buffers on ungated paths stay where
+# they are, since the egress gates are tapped from those paths; moved
+# before the taps, they left the taps' hold 7 ps worse after routing.
+proc gated_buffer {inst} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]]} {
+      return 0
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return 0
+    }
+    set master [[$driver getMaster] getName]
+    if {[string match ICG* $master]} {
+      return 1
+    }
+    if {![string match BUF* $master]} {
+      return 0
+    }
+    set inst $driver
+  }
+  return 0
+}
+
+proc group_leaf_buffers {} {
+  set block [ord::get_db_block]
+  set moved {}
+  set buffers {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    set driver ""
+    set groups {}
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal]} {
+        set driver $inst
+        continue
+      }
+      set group [$inst getGroup]
+      lappend groups [expr {$group eq "NULL" ? "" : [$group getName]}]
+      lassign [centre_of $inst] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set groups [lsort -unique $groups]
+    if {$driver eq "" || [llength $groups] != 1 || [lindex $groups 0] eq ""
+        || [$driver getGroup] ne "NULL" || ![string match BUF* [[$driver getMaster] getName]]
+        || ![gated_buffer $driver]} {
+      continue
+    }
+    set box [$driver getBBox]
+    set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]) - ([$box xMax] - [$box xMin]) / 2.0)}]
+    set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]) - ([$box yMax] - [$box yMin]) / 2.0)}]
+    lappend moved [list $driver [$block findGroup [lindex $groups 0]] $x $y]
+  }
+  if {[llength $moved] == 0} {
+    return 0
+  }
+  foreach entry $moved {
+    lassign $entry driver group x y
+    $group addInst $driver
+    $driver setLocation $x $y
+    $driver setPlacementStatus PLACED
+    dict set buffers [$driver getName] 1
+  }
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $buffers [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  return [llength $moved]
+}
+
+utl::info FLW 929 "[group_leaf_buffers] gated leaf buffers joined their registers' placement group."
+estimate_parasitics -placement
+
+# ==============================================================================
 # Constraints and repair with the built tree
 # ==============================================================================
 
