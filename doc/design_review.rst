@@ -169,6 +169,7 @@ scheduler       a scheduler that raises ready only after valid
 B1, B4 and B5 are covered by the placement records in runs/ and the
 region and floorplan scripts in CI, and B2 by the routed slack in runs/
 (route_02 and route_03). B3 is covered by the sign-off IR check on the
-routed design (route_03): with the bump pads as source points the drop is
-1.8% at most, except at the two extent-log macros, which read 4.9% and
-stay open in the sign-off pending list.
+routed design (route_03): with the bump pads as source points the drop was
+1.8% at most, except at the two extent-log macros, which read 4.9%. With
+each SRAM clock gated on its access, the whole sign-off of the layout of
+7d11ac8 reads 1.19% on VDD and 1.13% on VSS at most (route_06).

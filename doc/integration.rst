@@ -250,7 +250,7 @@ have been applied.
 
 The figures that depend on the final layout are given in the following
 table. Unless a row names another source, they come from the whole sign-off
-run on the layout of commit 951abbf (run record route_05 in ``runs/``,
+run on the layout of commit 7d11ac8 (run record route_06 in ``runs/``,
 recorded figures in ``runs/signoff.csv``). A new layout replaces this table
 as a whole, from its own sign-off run, ``make clock-report``,
 ``make bank-latency`` and the scan chain file.
@@ -258,21 +258,22 @@ as a whole, from its own sign-off run, ``make clock-report``,
 ===================================  ========================================================  ======================
 Figure                               Value                                                     Source
 ===================================  ========================================================  ======================
-power, TT, testbench workload        207.5 mW, SRAMs from their models                         sign-off power
-static drop, VDD                     9.37 mV (1.34%) at the SRAM clock taps in the bank        sign-off ir
+power, TT, testbench workload        207.8 mW, SRAMs from their models                         sign-off power
+static drop, VDD                     8.32 mV (1.19%) at the SRAM clock taps in the bank        sign-off ir
                                      field; at the macros 3.9 mV (256x32), 5.0 mV (64x256),
                                      3.2 mV (64x28)
-static drop, VSS                     8.61 mV (1.23%) at the SRAM clock taps in the bank        sign-off ir
+static drop, VSS                     7.93 mV (1.13%) at the SRAM clock taps in the bank        sign-off ir
                                      field; at the macros 3.5 mV (256x32), 4.9 mV (64x256),
                                      5.7 mV (64x28)
-setup slack, SS, func and shift      +18.9 ps (egress_ready to a clock gate enable)            sign-off slack
-hold slack, FF, func and shift       +2.6 ps (egress_ready to a clock gate enable)             sign-off slack
-clock-pin slew, TT                   87.4 ps at the egress FIFO's head entries, 186 pins       sign-off clocks
-                                     over the 60 ps limit
-clk mean insertion and skew          342 ps and 75.4 ps at SS, 204 ps and 67.1 ps at FF        ``make clock-report``
-port registers from the clk mean     within 30 ps, worst +26.2 ps at SS                        ``make clock-report``
+setup slack, SS, func and shift      +9.4 ps (ingest_data to its line register)                sign-off slack
+hold slack, FF, func and shift       +6.5 ps (a FIFO register to a scan input)                 sign-off slack
+egress_ready to the gate enables     setup at least +14.2 ps at SS, hold at least +12.1 ps     sign-off slack
+                                     at FF
+clock-pin slew, TT                   31.2 ps at most (limit 60)                                sign-off clocks
+clk mean insertion and skew          344 ps and 43.9 ps at SS, 205 ps and 34.7 ps at FF        ``make clock-report``
+port registers from the clk mean     within 30 ps, worst +24.2 ps at SS                        ``make clock-report``
 bank latency                         6 write and 7 read cycles in all 32 banks                 ``make bank-latency``
-bank slack                           setup +76.4 to +186.8 ps at SS, hold at least +19.1 ps    ``make bank-latency``
+bank slack                           setup +74.5 to +196.1 ps at SS, hold at least +18.8 ps    ``make bank-latency``
                                      at FF
 scan chains 0 to 14                  1,256 flops each, clk                                     scan chain file
 scan chain 15                        484 flops, ring_clk                                       scan chain file
@@ -282,9 +283,8 @@ scan flops in all                    19,324, every chain flushed without a wrong
 
 The chain lengths follow from the flop count of the netlist, whose clk
 flops are split evenly over chains 0 to 14. They were read from the scan
-chain file of the same flow run. The clock-pin slew at the head entries is
-over the limit, so the block is not signed off. That miss stands in the
-sign-off pending list with its cause.
+chain file of the same flow run. The whole sign-off of this layout passed
+every check (SIGNOFF PASS).
 
 10. Estimates
 =============

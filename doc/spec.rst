@@ -447,10 +447,14 @@ Setup at SS and hold at FF on these enables leave 45 to 60 ps between
 them, since sign-off's derates on the clock paths that the gates do not
 share with the reference register take the rest. Each gate is tapped to
 share that between the two, with its registers within 20 ps of the mean
-arrival before routing. On the present layout the worst enable setup is
-+18.9 ps and the worst hold +2.6 ps, the worst paths of the block, and
-every port register lies within 26.2 ps of the mean at SS (run route_05,
-whole sign-off).
+arrival before routing. The gates nearest the port buffer get the enable
+first and can't be tapped early enough within that limit, so after
+routing the ECO stage puts a buffer of its own in front of each enable
+whose hold falls short, sized to balance its hold against its setup. On
+the present layout 14 of the 44 gates take one; the worst enable setup is
++14.2 ps and the worst enable hold +12.1 ps, and every port register lies
+within 24.2 ps of the mean at SS (layout of commit 7d11ac8, run record
+route_06).
 
 8.2 Area
 --------
@@ -475,7 +479,7 @@ Sign-off measured 263.6 mW on the workload with free-running SRAM clocks
 1.3 pJ, whether or not it is accessed, and sign-off adds the powers above
 to each instance on top of that, so every macro drew its full clock power
 in every cycle. With each macro's clock gated on its access, the same
-workload measured 207.5 mW on the present layout (run route_05, whole
+workload measured 207.8 mW on the present layout (run route_06, whole
 sign-off, an estimate). The rest of the gap to the estimate was not broken
 down.
 

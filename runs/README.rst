@@ -21,6 +21,7 @@ route_03   GDS, whole run  +23.6      0          +7.4     n/a       0      51,58
 place_03   global route    -21.9      -188.8     n/a     28 edges  n/a    47,294
 route_04   GDS, partial    +4.7       0          +0.03    n/a       n/a    47,294
 route_05   GDS, whole run  +18.9      0          +2.6     n/a       0      47,294
+route_06   GDS, whole run  +9.4       0          +6.5     n/a       0      47,294
 =========  ==============  =========  =========  ======  ========  =====  ================
 
 Overflow is the global placement's up to place_02 and the global route's from place_03 on. Hold and DRC are not measured before the

@@ -4,16 +4,16 @@ rcmp,bench_ingest_lines_per_cycle,1.0004
 rcmp,bench_recovery_lines_per_cycle,1.0008
 rcmp,bench_workload_end_ns,2058.7
 rcmp,bench_workload_start_ns,351.8
-rcmp,cell_area_um2,11609.7
+rcmp,cell_area_um2,11628.5
 rcmp,core_area_um2,47287.3
 rcmp,die_area_um2,49315
 rcmp,excepted_endpoints,848
 rcmp,exceptions,34
-rcmp,hold_slack_ns,0.002621
+rcmp,hold_slack_ns,0.006523
 rcmp,max_delays_ns,10.667
 rcmp,period_ns,0.667
-rcmp,power_mw,207.468
-rcmp,setup_slack_ns,0.018858
+rcmp,power_mw,207.755
+rcmp,setup_slack_ns,0.009394
 rcmp,synth_cells,49556
 rcmp,timed_endpoints,83886
-rcmp,wire_length_um,943451
+rcmp,wire_length_um,955874

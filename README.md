@@ -13,34 +13,34 @@ and status.
 
 ![Routed layout](runs/layout.png)
 
-Routed layout of commit 951abbf (316 x 156.06 um): bank rows north and
+Routed layout of commit 7d11ac8 (316 x 156.06 um): bank rows north and
 south of the spine, line buffers and the extent log in the east region,
 ingest logic in the west strip.
 
 ## Status
 
-The block is **not signed off**. The whole sign-off run (`make signoff` on a
-fresh clone of commit 951abbf, runs/route_05.rst) passed 27 checks and
-failed one: `clocks`, with 87.4 ps of clock-pin slew at TT at the egress
-FIFO's head entries, over the 60 ps limit. Every figure below comes from
-that run or from the project's own checks in it, unless a row says
-otherwise. Slack, power and the static drop rest on the typical-only SRAM
-models and are estimates.
+The block is **signed off**. `make signoff` on a fresh clone of commit
+71afa98 (the layout of 7d11ac8; the later commits change only records,
+docs and generated tables) gave **SIGNOFF PASS**: 28 checks passed, none
+failed, and no item is pending (runs/route_06.rst). Every figure
+below comes from that run or from the project's own checks in it, unless a
+row says otherwise. Slack, power and the static drop rest on the
+typical-only SRAM models and are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Main clock at SS 0.63 V 100 C, OCV, 20 ps uncertainty, func and shift | setup slack at least 0 | +18.9 ps | sign-off slack, 951abbf |
-| Hold at FF, 8 ps uncertainty | hold slack at least 0 | +2.6 ps | sign-off slack, 951abbf |
-| egress_ready to the output register's gate enables | setup and hold at least 0 | +18.9 ps setup, +2.6 ps hold (the worst paths of the block) | sign-off slack, 951abbf |
-| Registers on port paths near the mean clock arrival | within 30 ps | +26.2 ps at SS (ingest ready register), +19.4 ps at FF | make clock-report, 951abbf |
-| Clock pin slew at TT | at most 60 ps | **87.4 ps** at the head entries, 186 of 19,324 pins over (open) | sign-off clocks, 951abbf |
-| Static IR drop per rail | at most 2% | 1.34% VDD, 1.23% VSS | sign-off ir, 951abbf |
-| Power at the workload | estimate 116 to 146 mW | 207.5 mW | sign-off power, 951abbf |
-| Die area | at most 49,500 um2 | 49,315 um2 | sign-off goals, 951abbf |
-| Write and read latency, every bank | 6 and 7 cycles | 6 and 7 in all 32 banks, worst bank setup slack +76.4 ps | make bank-latency, 951abbf (doc/bank_latency.rst) |
-| SLVT share | at most 32% | 9.2% of the routed cells | make routed-checks, 951abbf |
-| Scan: 16 chains, shift at 100 MHz | every chain flushes | pass, 19,324 flops | make scan-flush, 951abbf |
-| Netlist against RTL | equal | routed netlist equal to the synthesized one, and that to the RTL | make equivalence, 951abbf |
+| Main clock at SS 0.63 V 100 C, OCV, 20 ps uncertainty, func and shift | setup slack at least 0 | +9.4 ps (ingest_data to its line register) | sign-off slack, 7d11ac8 |
+| Hold at FF, 8 ps uncertainty | hold slack at least 0 | +6.5 ps (a FIFO register to a scan input) | sign-off slack, 7d11ac8 |
+| egress_ready to the output register's gate enables | setup and hold at least 0 | +14.2 ps setup, +12.1 ps hold | sign-off slack, 7d11ac8 |
+| Registers on port paths near the mean clock arrival | within 30 ps | +24.2 ps at SS (ingest ready register), +20.2 ps at FF | make clock-report, 7d11ac8 |
+| Clock pin slew at TT | at most 60 ps | 31.2 ps, 0 of 19,324 pins over | sign-off clocks, 7d11ac8 |
+| Static IR drop per rail | at most 2% | 1.19% VDD, 1.13% VSS | sign-off ir, 7d11ac8 |
+| Power at the workload | estimate 116 to 146 mW | 207.8 mW | sign-off power, 7d11ac8 |
+| Die area | at most 49,500 um2 | 49,315 um2 | sign-off goals, 7d11ac8 |
+| Write and read latency, every bank | 6 and 7 cycles | 6 and 7 in all 32 banks, worst bank setup slack +74.5 ps | make bank-latency, 7d11ac8 (doc/bank_latency.rst) |
+| SLVT share | at most 32% | 9.5% of the routed cells | make routed-checks, 7d11ac8 |
+| Scan: 16 chains, shift at 100 MHz | every chain flushes | pass, 19,324 flops | make scan-flush, 7d11ac8 |
+| Netlist against RTL | equal | routed netlist equal to the synthesized one, and that to the RTL | make equivalence, 7d11ac8 |
 | Testbench, 12 runs at 16 lanes, 9 at 8 lanes | pass | pass | sign-off bench, make sim-lanes8 |
 | The same runs in the four-state simulator | pass | 12 of 12 and 9 of 9 (runs/four_state_bench.rst) | make bench-four-state |
 | Line and branch coverage | at least 90% | 100% and 100% | sign-off coverage |
@@ -53,18 +53,20 @@ and its covering run) and design review; reference model and cases; RTL at
 mutants; the four-state bench runs; constraints for func and shift; the
 outline within the die-area goal; floorplan, power grid, scan, clock tree,
 routing and GDS; setup, hold and the egress_ready window; the port register
-window; the static drop; the two-step equivalence of the routed netlist;
-the scan flush; the per-bank latency table and pin order; the hand-off
-views with their read-back.
+window; the clock-pin slew; the static drop; the two-step equivalence of
+the routed netlist; the scan flush; the per-bank latency table and pin
+order; the hand-off views with their read-back.
 
-Open (signoff/pending and runs/route_05.rst): the clock-pin slew at the
-egress head entries. Their leaf buffers stand at one end of the egress
-output region, up to 65 um from their registers. Three attempts to move
-them into the region each shifted the egress gate clocks and broke
-egress_ready hold, so the layout of 951abbf stands. Release 1.0 is made
-from that layout with the miss listed (below).
+Open: nothing under sign-off. Known weaknesses, written down and not
+fixed: the power is 207.8 mW against the plan's estimate of 116 to
+146 mW, with the gap not broken down (specification section 8.3); the
+four-state bench with every SRAM word unknown at start stops early
+(runs/four_state_bench.rst section 4.6); the margins are thin (setup
++9.4 ps, hold +6.5 ps), and the egress enable trim at the ECO stage
+balances each gate on this layout's routed slack, so another layout may
+trim other gates or none.
 
-CI on a clean clone of 80cef2f passed all 17 steps in 17 minutes.
+CI on a clean clone of 71afa98 passed all 17 steps in 17 minutes.
 
 ## Release 1.0
 
@@ -73,8 +75,8 @@ Release 1.0 is the layout of commit 951abbf, with the hand-off views that
 and FF, resolved SDC per mode and corner, pin order, per-bank latency, scan
 chains). The release run (`signoff run signoff/rcmp.toml --release` on the
 fresh clone's build, at commit 80cef2f) gave **SIGNOFF FAIL**: 28 checks
-passed and `clocks` failed on the open clock-pin slew at the head entries.
-The release goes out with that miss listed; the block is not signed off.
+passed and `clocks` failed on the clock-pin slew at the head entries, which
+was open then and is closed on the layout of 7d11ac8.
 runs/release_1_0.rst holds the verdict lines, the main figures and the
 hand-off file list with sizes.
 
@@ -90,7 +92,7 @@ hand-off file list with sizes.
 | `sdc/` | constraints for the func and shift modes |
 | `flow/` | floorplan, pins, power grid, scan, clock tree, regions and hand-off scripts |
 | `tools/` | the tool layer: synthesis script, routed-design repair, equivalence job and tool commands (see `tools/README.rst`) |
-| `signoff/` | sign-off configuration, locked limits, open items |
+| `signoff/` | sign-off configuration and locked limits (open items, when there are any, in `signoff/pending`) |
 | `scripts/` | own checks and reports: SLVT share, region utilization, floorplan targets, scan flush, bench runs, clock report, bank latency, pin order, bump sources |
 | `runs/` | run table, records, sign-off figures and the layout picture |
 
