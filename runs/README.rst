@@ -32,7 +32,8 @@ holds the figures that the last whole run recorded. runs/layout.png is the
 routed layout drawn by ``make route-picture`` (flow/picture.tcl) and scaled
 to 800 pixels wide.
 
-runs/release_1_0.rst records release 1.0 and its run.
+runs/release_1_0.rst and runs/release_1_1.rst record releases 1.0 and 1.1
+and their runs.
 
 runs/four_state_bench.rst records the testbench's runs in the four-state
 simulator.

@@ -68,6 +68,17 @@ trim other gates or none.
 
 CI on a clean clone of 71afa98 passed all 17 steps in 17 minutes.
 
+## Release 1.1
+
+Release 1.1 is the layout of commit 7d11ac8, with the hand-off views that
+`make handoff` builds from it (GDS, LEF, netlists, SPEF and Liberty at SS
+and FF, resolved SDC per mode and corner, pin order, per-bank latency, scan
+chains). The release run (`signoff run signoff/rcmp.toml --release` on the
+fresh clone's build of route_06, with runs/signoff.csv of commit 4545b0d)
+gave **SIGNOFF PASS**: 29 checks passed, the record among them, and none
+failed. runs/release_1_1.rst holds the verdict lines, the main figures and
+the hand-off file list with sizes.
+
 ## Release 1.0
 
 Release 1.0 is the layout of commit 951abbf, with the hand-off views that
