@@ -5,6 +5,13 @@
 include = "signoff/rcmp.limits.toml"
 design = "design.json"
 
+# The timing audit traces each of the 570 input ports by a search of its
+# own, about 2.5 s each at SS and twice per mode and corner, so the step
+# takes about 50 minutes against the default hour, and one repeat ran out
+# of it. Three hours leaves more than twice the longest step measured
+# (runs/signoff_time.rst).
+patience = 3
+
 # ============================================================================
 # Flow results
 # ============================================================================

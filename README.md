@@ -19,7 +19,15 @@ ingest logic in the west strip.
 
 ## Status
 
-The block is **signed off**. `make signoff` on a fresh clone of commit
+A repeat of `make signoff` on a fresh clone of commit 77b2066, on another
+machine of the same kind, ended in **SIGNOFF FAIL** by time-out: the
+layout and every figure repeated exactly, but the timing audit of func at
+SS ran past the default hour, so the checks sdc, exceptions, clocks and
+constrained failed. The sign-off configuration now sets a patience of 3
+(runs/signoff_time.rst), and until a repeat with it passes, the block
+counts as signed off only on the earlier run below.
+
+The block was **signed off** before that repeat. `make signoff` on a fresh clone of commit
 71afa98 (the layout of 7d11ac8; the later commits change only records,
 docs and generated tables) gave **SIGNOFF PASS**: 28 checks passed, none
 failed, and no item is pending (runs/route_06.rst). Every figure
