@@ -77,8 +77,8 @@ before its line is accepted, and ``ingest_ready`` does not wait for
 -----------------
 
 Every functional port is timed on the clock given in section 2. The ring
-domain and the main domain exchange data only through the two mirrors of
-section 4.4.
+domain and the main domain exchange data only through the mirrors of
+sections 4.4 and 4.6.
 
 3.2 Reset behaviour
 -------------------
@@ -106,7 +106,8 @@ low until the cycle after it is released):
 * Every page slot, the line buffers, the egress FIFO and the output register
   are emptied. Pages in flight are lost and get no descriptor.
 * The egress line count that forms descriptor offsets, the page sequence
-  number, the status counters and the sticky status bits return to zero.
+  number, the status counters, the event and acknowledged counts of the
+  sticky flags, and so the flags themselves return to zero.
 * The main-domain configuration copy returns to its reset values and is
   marked not received. ``ingest_ready`` stays low until the main domain has
   taken a configuration transfer (section 4.4) after the reset ends.
@@ -120,6 +121,8 @@ While the ring domain is in reset:
 * The staging and committed configuration registers return to their reset
   values (section 4.3). The configuration mirror then sends those values to
   the main domain, where they take effect as described in section 4.4.
+* The counts of the last STATUS write are marked not valid, so the clear
+  mirror carries no clear. The sticky flags are unchanged.
 * The ring-side status copy is marked not valid until the ring side has
   taken a status transfer after the reset ends.
 * The main domain keeps its configuration copy until the first
@@ -224,7 +227,7 @@ Address  Name          Access  Reset   Contents
 0x04     ACT_BASE_LO   R       0x0000  committed region base, bits 15:0
 0x05     ACT_BASE_HI   R       0x0000  committed region base, bits 27:16 in bits 11:0
 0x06     ACT_LOG_SEL   R       0x0000  committed extent-log index in bits 5:0
-0x10     STATUS        R       0x0000  flags (table below); snapshot
+0x10     STATUS        RW      0x0000  flags and event counts (table below); snapshot
 0x11     PAGES_IN      R       0x0000  pages closed at ingest, bits 15:0; snapshot
 0x12     PAGES_IN_HI   R       0x0000  pages closed at ingest, bits 31:16
 0x13     PAGES_OUT     R       0x0000  descriptors sent, bits 15:0; snapshot
@@ -241,16 +244,21 @@ Address  Name          Access  Reset   Contents
 Bits not named read as zero and ignore writes. Reserved bits of a staging
 register are not stored.
 
-The STATUS flags are listed in the following table. The sticky bits clear
-only with rst_n.
+The STATUS fields are listed in the following table. The two sticky flags
+are cleared by rst_n and by a ring write to STATUS (section 4.6). Release
+1.1 has neither the event counts nor the write, and there STATUS reads only
+bits 2:0.
 
-====  ===============  ==================================================
-Bit   Name             Meaning
-====  ===============  ==================================================
-0     ingest_open      the main domain has received its first configuration
-1     line_error       sticky: a page carried the error flag (section 6.2)
-2     discard          sticky: a truncated page was discarded (section 6.3)
-====  ===============  ==================================================
+=====  =================  ===========================================================
+Bits   Name               Meaning
+=====  =================  ===========================================================
+0      ingest_open        the main domain has received its first configuration
+1      line_error         sticky: a page carried the error flag (section 6.2)
+2      discard            sticky: a truncated page was discarded (section 6.3)
+8:3    line_error_count   pages with the error flag since rst_n, modulo 64
+14:9   discard_count      truncated pages discarded since rst_n, modulo 64
+15     -                  reads as zero
+=====  =================  ===========================================================
 
 4.3 Configuration
 -----------------
@@ -317,6 +325,94 @@ an answered one.
 A snapshot can fall on the ring_clk edge on which the status copy takes a
 new transfer, and the order is free. The snapshot holds the copy from
 before that edge, so it always holds one whole transfer.
+
+4.6 Clearing the sticky flags
+-----------------------------
+
+Each sticky flag has an event count and an acknowledged count in the main
+domain. An event (a page closed with the error flag, or a discard) adds
+one to the flag's event count, and the flag reads as set while the event
+count differs from the acknowledged count. A clear acknowledges the events
+that a STATUS read showed, so an event that the read did not show keeps
+the flag set. The driver clears both flags by writing back the STATUS value
+that it read.
+
+A write to STATUS is taken as follows.
+
+======  =====================================================================
+Bits    Effect of the write
+======  =====================================================================
+1       1: acknowledge line_error events up to the count in bits 8:3
+2       1: acknowledge discard events up to the count in bits 14:9
+8:3     line_error count, as read
+14:9    discard count, as read
+0, 15   ignored
+======  =====================================================================
+
+For each flag that a write names, the ring node keeps the count from that
+write, replacing any count that an earlier write gave, and marks it valid.
+Every write that names a flag also steps a 3-bit write number. A third
+mirror, the clear mirror, copies the write number, both counts and their
+valid bits into the main domain in the same four-phase way as the other
+two (section 4.4), one transfer after another.
+
+The main domain keeps the write number of the last transfer that it took.
+A transfer whose write number differs from it carries new writes, and the
+main domain then applies each valid count C of the transfer: it sets the
+flag's acknowledged count to C when C lies between the acknowledged count
+and the event count, both included, counting modulo 64 upwards from the
+acknowledged count. Any other count is ignored, so a count from an older
+read never sets a flag again. A transfer with the same write number
+applies nothing, so a repeated value is not an event (section 4.4). Two
+writes in a row each step the write number. If both cross in one transfer,
+that transfer carries the counts of the second, which acknowledge the
+events of the first too. At most four writes fit in one transfer of the
+clear mirror, so the 3-bit number never wraps between two transfers.
+
+The first transfer that the main domain takes after rst_n only sets its
+write number. A clear that it carries is ignored, which is safe because
+rst_n has cleared every flag and count.
+
+An event that would bring the event count 64 ahead of the acknowledged
+count is not counted, and the flag stays set. Only after 63 unacknowledged
+events of one flag can a clear therefore act on an event that its read did
+not show. The counts are otherwise exact for any delay between the read
+and the clear.
+
+A write to STATUS takes no snapshot and leaves the snapshot as it stands.
+The outcomes where a clear meets another request are given in the
+following table.
+
+=========================================  =================================================================
+Requests that meet                         Outcome
+=========================================  =================================================================
+clear and a new event of the same flag     both act: the acknowledged count takes C, the event count steps,
+in one clk cycle                           and the flag stays set
+events after the snapshot that the         counted above C, so the flag stays set and a later read shows
+driver read and before the clear arrives   them; about four transfers (160 ns) pass between the snapshot
+                                           and the clear's arrival, 240 clk cycles or four pages
+ring_rst_n alone                           the ring node's counts become not valid and its write number
+                                           zero; the main domain's counts and flags are unchanged, so
+                                           ring_rst_n never clears a flag; a clear that the reset cuts acts
+                                           whole or not at all
+rst_n alone                                event and acknowledged counts return to zero, so both flags
+                                           clear; the first clear transfer after the reset applies nothing,
+                                           so a count still held in the ring node never acknowledges events
+                                           that come after the reset
+two clears in a row                        each acts; the second acknowledges up to its own count
+clear during a mirror transfer             the transfer in flight carries the counts from before the write,
+                                           and the next transfer carries the new ones
+clear before the first configuration       acts like any other; the clear mirror runs without a
+                                           configuration
+clear and a STATUS read in one packet      executed in arrival order (section 4.5); a read after the write
+stream                                     shows the flag cleared only once the clear has crossed and a
+                                           status transfer has returned
+=========================================  =================================================================
+
+A clear crosses the clear mirror within two of its transfers (about
+80 ns), and a read shows its effect after at most two more status
+transfers, so a read about 160 ns (four transfers) after the write shows
+the flag cleared unless a new event has set it again.
 
 5. Descriptor and extent log
 ============================
