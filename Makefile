@@ -6,6 +6,7 @@ PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 
 include $(PROJECT_DIR)/flow/flow.mk
 include $(PROJECT_DIR)/tools/equivalence.mk
+include $(PROJECT_DIR)/eco/eco1.mk
 
 PYTHON      ?= python3
 SIGNOFF     ?= signoff
