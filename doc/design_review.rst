@@ -140,6 +140,40 @@ I4   After a swapped or repeated line the model took the    medium    The model 
      refused such pages, so no case checks the rule.
 ===  =====================================================  ========  ===========================================================  ==========================
 
+1.6 ECO 1 plan
+--------------
+
+The plan for the first change after release 1.1 (a ring write to STATUS
+that clears the sticky flags, made as an ECO on the released layout) was
+reviewed in the same way before the work. Its findings, and one found
+while the RTL was written (E6), are listed in the following table.
+
+===  =====================================================  ========  ===========================================================  ==========================
+No.  Failing case                                           Severity  Fix                                                          Covered by
+===  =====================================================  ========  ===========================================================  ==========================
+E1   A toggle or count that the configuration mirror        high      A clear is a count with a valid bit and a write number that  reset_ring (M20)
+     carries for repeated clears returns to its reset                 ring_rst_n resets together. A count that is not valid
+     value with ring_rst_n alone, and the next transfer               never acts, so ring_rst_n never clears a flag
+     looks like a clear.                                              (interface 4.6).
+E2   An error page that closes after the status snapshot    high      The read returns an event count per flag and the write       errors (M19), discard
+     and before the clear reaches clk is erased unseen.               echoes it. The clear acknowledges only up to that count,     (M18)
+                                                                      so a later event keeps the flag set.
+E3   Every new flop is put on a clk leaf and in chains 0    high      New flops by domain: clk flops on clk leaves in chains 0     make eco-scan-flush,
+     to 14, ring_clk flops included.                                  to 14, ring_clk flops on ring_clk leaves in chain 15, no     sign-off crossings and
+                                                                      chain ending on a synchroniser's first stage.                clocks of rcmp-eco1
+E4   The frozen check's start is the router's own           high      The start is release 1.1's DEF, written by the flow's DEF    sign-off frozen of
+     database, which sign-off cannot read.                            step into a build folder of its own.                         rcmp-eco1
+E5   Editing rtl/, the model and the bench in place loses   high      Frozen design unchanged; the changes are patches in eco/     make signoff of rcmp and
+     release 1.1's build and its sign-off.                            applied to a copy; configuration rcmp_eco1.toml.             rcmp-eco1
+E6   With one write number for both flags, a write that     medium    Each flag has its own write number.                          model tests (rst_n with
+     names one flag after rst_n applies the other flag's                                                                           one flag named)
+     count from before the reset, and so acknowledges
+     events that no read showed.
+===  =====================================================  ========  ===========================================================  ==========================
+
+The repair after the ECO runs with every start cell locked, and the kit has
+no two-input mux, so each spare-cell group holds an AO22 in its place.
+
 2. Runs that cover the findings
 ===============================
 

@@ -255,8 +255,8 @@ Bits   Name               Meaning
 0      ingest_open        the main domain has received its first configuration
 1      line_error         sticky: a page carried the error flag (section 6.2)
 2      discard            sticky: a truncated page was discarded (section 6.3)
-8:3    line_error_count   pages with the error flag since rst_n, modulo 64
-14:9   discard_count      truncated pages discarded since rst_n, modulo 64
+8:3    line_error_count   event count of line_error, modulo 64 (section 4.6)
+14:9   discard_count      event count of discard, modulo 64 (section 4.6)
 15     -                  reads as zero
 =====  =================  ===========================================================
 
@@ -318,9 +318,9 @@ arrive, so two ring requests never meet at a register. A read returns the
 value written by every write executed before it, and a read of
 ACT_BASE_LO, ACT_BASE_HI or ACT_LOG_SEL after a COMMIT returns the
 committed values. Only an executed read takes a snapshot. A write to a
-snapshot address is ignored like every write to a status register and
-leaves the snapshot as it stands, and so does a packet for another node or
-an answered one.
+snapshot address leaves the snapshot as it stands, and so does a packet for
+another node or an answered one. A write to STATUS clears flags as section
+4.6 describes, and a write to any other status register is ignored.
 
 A snapshot can fall on the ring_clk edge on which the status copy takes a
 new transfer, and the order is free. The snapshot holds the copy from
@@ -330,8 +330,9 @@ before that edge, so it always holds one whole transfer.
 -----------------------------
 
 Each sticky flag has an event count and an acknowledged count in the main
-domain. An event (a page closed with the error flag, or a discard) adds
-one to the flag's event count, and the flag reads as set while the event
+domain. An event (a page that closes at ingest with the error flag, in the
+cycle in which PAGES_IN counts it, or a discard, in the cycle in which
+DISCARDS counts it) adds one to the flag's event count, and the flag reads as set while the event
 count differs from the acknowledged count. A clear acknowledges the events
 that a STATUS read showed, so an event that the read did not show keeps
 the flag set. The driver clears both flags by writing back the STATUS value
@@ -350,31 +351,39 @@ Bits    Effect of the write
 ======  =====================================================================
 
 For each flag that a write names, the ring node keeps the count from that
-write, replacing any count that an earlier write gave, and marks it valid.
-Every write that names a flag also steps a 3-bit write number. A third
-mirror, the clear mirror, copies the write number, both counts and their
-valid bits into the main domain in the same four-phase way as the other
-two (section 4.4), one transfer after another.
+write, replacing any count that an earlier write gave, marks it valid and
+steps the flag's own 3-bit write number. A third mirror, the clear mirror,
+copies both write numbers, counts and valid bits into the main domain in
+the same four-phase way as the other two (section 4.4), one transfer after
+another.
 
-The main domain keeps the write number of the last transfer that it took.
-A transfer whose write number differs from it carries new writes, and the
-main domain then applies each valid count C of the transfer: it sets the
-flag's acknowledged count to C when C lies between the acknowledged count
-and the event count, both included, counting modulo 64 upwards from the
+The main domain keeps each flag's write number from the last transfer that
+it took. When a transfer brings a new write number for a flag and that
+flag's count C is valid, the main domain applies C: it sets the flag's
+acknowledged count to C when C lies between the acknowledged count and the
+event count, both included, counting modulo 64 upwards from the
 acknowledged count. Any other count is ignored, so a count from an older
 read never sets a flag again. A transfer with the same write number
-applies nothing, so a repeated value is not an event (section 4.4). Two
-writes in a row each step the write number. If both cross in one transfer,
-that transfer carries the counts of the second, which acknowledge the
-events of the first too. At most four writes fit in one transfer of the
-clear mirror, so the 3-bit number never wraps between two transfers.
+applies nothing to that flag, so a repeated value is not an event (section
+4.4), and a write that names one flag never applies the other flag's older
+count again. Two writes in a row each step the write number. If both cross
+in one transfer, that transfer carries the count of the second, which
+acknowledges the events of the first too. A transfer of the clear mirror
+takes at least six ring_clk cycles (30 ns) and a write takes two, so at
+most three writes fall between two transfers and the 3-bit number never
+wraps.
 
 The first transfer that the main domain takes after rst_n only sets its
-write number. A clear that it carries is ignored, which is safe because
-rst_n has cleared every flag and count.
+write numbers. A clear that it carries is ignored, which is safe because
+rst_n has cleared every flag and count. The clear mirror's sender starts a
+transfer in the first ring_clk cycle after ring_rst_n ends, and a write
+needs two flits, so after a ring reset the write numbers of zero always
+reach the main domain before the number of a new write.
 
 An event that would bring the event count 64 ahead of the acknowledged
-count is not counted, and the flag stays set. Only after 63 unacknowledged
+count is not counted, so the count that STATUS shows is the number of
+events since rst_n, modulo 64, only until 63 events wait unacknowledged.
+Such an event still leaves the flag set. Only after 63 unacknowledged
 events of one flag can a clear therefore act on an event that its read did
 not show. The counts are otherwise exact for any delay between the read
 and the clear.
@@ -391,7 +400,7 @@ in one clk cycle                           and the flag stays set
 events after the snapshot that the         counted above C, so the flag stays set and a later read shows
 driver read and before the clear arrives   them; about four transfers (160 ns) pass between the snapshot
                                            and the clear's arrival, 240 clk cycles or four pages
-ring_rst_n alone                           the ring node's counts become not valid and its write number
+ring_rst_n alone                           the ring node's counts become not valid and its write numbers
                                            zero; the main domain's counts and flags are unchanged, so
                                            ring_rst_n never clears a flag; a clear that the reset cuts acts
                                            whole or not at all
@@ -409,10 +418,10 @@ stream                                     shows the flag cleared only once the 
                                            status transfer has returned
 =========================================  =================================================================
 
-A clear crosses the clear mirror within two of its transfers (about
-80 ns), and a read shows its effect after at most two more status
-transfers, so a read about 160 ns (four transfers) after the write shows
-the flag cleared unless a new event has set it again.
+A clear crosses the clear mirror within two of its transfers, and a read
+shows its effect after at most two more status transfers, so a read
+160 ns or more after the write shows the flag cleared unless a new event
+has set it again. The testbench measured 95 ns at most.
 
 5. Descriptor and extent log
 ============================
@@ -627,6 +636,21 @@ M16  rst_n and port transfers             no transfer while in reset; egress off
                                           cycle after the reset ordinary
 M17  ring_rst_n and a packet in flight    flits dropped, then ignored until a start;       3.2      reset_ring
                                           first cycle after the reset ordinary
+M18  STATUS clear and a new event of the  both act; the flag stays set and the count         4.6      discard
+     same flag in one clk cycle           steps past the acknowledged one
+M19  event between the snapshot read and  counted above the echoed count, so the flag        4.6      errors
+     the clear's arrival                  stays set and a later read shows it
+M20  ring_rst_n and a held clear count    counts marked not valid; flags and counts          4.6      reset_ring
+                                          unchanged
+M21  rst_n and a held clear count         flags and counts cleared; the held count never     4.6      reset_min
+                                          acknowledges later events
+M22  two clears in a row                  each acts; an older count changes nothing          4.6      discard, scheduler
+M23  clear and a clear-mirror transfer    the next transfer carries it; the clear acts       4.6      oneline_burst
+                                          within 160 ns
+M24  clear before the first               acts like any other                                4.6      reset_ring
+     configuration
+M25  clear and a STATUS read in one       arrival order; the read shows the old value,       4.5,     ring
+     packet stream                        a read 160 ns after the write the cleared one      4.6
 ===  ===================================  ===============================================  =======  ===================================
 
 The ring run covers M6 after traffic has stopped. It reads LOG_OFF_LO,
@@ -659,3 +683,12 @@ egress lines. The 8-lane errors and reset_ring runs compare them too.
 
 M7 is met only where the random ring_clk phase of the ring run happens to
 put a snapshot on a capture edge.
+
+M18 to M25 are checked in release 1.2 only. The rule of M21 that the first
+clear transfer after rst_n applies nothing cannot be seen at the ports:
+the configuration and clear mirrors leave reset together and run in step,
+so that transfer arrives with the configuration that opens ingest, before
+any event can exist. A version without the rule passes every run. The
+outcome "a clear that the reset cuts acts whole or not at all" of the
+ring_rst_n row of section 4.6 is not checked either, because with one flag
+set its two legal outcomes look the same.

@@ -8,6 +8,7 @@ ECO_SRC      = $(ECO_DIR)/src
 ECO_SYNTH    = $(ECO_DIR)/synth
 ECO_STAMPS   = $(ECO_DIR)/stamps
 ECO_RTL      = $(patsubst $(PROJECT_DIR)/%,$(ECO_SRC)/%,$(RTL_FILES))
+ECO_SDC      = $(ECO_SRC)/sdc/rcmp_func.sdc
 
 .PHONY: eco-src eco-synth eco-start-def
 
@@ -16,15 +17,15 @@ ECO_RTL      = $(patsubst $(PROJECT_DIR)/%,$(ECO_SRC)/%,$(RTL_FILES))
 # ==============================================================================
 
 # The frozen sources are copied and the patches applied in name order, so
-# that rtl/, tb/, model/ and tests/ stay as release 1.1 has them.
+# that rtl/, tb/, model/, tests/ and sdc/ stay as release 1.1 has them.
 eco-src: $(ECO_STAMPS)/src
 
 $(ECO_STAMPS)/src.inputs: FORCE
-	$(call write_stamp,,$(ECO_PATCHES) $(wildcard $(addprefix $(PROJECT_DIR)/,rtl/* tb/*.sv tb/*/* model/*.py tests/*.py tests/*.sv tests/cases/*/*)))
+	$(call write_stamp,,$(ECO_PATCHES) $(wildcard $(addprefix $(PROJECT_DIR)/,rtl/* tb/*.sv tb/*/* model/*.py tests/*.py tests/*.sv tests/cases/*/* sdc/*)))
 
 $(ECO_STAMPS)/src: $(ECO_STAMPS)/src.inputs
 	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
-	cd $(PROJECT_DIR) && cp -r rtl tb model tests $(ECO_SRC)/
+	cd $(PROJECT_DIR) && cp -r rtl tb model tests sdc $(ECO_SRC)/
 	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
 	touch $@
 
@@ -35,11 +36,11 @@ $(ECO_STAMPS)/src: $(ECO_STAMPS)/src.inputs
 eco-synth: $(ECO_SYNTH)/rcmp.v
 
 $(ECO_STAMPS)/synth: $(ECO_STAMPS)/src FORCE
-	$(call write_stamp,$(LANES),$(ECO_RTL) $(RCMP_SDC) $(TOOLS_DIR)/synth.tcl $(TOOLS_DIR)/tools.mk)
+	$(call write_stamp,$(LANES),$(ECO_RTL) $(ECO_SDC) $(TOOLS_DIR)/synth.tcl $(TOOLS_DIR)/tools.mk)
 
 $(ECO_SYNTH)/rcmp.v: $(ECO_STAMPS)/synth
 	@mkdir -p $(ECO_SYNTH)
-	cp $(RCMP_SDC) $(ECO_SYNTH)/rcmp.sdc
+	cp $(ECO_SDC) $(ECO_SYNTH)/rcmp.sdc
 	$(SYNTHESIZE) $@ $(ECO_SYNTH)/rcmp.sdc $(LANES) $(ECO_RTL) > $(ECO_SYNTH)/synth.log 2>&1 \
 	  || { tail -20 $(ECO_SYNTH)/synth.log; exit 1; }
 	@grep -E '^(cells|registers|area|worst slack)' $(ECO_SYNTH)/synth.log
