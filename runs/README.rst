@@ -34,6 +34,8 @@ to 800 pixels wide.
 
 runs/release_1_0.rst and runs/release_1_1.rst record releases 1.0 and 1.1
 and their runs.
+runs/signoff_time.rst records the sign-off's longest steps against their
+time-outs, and the repeat of release 1.1's sign-off from a fresh clone.
 
 runs/four_state_bench.rst records the testbench's runs in the four-state
 simulator.

@@ -19,21 +19,17 @@ ingest logic in the west strip.
 
 ## Status
 
-A repeat of `make signoff` on a fresh clone of commit 77b2066, on another
-machine of the same kind, ended in **SIGNOFF FAIL** by time-out: the
-layout and every figure repeated exactly, but the timing audit of func at
-SS ran past the default hour, so the checks sdc, exceptions, clocks and
-constrained failed. The sign-off configuration now sets a patience of 3
-(runs/signoff_time.rst), and until a repeat with it passes, the block
-counts as signed off only on the earlier run below.
-
-The block was **signed off** before that repeat. `make signoff` on a fresh clone of commit
-71afa98 (the layout of 7d11ac8; the later commits change only records,
-docs and generated tables) gave **SIGNOFF PASS**: 28 checks passed, none
-failed, and no item is pending (runs/route_06.rst). Every figure
-below comes from that run or from the project's own checks in it, unless a
-row says otherwise. Slack, power and the static drop rest on the
-typical-only SRAM models and are estimates.
+The block is **signed off**. `make signoff` on a fresh clone of commit
+da8c4c4 with an empty `build/` gave **SIGNOFF PASS**: 28 checks passed,
+none failed, and no item is pending (runs/signoff_time.rst). It built the
+layout of release 1.1 (commit 7d11ac8) again with every figure unchanged,
+so it repeats release 1.1's sign-off on the same layout. An earlier repeat
+on another machine ended in SIGNOFF FAIL because the timing audit ran past
+the default hour. The configuration now sets a patience of 3, which gives
+each timing session 180 minutes, four times the longest audit measured.
+Every figure below comes from that run or from the project's own checks in
+it, unless a row says otherwise. Slack, power and the static drop rest on
+the typical-only SRAM models and are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -85,7 +81,8 @@ chains). The release run (`signoff run signoff/rcmp.toml --release` on the
 fresh clone's build of route_06, with runs/signoff.csv of commit 4545b0d)
 gave **SIGNOFF PASS**: 29 checks passed, the record among them, and none
 failed. runs/release_1_1.rst holds the verdict lines, the main figures and
-the hand-off file list with sizes.
+the hand-off file list with sizes. `make signoff` on a fresh clone of da8c4c4 repeated
+its sign-off on the same layout with SIGNOFF PASS (runs/signoff_time.rst).
 
 ## Release 1.0
 
