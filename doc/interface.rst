@@ -381,7 +381,8 @@ needs two flits, so after a ring reset the write numbers of zero always
 reach the main domain before the number of a new write.
 
 An event that would bring the event count 64 ahead of the acknowledged
-count is not counted, so the count that STATUS shows is the number of
+count held in its cycle, before a clear in the same cycle acts, is not
+counted, so the count that STATUS shows is the number of
 events since rst_n, modulo 64, only until 63 events wait unacknowledged.
 Such an event still leaves the flag set. Only after 63 unacknowledged
 events of one flag can a clear therefore act on an event that its read did
@@ -396,7 +397,8 @@ following table.
 Requests that meet                         Outcome
 =========================================  =================================================================
 clear and a new event of the same flag     both act: the acknowledged count takes C, the event count steps,
-in one clk cycle                           and the flag stays set
+in one clk cycle                           and the flag stays set, unless 63 events already waited, when
+                                           the event is not counted
 events after the snapshot that the         counted above C, so the flag stays set and a later read shows
 driver read and before the clear arrives   them; about four transfers (160 ns) pass between the snapshot
                                            and the clear's arrival, 240 clk cycles or four pages

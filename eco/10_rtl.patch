@@ -243,7 +243,7 @@ index 68ab32f..2f94473 100644
        PAGES_IN_HI  : read_value = snapshot[34:19];
        PAGES_OUT    : read_value = snapshot[50:35];
 diff --git a/rtl/rcmp_status.sv b/rtl/rcmp_status.sv
-index d60d3f0..f4fcce4 100644
+index d60d3f0..90684f6 100644
 --- a/rtl/rcmp_status.sv
 +++ b/rtl/rcmp_status.sv
 @@ -1,5 +1,5 @@
@@ -269,7 +269,7 @@ index d60d3f0..f4fcce4 100644
  );
  
    logic        page_in;
-@@ -30,6 +37,27 @@ module rcmp_status (
+@@ -30,6 +37,25 @@ module rcmp_status (
    logic [15:0] discards;
    logic        line_error;
    logic        discard;
@@ -283,7 +283,6 @@ index d60d3f0..f4fcce4 100644
 +  logic [5:0]  line_error_unacknowledged;
 +  logic [5:0]  line_error_clear_offset;
 +  logic        line_error_clear;
-+  logic [5:0]  line_error_acknowledged_next;
 +  logic [5:0]  line_error_events_step;
 +  logic        line_error_counted;
 +  logic [5:0]  discard_events;
@@ -291,13 +290,12 @@ index d60d3f0..f4fcce4 100644
 +  logic [5:0]  discard_unacknowledged;
 +  logic [5:0]  discard_clear_offset;
 +  logic        discard_clear;
-+  logic [5:0]  discard_acknowledged_next;
 +  logic [5:0]  discard_events_step;
 +  logic        discard_counted;
  
    // event registers
    // The pulses come from units spread over the die, so each gets a full
-@@ -98,26 +126,85 @@ module rcmp_status (
+@@ -98,26 +124,85 @@ module rcmp_status (
  
    assign discards = {discards_high, discards_low};
  
@@ -329,11 +327,12 @@ index d60d3f0..f4fcce4 100644
 +  assign line_error_unacknowledged    = line_error_events - line_error_acknowledged;
 +  assign line_error_clear_offset      = clear_line_error_count - line_error_acknowledged;
 +  assign line_error_clear             = line_error_new & clear_line_error_valid & (line_error_clear_offset <= line_error_unacknowledged);
-+  assign line_error_acknowledged_next = line_error_clear ? clear_line_error_count : line_error_acknowledged;
 +  assign line_error_events_step       = line_error_events + 6'd1;
 +
-+  // An event that would put the event count 64 ahead is dropped.
-+  assign line_error_counted = page_error & (line_error_events_step != line_error_acknowledged_next);
++  // An event that would put the event count 64 ahead of the acknowledged
++  // count held in this cycle is dropped. The held count keeps the clear's
++  // window compare off the counter's enable path.
++  assign line_error_counted = page_error & (line_error_events_step != line_error_acknowledged);
 +
    always_ff @(posedge clk) begin
      if (rst) begin
@@ -360,9 +359,8 @@ index d60d3f0..f4fcce4 100644
 +  assign discard_unacknowledged    = discard_events - discard_acknowledged;
 +  assign discard_clear_offset      = clear_discard_count - discard_acknowledged;
 +  assign discard_clear             = discard_new & clear_discard_valid & (discard_clear_offset <= discard_unacknowledged);
-+  assign discard_acknowledged_next = discard_clear ? clear_discard_count : discard_acknowledged;
 +  assign discard_events_step       = discard_events + 6'd1;
-+  assign discard_counted           = discard_event & (discard_events_step != discard_acknowledged_next);
++  assign discard_counted           = discard_event & (discard_events_step != discard_acknowledged);
 +
 +  always_ff @(posedge clk) begin
 +    if (rst) begin

@@ -1,8 +1,8 @@
 diff --git a/model/rcmp_model.py b/model/rcmp_model.py
-index 7b032e2..da07646 100644
+index 7b032e2..75523a3 100644
 --- a/model/rcmp_model.py
 +++ b/model/rcmp_model.py
-@@ -500,6 +500,156 @@ def ring_forward_data(header, data, register_value):
+@@ -500,6 +500,157 @@ def ring_forward_data(header, data, register_value):
      return data
  
  
@@ -82,9 +82,10 @@ index 7b032e2..da07646 100644
 +        if clear is not None and self.in_window(clear):
 +            acknowledged = clear & FLAG_COUNT_MASK
 +
-+        # An event that would put the event count 64 ahead is dropped.
++        # An event that would put the event count 64 ahead of the acknowledged
++        # count held in this cycle is dropped.
 +        events = (self.events + 1) & FLAG_COUNT_MASK
-+        if event and events != acknowledged:
++        if event and events != self.acknowledged:
 +            self.events = events
 +        self.acknowledged = acknowledged
 +
@@ -160,7 +161,7 @@ index 7b032e2..da07646 100644
      for lanes in (16, 8):
          check_store_mapping(lanes)
 diff --git a/model/test_model.py b/model/test_model.py
-index 2194310..04c844a 100644
+index 2194310..1729221 100644
 --- a/model/test_model.py
 +++ b/model/test_model.py
 @@ -2,6 +2,7 @@
@@ -171,7 +172,7 @@ index 2194310..04c844a 100644
  import random
  import sys
  from pathlib import Path
-@@ -385,3 +386,312 @@ def test_ring_forwarding():
+@@ -385,3 +386,313 @@ def test_ring_forwarding():
      assert model.ring_forward_data(read_here, 0x1234, 0x5678) == 0x5678
      assert model.ring_forward_data(write_here, 0x1234, 0x5678) == 0x1234
      assert model.ring_forward_data(read_far, 0x1234, 0x5678) == 0x1234
@@ -321,8 +322,9 @@ index 2194310..04c844a 100644
 +    events(receiver, line_error=63)
 +    writer.write(model.status_clear_word(line_error_count=63))
 +    receiver.step(line_error_event=True, transfer=writer.transfer())
-+    assert receiver.line_error.acknowledged == 63 and receiver.line_error.events == 0
-+    assert receiver.line_error.flag
++    # saturated against the count held before the clear, so the event is lost
++    assert receiver.line_error.acknowledged == 63 and receiver.line_error.events == 63
++    assert not receiver.line_error.flag
 +
 +
 +def test_events_between_snapshot_and_clear():
