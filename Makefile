@@ -17,7 +17,7 @@ CHECK_DIR    = $(BUILD_DIR)/checks
 .PHONY: all test model-test cases-check sim-lanes8 xcheck bench-four-state bench-four-state-lanes8 \
         bench coverage early checks routed-checks scan-flush signoff clean
 
-all: def picture handoff route-picture
+all: def picture handoff route-picture eco-final eco-handoff
 
 # ==============================================================================
 # Reference model and test cases
@@ -129,12 +129,17 @@ routed-checks: $(ROUTED_DEF)
 	$(PYTHON) scripts/slvt_share.py $(ROUTED_DEF)
 
 # The whole sign-off: every result built from the checkout, the own checks
-# on the placed and routed design, then every sign-off check, with its
-# figures recorded in runs/signoff.csv.
-SIGNOFF_ARGS ?= -j 8 --record
+# on the placed and routed design of release 1.1 and of the ECO, then every
+# sign-off check of both, one after the other. Release 1.1's figures are
+# recorded in runs/signoff.csv.
+SIGNOFF_ARGS     ?= -j 8 --record
+ECO_CONFIG        = signoff/rcmp_eco1.toml
+ECO_SIGNOFF_ARGS ?= -j 8
 
-signoff: all checks routed-checks scan-flush clock-report bank-latency equivalence
+signoff: all checks routed-checks scan-flush clock-report bank-latency equivalence \
+         eco-routed-checks eco-scan-flush eco-clock-report eco-bank-latency eco-equivalence
 	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_ARGS)
+	$(SIGNOFF) run $(ECO_CONFIG) $(ECO_SIGNOFF_ARGS)
 
 clean:
 	rm -rf $(BUILD_DIR)

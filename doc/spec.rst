@@ -366,6 +366,49 @@ egress data. The ring pins, ring_clk and ring_rst_n sit on the north edge of
 the east region, and clk, rst_n and the scan pins on the south edge near its
 middle. Signal pins are on M4 and M5.
 
+6.4 Spare cells
+---------------
+
+The layout of release 1.2 carries groups of spare cells for later
+metal-only fixes. They stand on free sites of the routed design, and no
+other cell moved to make room for them. Each group contains the cells of
+the following table, with instance names that begin with ``spare_``.
+
+============  ===================  =====  ==========  ========================
+Cell          Master               Count  Area (um2)  Inputs
+============  ===================  =====  ==========  ========================
+inverter      INVx2_ASAP7_75t_L    2      0.117       tied low
+buffer        BUFx2_ASAP7_75t_L    1      0.073       tied low
+buffer        BUFx4_ASAP7_75t_L    1      0.102       tied low
+NAND2         NAND2x1_ASAP7_75t_L  1      0.087       tied low
+NOR2          NOR2x1_ASAP7_75t_L   1      0.087       tied low
+AOI21         AOI21x1_ASAP7_75t_L  1      0.117       tied low
+OAI21         OAI21x1_ASAP7_75t_L  1      0.117       tied low
+AO22          AO22x1_ASAP7_75t_L   1      0.131       tied low
+scan flop     SDFHx1_ASAP7_75t_R   2      0.729       CLK, D, SE and SI low
+clock gate    ICGx1_ASAP7_75t_R    1      0.262       CLK, ENA and SE low
+tie low       TIELOx1_ASAP7_75t_L  1      0.044       drives every input
+tie high      TIEHIx1_ASAP7_75t_L  1      0.044       output open
+group         14 cells                    1.910
+============  ===================  =====  ==========  ========================
+
+The kit has no two-input mux, so the AO22 stands in for one. Every output
+is open. The number of groups follows from about 1% of the standard-cell
+area, and the groups stand on a grid in the west strip, the spine and the
+east region, where a row has room, never over a macro. The line buffers'
+pin channel takes one group at its centre. A group inside the egress output
+region joins that region's placement group. Every row site lies within
+40 um (x plus y) of a group's centre. doc/spare_cells.rst lists the groups
+of the layout with their places.
+
+The clock pins of the spare flops and the clock gate are tied low with the
+other inputs, so the signed-off clock nets keep their loads, wires and
+balance, and no spare clock pin toggles. A fix that uses a spare flop or
+gate moves its clock pin onto a nearby leaf net in metal, and that fix's
+own timing run covers the leaf. The spare flops are on no scan chain. The
+spares and their tie nets are dont_touch, so that repair neither removes
+nor resizes them.
+
 7. Clock, power and scan structure
 ==================================
 

@@ -60,12 +60,16 @@ def main():
     parser.add_argument("--commit", required=True, help="commit whose layout the views hold")
     parser.add_argument("--views", nargs="+", required=True, help="view files in the folder")
     parser.add_argument("--readback", nargs="+", required=True, help="files with the read-back results")
+    parser.add_argument("--changes", help="text on what changed since the previous release")
+    parser.add_argument("--made-by", default="make handoff", help="target that wrote the views")
     options = parser.parse_args()
 
     folder = Path(options.folder)
     lines = ["rcmp hand-off views", "===================", "",
-             f"Written by make handoff from the final routed database of the layout of commit {options.commit}.", "",
-             NOTES, "Files", "-----", ""]
+             f"Written by {options.made_by} from the final routed database of the layout of commit {options.commit}.", ""]
+    if options.changes:
+        lines += ["Changes", "-------", "", Path(options.changes).read_text().strip(), ""]
+    lines += [NOTES, "Files", "-----", ""]
     width = max(len(view) for view in options.views)
     for view in options.views:
         path = folder / view

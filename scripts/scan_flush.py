@@ -149,7 +149,7 @@ def write_cell_models(masters, kit, path):
     path.write_text("\n".join(parts))
 
 
-def check_netlist(chains, cells):
+def check_netlist(chains, cells, spare_prefix):
     listed = {instance: chain.index for chain in chains for instance in chain.instances()}
     absent = [instance for instance in listed if instance not in cells]
     if absent:
@@ -159,8 +159,11 @@ def check_netlist(chains, cells):
         raise FlushError(f"{len(not_scan)} listed instances are not scan flops, first {not_scan[0]} ({cells[not_scan[0]]})")
     unlisted = [name for name, master in cells.items()
                 if re.match(r"(SDF|DFF|DHL|DLL)", master) and name not in listed]
+    spares = [name for name in unlisted if spare_prefix and name.startswith(spare_prefix)]
+    unlisted = [name for name in unlisted if name not in spares]
     if unlisted:
         raise FlushError(f"{len(unlisted)} flops or latches are on no chain, first {unlisted[0]} ({cells[unlisted[0]]})")
+    return len(spares)
 
 
 # ============================================================================
@@ -346,6 +349,7 @@ def main():
     parser.add_argument("--margin",      type=int, default=128, help="cycles beyond twice the longest chain")
     parser.add_argument("--snapshots",   type=int, default=16, help="last cycles at which every flop state is compared")
     parser.add_argument("--seed",        type=int, default=1, help="seed of the pseudo-random tail")
+    parser.add_argument("--spare-prefix", default="", help="instance prefix of spare flops, which stand on no chain")
     parser.add_argument("--timeout",     type=int, default=1800, help="simulation limit in seconds")
     options = parser.parse_args()
 
@@ -354,7 +358,7 @@ def main():
             raise FlushError(f"--margin must be at least {WINDOW} and --snapshots from 1 to the margin")
         chains = read_chains(options.chains, options.count)
         modules, cells = netlist_cells(options.netlist)
-        check_netlist(chains, cells)
+        spares = check_netlist(chains, cells, options.spare_prefix)
 
         options.out.mkdir(parents=True, exist_ok=True)
         defined = set(modules)
@@ -375,6 +379,8 @@ def main():
 
     print(f"{len(chains)} chains, {sum(c.length for c in chains)} flops, {cycles} shift cycles per clock,"
           f" flop states compared after the last {options.snapshots}")
+    if spares:
+        print(f"{spares} spare flops with the prefix {options.spare_prefix} stand on no chain and are not shifted")
     print("chain  clock     length   seen  inversion seen  checked  mismatches  unknown  bad flops  result")
     results = [check_chain(chain, observed[chain.index], patterns[chain.index], flop_states[chain.index], cycles)
                for chain in chains]

@@ -20,6 +20,42 @@ def   = "build/eco1/route/final.def"
 gds   = "build/eco1/final/rcmp.gds"
 
 # ============================================================================
+# Frozen layout of release 1.1
+# ============================================================================
+
+# The start is release 1.1's routed design as the flow's DEF step writes it
+# (make eco-start-def).
+[frozen]
+start  = "build/eco1/start/rcmp.def"
+keep   = ["ports", "pins", "pin_order", "outline", "placement"]
+reason = "the ECO removes the two sticky flag registers and the cells of the old cones of the ring node's read mux and the status mirror's flag bits; build/eco1/reports/changes.txt gives each with its endpoint"
+# scripts/eco_frozen_except.py changes.txt: 130 removed cells
+except = [
+  "_056498_", "_056497_", "_056496_", "_056495_", "_056490_", "_056491_",
+  "_056492_", "_056493_", "_056494_", "_056509_", "_056508_", "_056500_",
+  "_056507_", "_056499_", "rebuffer2724", "_056506_", "_056489_", "_056501_",
+  "_056502_", "_056503_", "_056504_", "_056505_", "_056518_", "_056517_",
+  "_056515_", "_056516_", "_056514_", "_056510_", "_056511_", "_056512_",
+  "_056513_", "_056530_", "_056529_", "_056520_", "_056528_", "_056527_",
+  "_056526_", "_056522_", "_056523_", "_056524_", "_056525_", "_056538_",
+  "_056537_", "_056536_", "_056535_", "_056531_", "_056532_", "_056534_",
+  "_056533_", "_056419_", "_056418_", "_056417_", "_056412_", "_056413_",
+  "_056414_", "_056415_", "_056416_", "_056411_", "_056430_", "_056429_",
+  "_056426_", "_056428_", "_056421_", "_056422_", "_056423_", "_056424_",
+  "_056425_", "_056420_", "_056440_", "_056439_", "_056437_", "_056432_",
+  "_056433_", "_056434_", "_056435_", "_056436_", "_056431_", "_056449_",
+  "_056448_", "_056447_", "_056446_", "_056441_", "_056442_", "_056443_",
+  "_056444_", "_056445_", "_056458_", "_056457_", "_056456_", "_056455_",
+  "_056450_", "_056451_", "_056452_", "_056453_", "_056454_", "_056478_",
+  "_056477_", "_056469_", "_056476_", "rebuffer2716", "_056475_", "_056470_",
+  "_056471_", "_056472_", "_056473_", "_056474_", "_056488_", "_056487_",
+  "_056468_", "_056486_", "_056459_", "_056485_", "_056480_", "_056481_",
+  "_056482_", "_056483_", "_056484_", "rebuffer4532", "_056410_", "rebuffer4531",
+  "_057427_", "rebuffer6074", "rebuffer6073", "_057426_", "_057429_", "u_ring.u_status.discard$_DFFE_PP_",
+  "_081312_", "_057428_", "u_ring.u_status.line_error$_DFFE_PP_", "_081311_",
+]
+
+# ============================================================================
 # Modes
 # ============================================================================
 

@@ -43,9 +43,10 @@ listed_miss() {
 }
 
 signoff_step() {
-  local log=$1
-  shift
-  signoff run signoff/rcmp.toml "$@" > "$log" 2>&1
+  local config=$1
+  local log=$2
+  shift 2
+  signoff run "$config" "$@" > "$log" 2>&1
   local status=$?
   tail -12 "$log"
   [ $status -eq 0 ] && tail -1 "$log" | grep -q "^SIGNOFF \(PARTIAL\|PASS\|OPEN\)"
@@ -61,7 +62,7 @@ netlists=(EQUIVALENCE_SYNTH="$PWD/build/rcmp/synth/rcmp.v" EQUIVALENCE_ROUTED="$
 # Function
 step "reference model"       make --no-print-directory model-test
 step "generated cases"       make --no-print-directory cases-check
-step "sign-off function"     signoff_step build/ci/function.log --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/function
+step "sign-off function"     signoff_step signoff/rcmp.toml build/ci/function.log --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/function
 step "eight-lane simulation" make --no-print-directory sim-lanes8
 step "four-state reset"      make --no-print-directory xcheck
 step "four-state bench"      make --no-print-directory bench-four-state bench-four-state-lanes8
@@ -70,14 +71,24 @@ step "four-state bench"      make --no-print-directory bench-four-state bench-fo
 step "synthesis to GDS"      make --no-print-directory final def picture
 step "synthesis equivalence" make --no-print-directory equivalence-synth "${netlists[@]}"
 step "routed equivalence"    make --no-print-directory equivalence-routed "${netlists[@]}"
-step "early sign-off"        signoff_step build/ci/early.log --early build/rcmp/place/rcmp.def --out build/signoff/early
+step "early sign-off"        signoff_step signoff/rcmp.toml build/ci/early.log --early build/rcmp/place/rcmp.def --out build/signoff/early
 step "floorplan targets"     make --no-print-directory checks
 step "routed cell shares"    make --no-print-directory routed-checks
 step "scan flush"            make --no-print-directory scan-flush
 step "port register window"  make --no-print-directory clock-report
 step "bank latency"          make --no-print-directory bank-latency
 step "hand-off views"        make --no-print-directory handoff
-step "routed timing"         signoff_step build/ci/timing.log --only slack,electrical -j 8 --out build/signoff/timing
+step "routed timing"         signoff_step signoff/rcmp.toml build/ci/timing.log --only slack,electrical -j 8 --out build/signoff/timing
+
+# ECO 1 on release 1.1's routed design
+step "ECO sources"           make --no-print-directory eco-src
+step "ECO function"          signoff_step signoff/rcmp_eco1.toml build/ci/eco_function.log \
+                               --only lock,design,bench,coverage,mutants,faults -j 8 --out build/signoff/eco_function
+step "ECO layout"            make --no-print-directory eco-final
+step "ECO equivalence"       make --no-print-directory eco-equivalence
+step "ECO own checks"        make --no-print-directory eco-routed-checks eco-scan-flush eco-clock-report eco-bank-latency
+step "ECO routed timing"     signoff_step signoff/rcmp_eco1.toml build/ci/eco_timing.log \
+                               --only slack,electrical -j 8 --out build/signoff/eco_timing
 
 echo
 for name in "${failures[@]}"; do
