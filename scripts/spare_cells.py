@@ -172,7 +172,7 @@ def main():
 
     tied = {}
     for number, members in groups.items():
-        tie_net = f"spare_{number}_tie_low"
+        tie_net = f"spare_{number}_low"
         for cell, component in members:
             master = masters[component.master]
             for pin, (use, _) in master.pins.items():
