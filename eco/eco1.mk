@@ -166,7 +166,7 @@ eco-bank-latency: $(ECO_DIR)/final/rcmp.gds
 
 # The two-step proof on the ECO netlist, through the patched synthesis
 eco-equivalence: $(ECO_DIR)/final/rcmp.gds
-	$(MAKE) --no-print-directory equivalence RTL_FILES="$(ECO_RTL)" RCMP_SDC=$(ECO_SDC) \
+	$(MAKE) --no-print-directory equivalence RTL_FILES="$(ECO_RTL)" ECO_RTL="$(ECO_RTL)" RCMP_SDC=$(ECO_SDC) \
 	  EQUIVALENCE_SYNTH=$(ECO_SYNTH)/rcmp.v EQUIVALENCE_ROUTED=$(ECO_NETLIST) \
 	  EQCHECK_SYNTH_DIR=$(ECO_DIR)/eqcheck_synth EQCHECK_ROUTED_DIR=$(ECO_DIR)/eqcheck_routed
 

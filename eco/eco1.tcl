@@ -123,6 +123,11 @@ proc nearest_copy {net place} {
   set best  $net
   set start [source_place $net]
   set least [expr {$start eq "" ? 1e18 : [distance $start $place]}]
+
+  # An input port feeds logic only through its port buffer.
+  if {[llength [$net getBTerms]]} {
+    set least 1e18
+  }
   set pending [list $net]
   set seen [dict create]
   while {[llength $pending] && [dict size $seen] < 400} {
