@@ -143,7 +143,7 @@ ECO_NETLIST  = $(ECO_RESULTS)/6_final.v
 ECO_SCAN_DIR = $(ECO_DIR)/scan
 
 .PHONY: eco-final eco-routed-checks eco-scan-flush eco-clock-report eco-bank-latency eco-equivalence \
-        eco-pin-order eco-handoff eco-spare-cells
+        eco-pin-order eco-handoff eco-spare-cells eco-bench-four-state
 
 eco-routed-checks: $(ECO_DEF)
 	$(PYTHON) scripts/floorplan_check.py $(ECO_DEF) --config flow/config.mk
@@ -168,7 +168,7 @@ eco-bank-latency: $(ECO_DIR)/final/rcmp.gds
 eco-equivalence: $(ECO_DIR)/final/rcmp.gds
 	$(MAKE) --no-print-directory equivalence RTL_FILES="$(ECO_RTL)" ECO_RTL="$(ECO_RTL)" RCMP_SDC=$(ECO_SDC) \
 	  EQUIVALENCE_SYNTH=$(ECO_SYNTH)/rcmp.v EQUIVALENCE_ROUTED=$(ECO_NETLIST) \
-	  EQCHECK_SYNTH_DIR=$(ECO_DIR)/eqcheck_synth EQCHECK_ROUTED_DIR=$(ECO_DIR)/eqcheck_routed
+	  EQCHECK_SYNTH_DIR=$(ECO_DIR)/eqcheck_synth EQCHECK_ROUTED_DIR=$(ECO_DIR)/eqcheck_routed EQCHECK_SPARE=spare_
 
 # ==============================================================================
 # Hand-off views of the ECO layout
@@ -226,3 +226,15 @@ eco-handoff: $(ECO_DIR)/final/rcmp.gds eco-bank-latency eco-pin-order
 eco-spare-cells: $(ECO_DIR)/route/final.def
 	python3 $(PROJECT_DIR)/scripts/spare_cells.py $< --out $(PROJECT_DIR)/doc/spare_cells.rst \
 	  --layout-commit '$(LAYOUT_COMMIT)'
+
+# ==============================================================================
+# Four-state bench of the patched sources
+# ==============================================================================
+
+# As make bench-four-state, on the patched RTL, bench and SRAM models
+ECO_BENCH_FILES = $(addprefix $(ECO_SRC)/,$(patsubst build/eco1/src/%,%,$(BENCH_FILES)))
+ECO_RTL_SIM     = $(ECO_RTL) $(wildcard $(ECO_SRC)/tb/macros/*.sv $(ECO_SRC)/tb/cells/*.sv)
+
+eco-bench-four-state: $(ECO_STAMPS)/src
+	$(PYTHON) scripts/bench_runs.py --simulator "$(FOUR_STATE_RUN)" --out $(ECO_DIR)/sim/four_state_$(SRAM_START) \
+	  --sources $(ECO_BENCH_FILES) $(ECO_RTL_SIM)

@@ -554,6 +554,28 @@ dict for {name place} $aim {
 # Connections
 # ==============================================================================
 
+# An input port whose only buffer is an inverter, as repair left some ring
+# inputs, gets a buffer of its own for the new loads, placed at that
+# inverter, so that no new cell hangs on the port itself.
+set port_buffers [dict create]
+proc port_buffer {net} {
+  global port_buffers changes
+  set name [$net getName]
+  if {![dict exists $port_buffers $name]} {
+    set index  [dict size $port_buffers]
+    set buffer [new_inst BUFx2_ASAP7_75t_R eco1_port_buffer_$index]
+    set first  [[lindex [loads_of $net] 0] getInst]
+    $buffer setLocation {*}[$first getLocation]
+    $buffer setPlacementStatus PLACED
+    attach [$buffer findITerm A] $net
+    set copy [net_named eco1_port_net_$index]
+    attach [$buffer findITerm Y] $copy
+    puts $changes "port buffer eco1_port_buffer_$index on $name"
+    dict set port_buffers $name $copy
+  }
+  return [dict get $port_buffers $name]
+}
+
 # Each pin takes the nearest buffered copy of its existing source. The scan
 # enable is taken from the nearest leaf of its own tree.
 foreach entry $resolved {
@@ -562,6 +584,10 @@ foreach entry $resolved {
   set place [expr {[dict exists $aim [$load getName]] ? [dict get $aim [$load getName]] : [centre $load]}]
   if {$kind in {net register port macro}} {
     set net [nearest_copy $net $place]
+  }
+  set inputs [lmap bterm [$net getBTerms] {expr {[$bterm getIoType] eq "INPUT" ? $bterm : [continue]}}]
+  if {[llength $inputs]} {
+    set net [port_buffer $net]
   }
   attach $iterm $net
   if {![dict exists $is_new [$load getName]]} {

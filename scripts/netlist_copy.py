@@ -68,6 +68,38 @@ def drop_physical(text, patterns):
 
 
 # ============================================================================
+# Spare cells
+# ============================================================================
+
+# Spare cells are tied off and drive nothing, so they are removed with the
+# nets that only they use. A net that a spare shares with another cell
+# means the prefix names logic, and the copy stops.
+def drop_spares(text, prefix):
+    instances = [(match.group(2), CONNECTION.findall(match.group(3))) for match in INSTANCE.finditer(text)]
+    spare_nets = set()
+    other_nets = set()
+    for instance, connections in instances:
+        nets = {net.strip() for _, net in connections if net}
+        (spare_nets if instance.startswith(prefix) else other_nets).update(nets)
+    shared = sorted(spare_nets & other_nets)
+    if shared:
+        raise NetlistError(f"spare cells share {len(shared)} nets with other cells, first {shared[0]}")
+    count = 0
+
+    def replace(match):
+        nonlocal count
+        if not match.group(2).startswith(prefix):
+            return match.group(0)
+        count += 1
+        return ""
+
+    text = INSTANCE.sub(replace, text)
+    for net in spare_nets:
+        text = re.sub(r"^\s*wire\s+" + re.escape(net) + r"\s*;[ \t]*\n", "", text, flags=re.M)
+    return text, count
+
+
+# ============================================================================
 # Command line
 # ============================================================================
 
@@ -80,6 +112,7 @@ def main():
     parser.add_argument("--port", action="append", default=[], help="output port to drop, repeatable")
     parser.add_argument("--physical", action="append", default=[],
                         help="master pattern of cells without signal pins to remove, repeatable")
+    parser.add_argument("--spare", default="", help="instance prefix of spare cells to remove with their nets")
     options = parser.parse_args()
 
     try:
@@ -88,6 +121,9 @@ def main():
             raise NetlistError("expected exactly one module, a flat netlist")
         text = drop_outputs(text, options.top, options.port)
         text, removed = drop_physical(text, options.physical)
+        spares = 0
+        if options.spare:
+            text, spares = drop_spares(text, options.spare)
         Path(options.output).write_text(text)
     except (OSError, NetlistError) as error:
         print(f"netlist_copy: {options.netlist}: {error}", file=sys.stderr)
@@ -95,7 +131,7 @@ def main():
 
     dropped = " ".join(options.port) or "no port"
     cells = sum(removed.values())
-    print(f"netlist_copy: {options.output} without {dropped}, {cells} physical cells removed")
+    print(f"netlist_copy: {options.output} without {dropped}, {cells} physical cells and {spares} spare cells removed")
     for master in sorted(removed):
         print(f"netlist_copy:   {master:32s} {removed[master]:8d}")
     return 0
