@@ -130,11 +130,11 @@ routed-checks: $(ROUTED_DEF)
 
 # The whole sign-off: every result built from the checkout, the own checks
 # on the placed and routed design of release 1.1 and of the ECO, then every
-# sign-off check of both, one after the other. Release 1.1's figures are
-# recorded in runs/signoff.csv.
+# sign-off check of both, one after the other. Both record their figures
+# in runs/signoff.csv, a row set for each configuration.
 SIGNOFF_ARGS     ?= -j 8 --record
 ECO_CONFIG        = signoff/rcmp_eco1.toml
-ECO_SIGNOFF_ARGS ?= -j 8
+ECO_SIGNOFF_ARGS ?= -j 8 --record
 
 signoff: all checks routed-checks scan-flush clock-report bank-latency equivalence \
          eco-routed-checks eco-scan-flush eco-clock-report eco-bank-latency eco-equivalence

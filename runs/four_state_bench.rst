@@ -183,6 +183,23 @@ gated clock is seen to rise. Commit 0664f24 stops in the same place. With
 the SRAM models in two states the X becomes a known value and every run
 passes. The cause was not pursued further.
 
+4.7 Release 1.2's bench
+-----------------------
+
+Release 1.1's testbench is frozen, so the stop of section 4.6 is settled in
+the ECO's patched bench (eco/30_tb.patch). The bench arms the SRAM gate
+check after the third clk edge, and the check then judged that edge's own
+cycle, whose ce_in still came from before reset. It now judges only the
+cycles that open after it is armed. The RTL is unchanged by this.
+
+``make eco-bench-four-state SRAM_START=x`` on commit f57f61d ran the twelve
+runs of the patched bench on the patched RTL with four-state SRAM models.
+9 of 12 passed. errors and reset_ring stop at clk cycles 820 and 861 on
+the never-written bank words of section 4.1, and ring at ring_clk cycle
+197 on the unwritten extent-log record of section 4.2. Both are contents
+that the interface leaves unspecified, so these three stay as listed
+misses. With the SRAM models started at random, all twelve runs pass.
+
 5. CI
 =====
 
