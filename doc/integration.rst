@@ -30,10 +30,13 @@ the number of nodes ahead of that copy on the ring (interface, section
 =================
 
 The block is handed over as the views in the following table. ``make
-handoff`` builds them from the final routed database into
-``build/rcmp/handoff``, with a README that gives the commit of the layout,
-the size of each file and the read-back results. None is kept in the
-repository.
+handoff`` builds them from release 1.1's final routed database into
+``build/rcmp/handoff``, and ``make eco-handoff`` builds those of release
+1.2 (the ECO layout) into ``build/eco1/handoff``, each with a README that
+gives the commit of the layout, the size of each file, the read-back
+results and, for release 1.2, what changed for the top level. None is kept
+in the repository. The pins and the pin order are the same in both
+releases.
 
 ======================  =======================================================
 File                    Contents
@@ -243,14 +246,18 @@ stages. The scan chain file of the hand-off gives every chain's clock,
 length and inversion, and every flop with its position and inversion from
 ``scan_in`` to ``scan_out``. The chain lengths of the current layout are
 given in section 9. The state after a shift is undefined until both resets
-have been applied.
+have been applied. In release 1.2 the ECO's new flops joined the nearest
+chain of their clock, and the spare flops (instances ``spare_*``) stand on
+no chain, with every input tied low.
 
 9. Figures of the current layout
 ================================
 
 The figures that depend on the final layout are given in the following
-table. Unless a row names another source, they come from the whole sign-off
-run on the layout of commit 7d11ac8 (run record route_06 in ``runs/``,
+table for release 1.1, which is signed off. Those of release 1.2, the ECO
+layout, are compared with them in runs/release_1_2.rst, and specification
+section 8.3 breaks its power down. Unless a row names another source, they
+come from the whole sign-off run on the layout of commit 7d11ac8 (run record route_06 in ``runs/``,
 recorded figures in ``runs/signoff.csv``). A new layout replaces this table
 as a whole, from its own sign-off run, ``make clock-report``,
 ``make bank-latency`` and the scan chain file.

@@ -522,9 +522,29 @@ Sign-off measured 263.6 mW on the workload with free-running SRAM clocks
 1.3 pJ, whether or not it is accessed, and sign-off adds the powers above
 to each instance on top of that, so every macro drew its full clock power
 in every cycle. With each macro's clock gated on its access, the same
-workload measured 207.8 mW on the present layout (run route_06, whole
-sign-off, an estimate). The rest of the gap to the estimate was not broken
-down.
+workload measured 207.8 mW on the layout of release 1.1 (run route_06,
+whole sign-off, an estimate).
+
+The sign-off run of the ECO layout of release 1.2 (runs/release_1_2.rst)
+measured 208.1 mW on the same workload, which breaks down as the following
+table shows.
+
+================================  ========  ===============================================
+Part                              mW        Source
+================================  ========  ===============================================
+SRAM macros                       168.8     models' Liberty (about 103.2) plus the 65.6
+                                            above; an estimate
+sequential cells                  17.9      flops and clock gates, extracted wires
+clock network                     10.4      clock buffers and their wires
+combinational cells               10.9      logic and repair buffers
+total                             208.1
+================================  ========  ===============================================
+
+Logic and clock take 39.2 mW, below the estimate of 50 to 80 mW, so the
+gap to the planned total lies in the macro models. Their Liberty charges
+each gated clock edge at the typical corner only, and sign-off adds the
+fixed macro powers on top, so the macro part is an estimate. The logic and
+clock parts come from the extracted layout and the workload's own activity.
 
 8.4 Reset lengths
 -----------------

@@ -143,7 +143,7 @@ ECO_NETLIST  = $(ECO_RESULTS)/6_final.v
 ECO_SCAN_DIR = $(ECO_DIR)/scan
 
 .PHONY: eco-final eco-routed-checks eco-scan-flush eco-clock-report eco-bank-latency eco-equivalence \
-        eco-pin-order eco-handoff eco-spare-cells eco-bench-four-state
+        eco-pin-order eco-handoff eco-spare-cells eco-bench-four-state eco-picture
 
 eco-routed-checks: $(ECO_DEF)
 	$(PYTHON) scripts/floorplan_check.py $(ECO_DEF) --config flow/config.mk
@@ -238,3 +238,10 @@ ECO_RTL_SIM     = $(ECO_RTL) $(wildcard $(ECO_SRC)/tb/macros/*.sv $(ECO_SRC)/tb/
 eco-bench-four-state: $(ECO_STAMPS)/src
 	$(PYTHON) scripts/bench_runs.py --simulator "$(FOUR_STATE_RUN)" --out $(ECO_DIR)/sim/four_state_$(SRAM_START) \
 	  --sources $(ECO_BENCH_FILES) $(ECO_RTL_SIM)
+
+# Picture of the ECO layout
+eco-picture: $(ECO_DIR)/route/layout.png
+
+$(ECO_DIR)/route/layout.png: $(ECO_DIR)/route/final.def
+	$(ECO_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/picture.tcl RUN_LOG_NAME_STEM=eco1_picture \
+	  OPENROAD_EXE=$(OPENROAD) DEF_FILE=$< IMAGE_FILE=$@

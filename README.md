@@ -19,58 +19,92 @@ ingest logic in the west strip.
 
 ## Status
 
-The block is **signed off**. `make signoff` on a fresh clone of commit
-da8c4c4 with an empty `build/` gave **SIGNOFF PASS**: 28 checks passed,
-none failed, and no item is pending (runs/signoff_time.rst). It built the
-layout of release 1.1 (commit 7d11ac8) again with every figure unchanged,
-so it repeats release 1.1's sign-off on the same layout. An earlier repeat
-on another machine ended in SIGNOFF FAIL because the timing audit ran past
-the default hour. The configuration now sets a patience of 3, which gives
-each timing session 180 minutes, four times the longest audit measured.
-Every figure below comes from that run or from the project's own checks in
-it, unless a row says otherwise. Slack, power and the static drop rest on
-the typical-only SRAM models and are estimates.
+Two designs are kept. Release 1.1 (the layout of commit 7d11ac8) is
+**signed off**: `make signoff` on a fresh clone of commit da8c4c4 with an
+empty `build/` gave **SIGNOFF PASS** with 28 checks passed and built the
+layout again with every figure unchanged (runs/signoff_time.rst). An
+earlier repeat on another machine had ended in SIGNOFF FAIL because the
+timing audit ran past the default hour; the configuration now sets a
+patience of 3, which gives each timing session 180 minutes, four times the
+longest audit measured.
 
-| Target | Limit | Measured | Run |
+Release 1.2 is ECO 1 on release 1.1's routed database: a ring write to
+STATUS clears the sticky flags by echoed event counts, and 64 spare-cell
+groups are placed. It is **not signed off**. Its whole sign-off (commit
+f57f61d) passed 29 checks and failed `clocks` on the clock-pin slew of
+the new ring_clk flops (87.6 ps at TT on 38 pins, limit 60), which stands
+in signoff/pending with its cause and three attempts; with that row the
+same run reads SIGNOFF OPEN. The other open row is the clock arrival of
+three new clk flops, 3.7 ps after the latest clk flop of release 1.1
+(runs/release_1_2.rst).
+
+The following table gives each target with the figures of both layouts.
+Release 1.1's come from the fresh-clone run of da8c4c4 and its own checks,
+which equal route_06's; release 1.2's from the sign-off run of the ECO
+layout of f57f61d and `make eco-*` on the same build. Slack, power and the
+static drop rest on the typical-only SRAM models and are estimates.
+
+| Target | Limit | Release 1.1 (7d11ac8, run da8c4c4) | Release 1.2 (ECO, f57f61d) |
 |---|---|---|---|
-| Main clock at SS 0.63 V 100 C, OCV, 20 ps uncertainty, func and shift | setup slack at least 0 | +9.4 ps (ingest_data to its line register) | sign-off slack, 7d11ac8 |
-| Hold at FF, 8 ps uncertainty | hold slack at least 0 | +6.5 ps (a FIFO register to a scan input) | sign-off slack, 7d11ac8 |
-| egress_ready to the output register's gate enables | setup and hold at least 0 | +14.2 ps setup, +12.1 ps hold | sign-off slack, 7d11ac8 |
-| Registers on port paths near the mean clock arrival | within 30 ps | +24.2 ps at SS (ingest ready register), +20.2 ps at FF | make clock-report, 7d11ac8 |
-| Clock pin slew at TT | at most 60 ps | 31.2 ps, 0 of 19,324 pins over | sign-off clocks, 7d11ac8 |
-| Static IR drop per rail | at most 2% | 1.19% VDD, 1.13% VSS | sign-off ir, 7d11ac8 |
-| Power at the workload | estimate 116 to 146 mW | 207.8 mW | sign-off power, 7d11ac8 |
-| Die area | at most 49,500 um2 | 49,315 um2 | sign-off goals, 7d11ac8 |
-| Write and read latency, every bank | 6 and 7 cycles | 6 and 7 in all 32 banks, worst bank setup slack +74.5 ps | make bank-latency, 7d11ac8 (doc/bank_latency.rst) |
-| SLVT share | at most 32% | 9.5% of the routed cells | make routed-checks, 7d11ac8 |
-| Scan: 16 chains, shift at 100 MHz | every chain flushes | pass, 19,324 flops | make scan-flush, 7d11ac8 |
-| Netlist against RTL | equal | routed netlist equal to the synthesized one, and that to the RTL | make equivalence, 7d11ac8 |
-| Testbench, 12 runs at 16 lanes, 9 at 8 lanes | pass | pass | sign-off bench, make sim-lanes8 |
-| The same runs in the four-state simulator | pass | 12 of 12 and 9 of 9 (runs/four_state_bench.rst) | make bench-four-state |
-| Line and branch coverage | at least 90% | 100% and 100% | sign-off coverage |
-| Mutants | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | sign-off mutants |
-| Sustained ingest rate | 1.0 line/cycle | 1.0004 (1.0008 after the store fills) | sign-off bench |
+| Main clock at SS 0.63 V 100 C, OCV, 20 ps uncertainty, func and shift | setup slack at least 0 | +9.4 ps (ingest_data to its line register), sign-off slack | +9.3 ps, same path, sign-off slack |
+| Hold at FF, 8 ps uncertainty | hold slack at least 0 | +6.5 ps (a FIFO register to a scan input), sign-off slack | +5.9 ps, same path, sign-off slack |
+| egress_ready to the output register's gate enables | setup and hold at least 0 | +14.2 ps setup, +12.1 ps hold, sign-off slack | pass (sign-off slack) |
+| Registers on port paths near the mean clock arrival | within 30 ps | +24.2 ps at SS, +20.2 ps at FF, make clock-report | +23.9 ps clk, +23.0 ps ring_clk at SS, make eco-clock-report |
+| Clock pin slew at TT | at most 60 ps | 31.2 ps, sign-off clocks | **87.6 ps on 38 pins, open**, sign-off clocks |
+| Static IR drop per rail | at most 2% | 1.19% VDD, 1.13% VSS, sign-off ir | 1.35% VDD, 1.24% VSS, sign-off ir |
+| Power at the workload | estimate 116 to 146 mW | 207.8 mW, sign-off power | 208.1 mW (spec 8.3 breaks it down), sign-off power |
+| Die area | at most 49,500 um2 | 49,315 um2, sign-off goals | 49,315 um2, sign-off goals |
+| Write and read latency, every bank | 6 and 7 cycles | 6 and 7 in all 32 banks, worst bank setup +74.5 ps, make bank-latency | the same, make eco-bank-latency |
+| SLVT share | at most 32% | 9.5%, make routed-checks | 9.7%, make eco-routed-checks |
+| Scan: 16 chains, shift at 100 MHz | every chain flushes | pass, 19,324 flops, make scan-flush | pass, 19,456 flops, spare flops on no chain, make eco-scan-flush |
+| Netlist against RTL | equal | both steps pass, make equivalence | both steps pass, make eco-equivalence; sign-off equiv and rtl pass |
+| Layout of release 1.1 kept | ports, pins, pin order, outline, placement | - | 0 changes, 130 cells removed as listed, sign-off frozen |
+| New flops by clock domain | clk flops inside the clk arrival spread | - | 3 of 67 up to 3.7 ps outside, open (ECO script's timing) |
+| Testbench, 12 runs at 16 lanes | pass | pass, sign-off bench (and 9 at 8 lanes) | pass with ten checks of the flag clear, sign-off bench |
+| The same runs in the four-state simulator | pass | 12 of 12 and 9 of 9 (random SRAM start) | 12 of 12 (random start), 9 of 12 with SRAM words unknown (runs/four_state_bench.rst) |
+| Planted faults of the flag clear | each fails the bench | - | 12 of 12, sign-off faults |
+| Line and branch coverage | at least 90% | 100% and 100%, sign-off coverage | 100% and 100%, sign-off coverage |
+| Mutants | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | 30 of 30, 19 of 20 |
+| Sustained ingest rate | 1.0 line/cycle | 1.0004 (1.0008 after the store fills), sign-off bench | the same |
 
-Closed: specification, interface (with every meeting point of two requests
-and its covering run) and design review; reference model and cases; RTL at
-16 lanes with each SRAM clock gated on its access; testbench, coverage and
-mutants; the four-state bench runs; constraints for func and shift; the
-outline within the die-area goal; floorplan, power grid, scan, clock tree,
-routing and GDS; setup, hold and the egress_ready window; the port register
-window; the clock-pin slew; the static drop; the two-step equivalence of
-the routed netlist; the scan flush; the per-bank latency table and pin
-order; the hand-off views with their read-back.
+Closed for release 1.1: specification, interface (with every meeting point
+of two requests and its covering run) and design review; reference model
+and cases; RTL at 16 lanes with each SRAM clock gated on its access;
+testbench, coverage and mutants; the four-state bench runs; constraints for
+func and shift; the outline within the die-area goal; floorplan, power
+grid, scan, clock tree, routing and GDS; setup, hold and the egress_ready
+window; the port register window; the clock-pin slew; the static drop; the
+two-step equivalence of the routed netlist; the scan flush; the per-bank
+latency table and pin order; the hand-off views with their read-back.
 
-Open: nothing under sign-off. Known weaknesses, written down and not
-fixed: the power is 207.8 mW against the plan's estimate of 116 to
-146 mW, with the gap not broken down (specification section 8.3); the
-four-state bench with every SRAM word unknown at start stops early
-(runs/four_state_bench.rst section 4.6); the margins are thin (setup
-+9.4 ps, hold +6.5 ps), and the egress enable trim at the ECO stage
-balances each gate on this layout's routed slack, so another layout may
-trim other gates or none.
+Closed for release 1.2: the flag clear in the interface (section 4.6 and
+meeting points M18 to M25), the model, the RTL, the bench and the
+constraints as patches in eco/; the ECO on the routed database with the
+frozen table; equivalence, scan, bank latency, port register window,
+regions and SLVT share on the ECO layout; the spare cells (specification
+section 6.4, doc/spare_cells.rst); the power breakdown (specification
+section 8.3); the hand-off views of the ECO layout.
 
-CI on a clean clone of 71afa98 passed all 17 steps in 17 minutes.
+Open: the two rows of signoff/pending above. `make signoff` on a fresh
+clone with both configurations, and the release run of rcmp-eco1, were not
+made. Known weaknesses, written down and not fixed: the margins are thin
+(setup +9.3 ps, hold +5.9 ps on the ECO layout); one planted fault
+(first_transfer_applies) and one mutant in the clear mirror are not caught
+(runs/release_1_2.rst section 6); the four-state bench with every SRAM
+word unknown stops in three runs on contents that the interface leaves
+unspecified.
+
+CI on a clean clone of f57f61d passed all 23 steps in 35 minutes.
+
+## Release 1.2
+
+Release 1.2 is the ECO layout of commit f57f61d: release 1.1's routed
+database with the flag clear patched in (134 new flops, 578 new cells, 130
+cells removed, no start cell moved) and 64 spare-cell groups, with the
+hand-off views that `make eco-handoff` builds from it and a README that
+says what changed for the top level. It is not signed off (see Status).
+runs/release_1_2.rst holds the verdict lines, the figures before and after
+and the hand-off file list with sizes.
 
 ## Release 1.1
 
@@ -100,7 +134,7 @@ hand-off file list with sizes.
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification (`spec.rst`), interface (`interface.rst`), design review, integration notes, generated pin order and per-bank latency pages |
+| `doc/` | specification (`spec.rst`), interface (`interface.rst`), design review, integration notes, generated pin order, per-bank latency and spare cell pages |
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | testbench, SRAM and clock-gate models for simulation |
 | `model/` | Python reference model and its tests |
@@ -108,7 +142,8 @@ hand-off file list with sizes.
 | `sdc/` | constraints for the func and shift modes |
 | `flow/` | floorplan, pins, power grid, scan, clock tree, regions and hand-off scripts |
 | `tools/` | the tool layer: synthesis script, routed-design repair, equivalence job and tool commands (see `tools/README.rst`) |
-| `signoff/` | sign-off configuration and locked limits (open items, when there are any, in `signoff/pending`) |
+| `eco/` | ECO 1: patches of the RTL, model, bench and constraints, planted faults, the layout script and its make rules, spare cells |
+| `signoff/` | sign-off configurations of rcmp and rcmp-eco1 and their locked limits (open items in `signoff/pending`) |
 | `scripts/` | own checks and reports: SLVT share, region utilization, floorplan targets, scan flush, bench runs, clock report, bank latency, pin order, bump sources |
 | `runs/` | run table, records, sign-off figures and the layout picture |
 
@@ -117,7 +152,8 @@ hand-off file list with sizes.
 The project needs the `signoff` command, which is the project's sign-off,
 and the synthesis, place-and-route, simulation and equivalence tools listed
 in `tools/README.rst`, OpenROAD-flow-scripts with its ASAP7 platform,
-OpenROAD, Verilator, KLayout and Python 3 with pytest.
+OpenROAD, Verilator, KLayout, Python 3 with pytest, and the z3 solver
+(the ECO's cone comparison).
 
 ## Use
 
@@ -125,7 +161,10 @@ OpenROAD, Verilator, KLayout and Python 3 with pytest.
     make                      # synthesis to GDS, pictures, per-bank latency and the hand-off views in build/rcmp
     make handoff-check        # the hand-off views read back again
     make handoff-tables       # doc/pin_order.rst and doc/bank_latency.rst written again from the routed build
-    make signoff              # every result, the own checks, then the whole sign-off with --record (about 70 minutes)
+    make eco-final            # ECO 1 on release 1.1's routed database: patched sources, synthesis, layout, GDS in build/eco1
+    make eco-handoff          # the hand-off views of the ECO layout
+    make eco-spare-cells      # doc/spare_cells.rst written again from the ECO layout
+    make signoff              # every result, the own checks of both layouts, then the whole sign-off of rcmp and rcmp-eco1
     make bench-four-state     # the bench's runs in the four-state simulator (bench-four-state-lanes8 at 8 lanes)
 
 `build/` holds every result and is not committed. CI takes about 20 minutes.
