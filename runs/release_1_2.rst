@@ -100,7 +100,9 @@ The two clocks items were listed in signoff/pending after this run, so
 the same layout reads SIGNOFF OPEN; no second run was made. frozen found
 no change to ports, pins, pin order or outline and no start cell moved;
 the 130 removed cells are its only placement changes. faults caught all
-12 planted faults. The release run (``--release``) was not made, since an
+12 planted faults. No sign-off check read the spare cells as faulty: their
+tied clock pins count as constant, so constrained passes with them. Only
+the project's own routed equivalence needed them left out (section 2). The release run (``--release``) was not made, since an
 item is open.
 
 The project's own checks on the same layout all passed: floorplan targets,
