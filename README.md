@@ -157,7 +157,7 @@ OpenROAD, Verilator, KLayout, Python 3 with pytest, and the z3 solver
 
 ## Use
 
-    bash tests/run_ci.sh      # the test command: model, bench, coverage, mutants, 8 lanes, flow to GDS, own checks, routed timing
+    bash tests/run_ci.sh      # the test command: model, bench, coverage, mutants, 8 lanes, flow to GDS, own checks, routed timing, then the ECO
     make                      # synthesis to GDS, pictures, per-bank latency and the hand-off views in build/rcmp
     make handoff-check        # the hand-off views read back again
     make handoff-tables       # doc/pin_order.rst and doc/bank_latency.rst written again from the routed build
@@ -167,4 +167,4 @@ OpenROAD, Verilator, KLayout, Python 3 with pytest, and the z3 solver
     make signoff              # every result, the own checks of both layouts, then the whole sign-off of rcmp and rcmp-eco1
     make bench-four-state     # the bench's runs in the four-state simulator (bench-four-state-lanes8 at 8 lanes)
 
-`build/` holds every result and is not committed. CI takes about 20 minutes.
+`build/` holds every result and is not committed. CI takes about 35 minutes.
