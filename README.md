@@ -94,7 +94,7 @@ made. Known weaknesses, written down and not fixed: the margins are thin
 word unknown stops in three runs on contents that the interface leaves
 unspecified.
 
-CI on a clean clone of f57f61d passed all 23 steps in 35 minutes.
+CI on a clean clone of 0c3bb45 passed all 23 steps in 28 minutes.
 
 ## Release 1.2
 
