@@ -14,3 +14,6 @@ For the top level, the following views changed:
 * chains.txt lists the new flops: clk flops in chains 0 to 14, ring_clk
   flops in chain 15. The spare flops stand on no chain.
 * The SDC files add the bounds of the new mirror's crossings.
+* The clock trees keep every buffer of release 1.1. The new flops hang on
+  existing leaves, and two groups of new clk flops on two new leaf
+  buffers, copies of existing leaf drivers fed from the same nets.

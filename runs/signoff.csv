@@ -22,16 +22,16 @@ rcmp-eco1,bench_ingest_lines_per_cycle,1.0004
 rcmp-eco1,bench_recovery_lines_per_cycle,1.0008
 rcmp-eco1,bench_workload_end_ns,2058.7
 rcmp-eco1,bench_workload_start_ns,351.8
-rcmp-eco1,cell_area_um2,11869.6
+rcmp-eco1,cell_area_um2,11864.3
 rcmp-eco1,core_area_um2,47287.3
 rcmp-eco1,die_area_um2,49315
 rcmp-eco1,excepted_endpoints,984
 rcmp-eco1,exceptions,46
-rcmp-eco1,hold_slack_ns,0.005873
+rcmp-eco1,hold_slack_ns,0.006267
 rcmp-eco1,max_delays_ns,10.667
 rcmp-eco1,period_ns,0.667
-rcmp-eco1,power_mw,208.051
-rcmp-eco1,setup_slack_ns,0.009276
+rcmp-eco1,power_mw,208.005
+rcmp-eco1,setup_slack_ns,0.009284
 rcmp-eco1,synth_cells,49945
 rcmp-eco1,timed_endpoints,84414
-rcmp-eco1,wire_length_um,967467
+rcmp-eco1,wire_length_um,966764
