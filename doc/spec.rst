@@ -525,9 +525,9 @@ in every cycle. With each macro's clock gated on its access, the same
 workload measured 207.8 mW on the layout of release 1.1 (run route_06,
 whole sign-off, an estimate).
 
-The sign-off run of the ECO layout of release 1.2 (runs/release_1_2.rst)
-measured 208.1 mW on the same workload, which breaks down as the following
-table shows.
+The sign-off run of the ECO layout of release 1.2 (run eco1_02 on the
+layout of commit 3a8c85c, runs/release_1_2.rst) measured 208.0 mW on the
+same workload, which breaks down as the following table shows.
 
 ================================  ========  ===============================================
 Part                              mW        Source
@@ -537,7 +537,7 @@ SRAM macros                       168.8     models' Liberty (about 103.2) plus t
 sequential cells                  17.9      flops and clock gates, extracted wires
 clock network                     10.4      clock buffers and their wires
 combinational cells               10.9      logic and repair buffers
-total                             208.1
+total                             208.0
 ================================  ========  ===============================================
 
 Logic and clock take 39.2 mW, below the estimate of 50 to 80 mW, so the

@@ -30,36 +30,35 @@ longest audit measured.
 
 Release 1.2 is ECO 1 on release 1.1's routed database: a ring write to
 STATUS clears the sticky flags by echoed event counts, and 64 spare-cell
-groups are placed. It is **not signed off**. Its whole sign-off (commit
-f57f61d) passed 29 checks and failed `clocks` on the clock-pin slew of
-the new ring_clk flops (87.6 ps at TT on 38 pins, limit 60), which stands
-in signoff/pending with its cause and three attempts; with that row the
-same run reads SIGNOFF OPEN. The other open row is the clock arrival of
-three new clk flops, 3.7 ps after the latest clk flop of release 1.1
-(runs/release_1_2.rst).
+groups are placed. The whole sign-off of its layout of commit 3a8c85c
+(run eco1_02) passed every item of the design, the clock-pin slew among
+them (31.8 ps at TT, limit 60), and failed only on the two stale rows of
+signoff/pending from the first ECO layout, which were then removed; the
+list is now empty. The repeat from a fresh clone and the release run are
+not yet made, so release 1.2 is not yet signed off (runs/release_1_2.rst).
 
 The following table gives each target with the figures of both layouts.
 Release 1.1's come from the fresh-clone run of da8c4c4 and its own checks,
 which equal route_06's; release 1.2's from the sign-off run of the ECO
-layout of f57f61d and `make eco-*` on the same build. Slack, power and the
+layout of 3a8c85c (run eco1_02) and `make eco-*` on the same build. Slack, power and the
 static drop rest on the typical-only SRAM models and are estimates.
 
-| Target | Limit | Release 1.1 (7d11ac8, run da8c4c4) | Release 1.2 (ECO, f57f61d) |
+| Target | Limit | Release 1.1 (7d11ac8, run da8c4c4) | Release 1.2 (ECO, 3a8c85c, run eco1_02) |
 |---|---|---|---|
 | Main clock at SS 0.63 V 100 C, OCV, 20 ps uncertainty, func and shift | setup slack at least 0 | +9.4 ps (ingest_data to its line register), sign-off slack | +9.3 ps, same path, sign-off slack |
-| Hold at FF, 8 ps uncertainty | hold slack at least 0 | +6.5 ps (a FIFO register to a scan input), sign-off slack | +5.9 ps, same path, sign-off slack |
+| Hold at FF, 8 ps uncertainty | hold slack at least 0 | +6.5 ps (a FIFO register to a scan input), sign-off slack | +6.3 ps (another FIFO register to a scan input), sign-off slack |
 | egress_ready to the output register's gate enables | setup and hold at least 0 | +14.2 ps setup, +12.1 ps hold, sign-off slack | pass (sign-off slack) |
-| Registers on port paths near the mean clock arrival | within 30 ps | +24.2 ps at SS, +20.2 ps at FF, make clock-report | +23.9 ps clk, +23.0 ps ring_clk at SS, make eco-clock-report |
-| Clock pin slew at TT | at most 60 ps | 31.2 ps, sign-off clocks | **87.6 ps on 38 pins, open**, sign-off clocks |
+| Registers on port paths near the mean clock arrival | within 30 ps | +24.2 ps at SS, +20.2 ps at FF, make clock-report | +24.0 ps clk, +4.2 ps ring_clk at SS, make eco-clock-report |
+| Clock pin slew at TT | at most 60 ps | 31.2 ps, sign-off clocks | 31.8 ps, sign-off clocks (87.6 ps on the first ECO layout, f57f61d) |
 | Static IR drop per rail | at most 2% | 1.19% VDD, 1.13% VSS, sign-off ir | 1.35% VDD, 1.24% VSS, sign-off ir |
-| Power at the workload | estimate 116 to 146 mW | 207.8 mW, sign-off power | 208.1 mW (spec 8.3 breaks it down), sign-off power |
+| Power at the workload | estimate 116 to 146 mW | 207.8 mW, sign-off power | 208.0 mW (spec 8.3 breaks it down), sign-off power |
 | Die area | at most 49,500 um2 | 49,315 um2, sign-off goals | 49,315 um2, sign-off goals |
 | Write and read latency, every bank | 6 and 7 cycles | 6 and 7 in all 32 banks, worst bank setup +74.5 ps, make bank-latency | the same, make eco-bank-latency |
-| SLVT share | at most 32% | 9.5%, make routed-checks | 9.7%, make eco-routed-checks |
+| SLVT share | at most 32% | 9.5%, make routed-checks | 9.8%, make eco-routed-checks |
 | Scan: 16 chains, shift at 100 MHz | every chain flushes | pass, 19,324 flops, make scan-flush | pass, 19,456 flops, spare flops on no chain, make eco-scan-flush |
 | Netlist against RTL | equal | both steps pass, make equivalence | both steps pass, make eco-equivalence; sign-off equiv and rtl pass |
 | Layout of release 1.1 kept | ports, pins, pin order, outline, placement | - | 0 changes, 130 cells removed as listed, sign-off frozen |
-| New flops by clock domain | clk flops inside the clk arrival spread | - | 3 of 67 up to 3.7 ps outside, open (ECO script's timing) |
+| New flops by clock domain | clk flops inside the clk arrival spread | - | all 67 inside (ECO script's timing; 3 up to 3.7 ps outside on f57f61d) |
 | Testbench, 12 runs at 16 lanes | pass | pass, sign-off bench (and 9 at 8 lanes) | pass with ten checks of the flag clear, sign-off bench |
 | The same runs in the four-state simulator | pass | 12 of 12 and 9 of 9 (random SRAM start) | 12 of 12 (random start), 9 of 12 with SRAM words unknown (runs/four_state_bench.rst) |
 | Planted faults of the flag clear | each fails the bench | - | 12 of 12, sign-off faults |
@@ -83,12 +82,13 @@ constraints as patches in eco/; the ECO on the routed database with the
 frozen table; equivalence, scan, bank latency, port register window,
 regions and SLVT share on the ECO layout; the spare cells (specification
 section 6.4, doc/spare_cells.rst); the power breakdown (specification
-section 8.3); the hand-off views of the ECO layout.
+section 8.3); the hand-off views of the ECO layout; the clock-pin slew of
+the new flops and the clock arrival of the new clk flops (run eco1_02).
 
-Open: the two rows of signoff/pending above. `make signoff` on a fresh
-clone with both configurations, and the release run of rcmp-eco1, were not
-made. Known weaknesses, written down and not fixed: the margins are thin
-(setup +9.3 ps, hold +5.9 ps on the ECO layout); one planted fault
+Open: `make signoff` on a fresh clone with both configurations, and the
+release run of rcmp-eco1, are not yet made; signoff/pending is empty.
+Known weaknesses, written down and not fixed: the margins are thin
+(setup +9.3 ps, hold +6.3 ps on the ECO layout); one planted fault
 (first_transfer_applies) and one mutant in the clear mirror are not caught
 (runs/release_1_2.rst section 6); the four-state bench with every SRAM
 word unknown stops in three runs on contents that the interface leaves
@@ -98,11 +98,12 @@ CI on a clean clone of 0c3bb45 passed all 23 steps in 28 minutes.
 
 ## Release 1.2
 
-Release 1.2 is the ECO layout of commit f57f61d: release 1.1's routed
+Release 1.2 is the ECO layout of commit 3a8c85c: release 1.1's routed
 database with the flag clear patched in (134 new flops, 578 new cells, 130
-cells removed, no start cell moved) and 64 spare-cell groups, with the
+cells removed, no start cell moved, two new clk leaf buffers) and 64
+spare-cell groups, with the
 hand-off views that `make eco-handoff` builds from it and a README that
-says what changed for the top level. It is not signed off (see Status).
+says what changed for the top level. It is not yet signed off (see Status).
 runs/release_1_2.rst holds the verdict lines, the figures before and after
 and the hand-off file list with sizes.
 
