@@ -17,7 +17,7 @@ CHECK_DIR    = $(BUILD_DIR)/checks
 .PHONY: all test model-test cases-check sim-lanes8 xcheck bench-four-state bench-four-state-lanes8 \
         bench coverage early checks routed-checks scan-flush signoff clean
 
-all: def picture handoff route-picture eco-final eco-handoff
+all: def picture handoff route-picture eco-start-def eco-final eco-handoff
 
 # ==============================================================================
 # Reference model and test cases
