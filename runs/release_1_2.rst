@@ -143,6 +143,52 @@ planted faults. No sign-off check read the spare cells as faulty: their
 tied clock pins count as constant, so constrained passes with them. Only
 the project's own routed equivalence needed them left out (section 2).
 
+``make signoff`` then ran on a fresh clone of commit 3a8c85c with an
+empty ``build/`` (a link to an empty folder). The clone first built every
+result with the targets that ``make signoff`` names (``make all checks
+routed-checks scan-flush clock-report bank-latency equivalence
+eco-routed-checks eco-scan-flush eco-clock-report eco-bank-latency
+eco-equivalence``, 12.5 minutes), and the clone pulled commit b98fba1
+(the pending list, the record and the hand-off README) before ``make
+signoff`` started. Its layouts equal those of the build above: release 1.1's DEF, the ECO's DEF
+and the ECO's netlist are equal line for line once sorted. rcmp gave
+SIGNOFF PASS with 28 checks passed, every recorded figure unchanged.
+rcmp-eco1 passed 29 checks, clocks and faults among them, with every
+recorded figure unchanged, and failed frozen:
+
+::
+
+    ERROR frozen       0 of 1 items passed, 0 s
+          error run: frozen.start: there is no file build/eco1/start/rcmp.def
+    SIGNOFF FAIL rcmp-eco1 (not signed off): 29 passed; failed: frozen
+
+No target of ``make all`` or ``make signoff`` built the start DEF; the
+earlier runs had read one made with ``make eco-start-def``. ``make all``
+now builds it (commit b467404). The same clone pulled that commit, ``make
+eco-start-def`` wrote the DEF (equal to the one run eco1_02 read), and
+``signoff run signoff/rcmp_eco1.toml --release -j 8`` ran on that build, with
+runs/signoff.csv as committed, and gave the following verdict lines.
+
+::
+
+    PASS  lock, placement, size, structure, grid, design, frozen, equiv,
+          crossings, parasitics, electrical, slack, corners, lvs, rtl,
+          bench, coverage, routing, macros, power, ir, gatesim, drc,
+          mutants, clocks, constrained, exceptions, sdc, goals, faults,
+          record
+    PASS  frozen       6 of 6 items passed
+          note: placement: frozen.except allows 130 changes
+    PASS  record       20 of 20 items passed
+    N/A   rebuilt, antenna, levels
+    SIGNOFF PASS rcmp-eco1: 31 passed; not applicable: antenna, rebuilt, levels
+
+The release run took 58 minutes. Every figure equals run eco1_02's
+(setup +9.284 ps, hold +6.267 ps, 208.01 mW), and the record check found
+all 20 within their bounds of runs/signoff.csv. Release 1.2 is therefore
+signed off on the layout of commit 3a8c85c, as built by make from the
+committed files. Release 1.1 passed in the same fresh clone's ``make
+signoff`` (above).
+
 The project's own checks on the layout of 3a8c85c all passed: floorplan
 targets, regions, SLVT 9.8% of 65,285 cells, scan flush of every chain
 (128 spare flops on no chain), clock report (1,440 port registers within
@@ -224,6 +270,11 @@ chains.txt            1,007,020    scan chains flop by flop
 
 6. Open and not run
 ===================
+
+* ``make signoff`` was not run again in one piece after the start DEF
+  joined ``make all``: its rcmp half passed and its rcmp-eco1 half failed
+  only frozen on the missing file, and the release run of rcmp-eco1 then
+  passed on the same build with the file made by make (section 3).
 
 * The new ring_clk flops arrive up to 1.3 ps after the latest ring_clk
   flop of the start design in the ECO script's own timing; no arrival rule

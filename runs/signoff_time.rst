@@ -97,3 +97,13 @@ audit. The check groups that wait for the audits (sdc, exceptions, clocks,
 constrained) took 49.5 minutes in the repeat. 180 minutes is four times the
 longest audit measured here and twice a step of 90 minutes, so a machine
 that runs the audit at half this speed still passes.
+
+Both configurations on a fresh clone
+====================================
+
+``make signoff`` on a fresh clone of commit 3a8c85c (with b98fba1 pulled,
+runs/release_1_2.rst section 3) ran both sign-offs one after the other in
+118 minutes, after a 12.5-minute build of every result. The own checks
+took about 3 minutes, rcmp about 53 (its clocks, constrained, exceptions
+and sdc groups ended at 3,175 s) and rcmp-eco1 about 62 (3,390 s for the
+same groups, then faults for 260 s). No step reached its time-out.

@@ -30,17 +30,20 @@ longest audit measured.
 
 Release 1.2 is ECO 1 on release 1.1's routed database: a ring write to
 STATUS clears the sticky flags by echoed event counts, and 64 spare-cell
-groups are placed. The whole sign-off of its layout of commit 3a8c85c
-(run eco1_02) passed every item of the design, the clock-pin slew among
-them (31.8 ps at TT, limit 60), and failed only on the two stale rows of
-signoff/pending from the first ECO layout, which were then removed; the
-list is now empty. The repeat from a fresh clone and the release run are
-not yet made, so release 1.2 is not yet signed off (runs/release_1_2.rst).
+groups are placed. Its layout of commit 3a8c85c is **signed off**: on a
+fresh clone with an empty `build/`, `signoff run signoff/rcmp_eco1.toml
+--release` gave **SIGNOFF PASS** with 31 checks passed, frozen and record
+among them, and `make signoff` in the same clone gave SIGNOFF PASS for
+release 1.1. That `make signoff` had failed rcmp-eco1 only on frozen,
+because no make target built the start DEF that frozen reads; `make all`
+now builds it (commit b467404), and the release run read the DEF that
+make wrote (runs/release_1_2.rst section 3). signoff/pending is empty.
 
 The following table gives each target with the figures of both layouts.
 Release 1.1's come from the fresh-clone run of da8c4c4 and its own checks,
 which equal route_06's; release 1.2's from the sign-off run of the ECO
-layout of 3a8c85c (run eco1_02) and `make eco-*` on the same build. Slack, power and the
+layout of 3a8c85c (run eco1_02, repeated figure for figure by the release
+run on the fresh clone) and `make eco-*` on the same build. Slack, power and the
 static drop rest on the typical-only SRAM models and are estimates.
 
 | Target | Limit | Release 1.1 (7d11ac8, run da8c4c4) | Release 1.2 (ECO, 3a8c85c, run eco1_02) |
@@ -85,25 +88,27 @@ section 6.4, doc/spare_cells.rst); the power breakdown (specification
 section 8.3); the hand-off views of the ECO layout; the clock-pin slew of
 the new flops and the clock arrival of the new clk flops (run eco1_02).
 
-Open: `make signoff` on a fresh clone with both configurations, and the
-release run of rcmp-eco1, are not yet made; signoff/pending is empty.
-Known weaknesses, written down and not fixed: the margins are thin
+Open: `make signoff` was not run again in one piece after the start DEF
+joined `make all` (both of its halves have passed on the same build, the
+ECO's as the release run). Known weaknesses, written down and not fixed: the margins are thin
 (setup +9.3 ps, hold +6.3 ps on the ECO layout); one planted fault
 (first_transfer_applies) and one mutant in the clear mirror are not caught
 (runs/release_1_2.rst section 6); the four-state bench with every SRAM
 word unknown stops in three runs on contents that the interface leaves
 unspecified.
 
-CI on a clean clone of 0c3bb45 passed all 23 steps in 28 minutes.
+CI on a clean clone of 38a691d passed all 23 steps in 36 minutes (beside a
+sign-off run); the later commits change the Makefile's `all` target and
+records only.
 
 ## Release 1.2
 
 Release 1.2 is the ECO layout of commit 3a8c85c: release 1.1's routed
 database with the flag clear patched in (134 new flops, 578 new cells, 130
 cells removed, no start cell moved, two new clk leaf buffers) and 64
-spare-cell groups, with the
+spare-cell groups, signed off by the release run (SIGNOFF PASS, 31 checks), with the
 hand-off views that `make eco-handoff` builds from it and a README that
-says what changed for the top level. It is not yet signed off (see Status).
+says what changed for the top level. See Status for how it was signed off.
 runs/release_1_2.rst holds the verdict lines, the figures before and after
 and the hand-off file list with sizes.
 
