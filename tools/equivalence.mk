@@ -120,13 +120,16 @@ $(EQCHECK_ROUTED_DIR)/in/golden.v: $(EQUIVALENCE_SYNTH) $(PROJECT_DIR)/scripts/n
 	  $(EQCHECK_PHYSICAL_OPTIONS)
 
 # Spare cells, where a layout has them, are tied off and drive nothing, so
-# they leave the routed copy with the physical cells.
+# they leave the routed copy with the physical cells. After a metal-only
+# fix, EQCHECK_KEEP_USED_SPARES = 1 keeps those that it wired into the logic.
 EQCHECK_SPARE ?=
+EQCHECK_KEEP_USED_SPARES ?=
 
 $(EQCHECK_ROUTED_DIR)/in/net.v: $(EQUIVALENCE_ROUTED) $(PROJECT_DIR)/scripts/netlist_copy.py
 	@mkdir -p $(dir $@)
 	python3 $(PROJECT_DIR)/scripts/netlist_copy.py $< $@ --top rcmp --port scan_out \
-	  $(EQCHECK_PHYSICAL_OPTIONS) $(if $(EQCHECK_SPARE),--spare $(EQCHECK_SPARE))
+	  $(EQCHECK_PHYSICAL_OPTIONS) $(if $(EQCHECK_SPARE),--spare $(EQCHECK_SPARE)) \
+	  $(if $(EQCHECK_KEEP_USED_SPARES),--keep-used-spares)
 
 $(EQCHECK_ROUTED_DIR)/job.yaml: $(TOOLS_DIR)/eqcheck_routed.yaml $(TOOLS_DIR)/equivalence.mk
 	$(call eqcheck_job,$<,$(EQCHECK_ROUTED_WALL))
