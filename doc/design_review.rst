@@ -174,6 +174,47 @@ E6   With one write number for both flags, a write that     medium    Each flag 
 The repair after the ECO runs with every start cell locked, and the kit has
 no two-input mux, so each spare-cell group holds an AO22 in its place.
 
+1.7 ECO 2 plan
+--------------
+
+The plan for release 1.3 (a read-only REVISION register at ring address
+0x1F, made as a second ECO on the layout of release 1.2) was reviewed in
+the same way before the work. Its findings are listed in the following
+table. The check that the bench names when it fails stands in
+parentheses, and each planted fault is an entry of the ECO's sign-off
+configuration.
+
+===  =====================================================  ========  ===========================================================  ==========================
+No.  Failing case                                           Severity  Fix                                                          Covered by
+===  =====================================================  ========  ===========================================================  ==========================
+F1   ECO 1's make file applies every eco/*.patch to its     high      ECO 2's files stand in eco/eco2/. Its make file applies ECO  build/eco1/src and the ECO
+     copy. An ECO 2 patch placed in eco/ is pulled into               1's patches and then its own to a copy under                 1 layout equal before and
+     release 1.2's build, so ECO 1's synthesis gains the              build/eco2/src.                                              after ECO 2 (fresh clone);
+     0x1F decode, its diff and removed-cell list drift,                                                                            rcmp-eco1 frozen and
+     and ECO 2's own diff comes out empty.                                                                                         record
+F2   The no-snapshot check reads PAGES_IN_HI after          high      The check reads LOG_OFF_LO, moves LOG_SEL to a record of     ring
+     REVISION. That word is zero in every bench run, so a             another tag, waits two status lags, reads REVISION, and      (revision_no_snapshot);
+     fault that adds 0x1F to the snapshot addresses                   then expects LOG_OFF_HI, LOG_TAG and LOG_INFO of the first   planted fault
+     passes.                                                          record.                                                      revision_takes_snapshot
+F3   An OR of 0x0103 into ring_out_data that leaves out     medium    Packets at 0x1F for another node, answered ones and          ring (revision_passing,
+     the execute or write condition passes the bench's                executed writes, with data 0x0000 or 0xFEFC, whole flits     revision_cut_short,
+     usual data patterns (0x7777, 0x3333, 0xFFFF), which              compared. A 0x1F read cut short by a BASE_LO header with     revision_neighbours);
+     have bits 8, 1 and 0 set. A 0x1F read cut short by a             hop 1. The eight addresses one bit away from 0x1F read       planted faults
+     new header is not tested, where the OR would turn hop            back, LOG_INFO and DISCARDS with bits 8, 1 and 0 clear.      revision_or_without_execute,
+     0 / address 0x00 into hop 1 / 0x03.                                                                                           revision_or_on_header,
+                                                                                                                                   revision_partial_decode
+F4   Keeping first_transfer_applies as a failing fault      medium    Prove the premise on the ring unit (first clear transfer no  the ring-unit proof (make
+     blocks release 1.3 on an item that no port sequence              later than the first configuration transfer, assuming no     eco2-proof); the bench
+     may expose (interface section 8: the first                       event before the first configuration), and assert that       assertion seen to fail
+     configuration and clear transfers are taken together,            assumption in the bench; the fault stays out with the proof  once (make
+     before any event). A whole-design bounded proof is               named, or stays listed with its reason.                      eco2-ring-checks)
+     out of reach.
+F5   A third build in CI pushes it from 36 to about 50 to   medium    ECO 2's function step runs lock, design, bench, coverage,    CI minutes on a clean
+     55 minutes, and a CI list of only lock, design and               mutants and faults. CI keeps every check that it runs for    clone (release 1.3 record)
+     bench would drop the coverage, mutants and faults                release 1.1 and ECO 1.
+     that CI runs for ECO 1.
+===  =====================================================  ========  ===========================================================  ==========================
+
 2. Runs that cover the findings
 ===============================
 

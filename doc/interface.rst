@@ -239,10 +239,18 @@ Address  Name          Access  Reset   Contents
 0x19     LOG_OFF_HI    R       0x0000  record offset, bits 27:16 in bits 11:0
 0x1A     LOG_TAG       R       0x0000  record page tag
 0x1B     LOG_INFO      R       0x0000  record index (5:0), zero planes (11:6), error (12)
+0x1F     REVISION      R       0x0103  release number, major in bits 15:8, minor in bits 7:0
 =======  ============  ======  ======  =========================================================
 
 Bits not named read as zero and ignore writes. Reserved bits of a staging
 register are not stored.
+
+REVISION reads 0x0103 in release 1.3. It is a constant, not a snapshot
+address, and a read of it leaves the snapshot as it stands. A write to it
+is ignored, as to every read-only register. Releases 1.1 and 1.2 have no
+REVISION register, and there address 0x1F reads 0x0000 like every
+unlisted address, so a driver that reads 0x0000 at 0x1F talks to release
+1.1 or 1.2. Release 1.3 changes no other address.
 
 The STATUS fields are listed in the following table. The two sticky flags
 are cleared by rst_n and by a ring write to STATUS (section 4.6). Release
@@ -317,10 +325,12 @@ A node executes one packet at a time, in the order in which the packets
 arrive, so two ring requests never meet at a register. A read returns the
 value written by every write executed before it, and a read of
 ACT_BASE_LO, ACT_BASE_HI or ACT_LOG_SEL after a COMMIT returns the
-committed values. Only an executed read takes a snapshot. A write to a
-snapshot address leaves the snapshot as it stands, and so does a packet for
-another node or an answered one. A write to STATUS clears flags as section
-4.6 describes, and a write to any other status register is ignored.
+committed values. Only an executed read of a snapshot address takes a
+snapshot. A read of any other address, REVISION included, leaves the
+snapshot as it stands. So does a write to a snapshot address, and so does
+a packet for another node or an answered one. A write to STATUS clears
+flags as section 4.6 describes, and a write to any other status register
+is ignored.
 
 A snapshot can fall on the ring_clk edge on which the status copy takes a
 new transfer, and the order is free. The snapshot holds the copy from
@@ -653,6 +663,9 @@ M24  clear before the first               acts like any other                   
      configuration
 M25  clear and a STATUS read in one       arrival order; the read shows the old value,       4.5,     ring
      packet stream                        a read 160 ns after the write the cleared one      4.6
+M26  REVISION read between a snapshot     snapshot unchanged, so the following words       4.2,     ring
+     address and the words read from      come from the snapshot before it; REVISION       4.5
+     that snapshot                        reads 0x0103
 ===  ===================================  ===============================================  =======  ===================================
 
 The ring run covers M6 after traffic has stopped. It reads LOG_OFF_LO,
@@ -663,6 +676,18 @@ configuration registers, the counters and the flags, which the writes must
 have left unchanged. A write to a snapshot address between the two words of
 a counter is not checked, because the counters are equal in the old and a
 new snapshot once traffic has stopped.
+
+The ring run covers M26 in the same way. With traffic stopped it reads
+LOG_OFF_LO, moves LOG_SEL to a record of another tag, waits twice the
+status lag, and reads REVISION before and between the other words of the
+record, which must still be those of the first record. It also reads
+REVISION between other reads and writes in traffic, and checks that writes
+to REVISION change no register and clear no flag. Packets at 0x1F for
+other nodes, answered ones and writes carry data with bits 8, 1 and 0
+clear (0x0000, 0xFEFC), so that 0x0103 ORed into a flit shows, and a read
+of 0x1F cut short by a new header must leave that header unchanged. The
+eight addresses one bit away from 0x1F are read while LOG_INFO and
+DISCARDS hold values with those bits clear.
 
 The testbench compares every accepted egress line. On every clk edge
 outside rst_n it also checks that an offer not accepted on the edge before
@@ -686,11 +711,19 @@ egress lines. The 8-lane errors and reset_ring runs compare them too.
 M7 is met only where the random ring_clk phase of the ring run happens to
 put a snapshot on a capture edge.
 
-M18 to M25 are checked in release 1.2 only. The rule of M21 that the first
-clear transfer after rst_n applies nothing cannot be seen at the ports:
-the configuration and clear mirrors leave reset together and run in step,
-so that transfer arrives with the configuration that opens ingest, before
-any event can exist. A version without the rule passes every run. The
-outcome "a clear that the reset cuts acts whole or not at all" of the
-ring_rst_n row of section 4.6 is not checked either, because with one flag
-set its two legal outcomes look the same.
+M18 to M25 are checked from release 1.2 on, and M26 from release 1.3 on.
+The rule of M21 that the first clear transfer after rst_n applies nothing
+cannot be seen at the ports: the configuration and clear mirrors leave
+reset together and run in step, so that transfer arrives with the
+configuration that opens ingest, before any event can exist. A version
+without the rule passes every run. The premise is proved on the ring unit
+with SymbiYosys (``make eco2-proof``, unbounded, by abc pdr). After rst_n
+the first clear transfer is taken no later than the first configuration
+transfer, and no flag event is counted before it, at any ratio of the two
+clocks and for any sequence of resets from power-up in which each reset
+spans three rising edges of both clocks, given that no flag event comes
+before the first configuration. The testbench asserts that condition in
+every run of ``make eco2-ring-checks``. The outcome "a clear that the reset
+cuts acts whole or not at all" of the ring_rst_n row of section 4.6 is not
+checked either, because with one flag set its two legal outcomes look the
+same.

@@ -98,6 +98,12 @@ rcmp_sync          two-flop synchroniser
 rcmp_reset_sync    reset synchroniser
 =================  ============================================================
 
+The ring node's read mux returns the release number at REVISION (rcmp
+interface document, section 4.2) as a constant, 0x0103 in release 1.3.
+Releases 1.1 and 1.2 have no such register and read 0x0000 there. The
+constant is not part of the snapshot, and REVISION is not a snapshot
+address.
+
 4. Pipeline
 ===========
 
@@ -291,7 +297,8 @@ spine              x 22.1 to 203.8,          spine stages of both crossbars, ban
                    y 44.2 to 111.9
 east region        x 203.8 to 316            encoder, line buffers, repacker, FIFO, extent log
 egress strip       x 298.3 to 316            egress head entries and output register
-ring node          north edge of the east    ring registers and mirrors
+ring node          x 226 to 275, y 6 to 25,  ring registers and mirrors
+                   south-east corner
 =================  ========================  =====================================================
 
 Only the bank field's width is fixed by the macros, eight mirrored pairs at
@@ -408,6 +415,26 @@ gate moves its clock pin onto a nearby leaf net in metal, and that fix's
 own timing run covers the leaf. The spare flops are on no scan chain. The
 spares and their tie nets are dont_touch, so that repair neither removes
 nor resizes them.
+
+The ring pins stand on the north edge, but the placer put the ring node in
+the south-east corner of the east region, beside the ring_clk leaves: its
+301 registers lie between x 226 and 275 um and y 6 and 25 um, around
+(256.1, 11.2) um. Its ring wires cross the east region at 200 MHz.
+
+Release 1.3 is the first use of the spares. REVISION's address decode and
+its three data bits take nine spare cells of groups 48 and 52, the two
+groups nearest the ring node, as the following table shows. The tie cells
+stay unused. doc/spare_cells.rst lists every spare in use with its nets.
+
+=====  =========================================  =========================================
+Group  Cells used                                 Function
+=====  =========================================  =========================================
+48     NOR2, AO22, inverter, NAND2                address decode (a2 and a3, the upper
+                                                  nibble's match, a0 and a1)
+48     OAI21 and inverter                         bit 1 of REVISION
+52     AO22                                       bit 0 of REVISION
+52     NAND2 and inverter                         bit 8 of REVISION
+=====  =========================================  =========================================
 
 7. Clock, power and scan structure
 ==================================
