@@ -7,6 +7,7 @@ PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
 include $(PROJECT_DIR)/flow/flow.mk
 include $(PROJECT_DIR)/tools/equivalence.mk
 include $(PROJECT_DIR)/eco/eco1.mk
+include $(PROJECT_DIR)/eco/eco2/eco2.mk
 
 PYTHON      ?= python3
 SIGNOFF     ?= signoff
@@ -17,7 +18,7 @@ CHECK_DIR    = $(BUILD_DIR)/checks
 .PHONY: all test model-test cases-check sim-lanes8 xcheck bench-four-state bench-four-state-lanes8 \
         bench coverage early checks routed-checks scan-flush signoff clean
 
-all: def picture handoff route-picture eco-start-def eco-final eco-handoff
+all: def picture handoff route-picture eco-start-def eco-final eco-handoff eco2-final eco2-handoff eco2-picture
 
 # ==============================================================================
 # Reference model and test cases
@@ -129,17 +130,37 @@ routed-checks: $(ROUTED_DEF)
 	$(PYTHON) scripts/slvt_share.py $(ROUTED_DEF)
 
 # The whole sign-off: every result built from the checkout, the own checks
-# on the placed and routed design of release 1.1 and of the ECO, then every
-# sign-off check of both, one after the other. Both record their figures
-# in runs/signoff.csv, a row set for each configuration.
+# on the placed and routed design of release 1.1 and of both ECOs, then
+# every sign-off check of the three configurations, one after the other.
+# Each records its figures in runs/signoff.csv, a row set for each
+# configuration. A configuration that fails does not stop the next one:
+# every verdict is printed, and the target fails at the end if any failed.
 SIGNOFF_ARGS     ?= -j 8 --record
 ECO_CONFIG        = signoff/rcmp_eco1.toml
 ECO_SIGNOFF_ARGS ?= -j 8 --record
+ECO2_CONFIG       = signoff/rcmp_eco2.toml
+ECO2_SIGNOFF_ARGS ?= -j 8 --record
+SIGNOFF_LOG_DIR   = $(PROJECT_DIR)/build/signoff/logs
 
 signoff: all checks routed-checks scan-flush clock-report bank-latency equivalence \
-         eco-routed-checks eco-scan-flush eco-clock-report eco-bank-latency eco-equivalence
-	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_ARGS)
-	$(SIGNOFF) run $(ECO_CONFIG) $(ECO_SIGNOFF_ARGS)
+         eco-routed-checks eco-scan-flush eco-clock-report eco-bank-latency eco-equivalence \
+         eco2-routed-checks eco2-scan-flush eco2-clock-report eco2-bank-latency eco2-equivalence
+	@mkdir -p $(SIGNOFF_LOG_DIR)
+	@failed=""; \
+	for run in "$(CONFIG) $(SIGNOFF_ARGS)" "$(ECO_CONFIG) $(ECO_SIGNOFF_ARGS)" "$(ECO2_CONFIG) $(ECO2_SIGNOFF_ARGS)"; do \
+	  set -- $$run; config=$$1; shift; \
+	  log=$(SIGNOFF_LOG_DIR)/$$(basename $$config .toml).log; \
+	  echo "$(SIGNOFF) run $$config $$* (log in $$log)"; \
+	  $(SIGNOFF) run $$config "$$@" > $$log 2>&1; \
+	  status=$$?; \
+	  cat $$log; \
+	  [ $$status -eq 0 ] && tail -1 $$log | grep -q '^SIGNOFF PASS' || failed="$$failed $$config"; \
+	done; \
+	echo; \
+	for config in $(CONFIG) $(ECO_CONFIG) $(ECO2_CONFIG); do \
+	  echo "$$config: $$(grep '^SIGNOFF' $(SIGNOFF_LOG_DIR)/$$(basename $$config .toml).log | tail -1)"; \
+	done; \
+	[ -z "$$failed" ] || { echo "sign-off failed:$$failed"; exit 1; }
 
 clean:
 	rm -rf $(BUILD_DIR)

@@ -73,30 +73,59 @@ def drop_physical(text, patterns):
 
 # Spare cells are tied off and drive nothing, so they are removed with the
 # nets that only they use. A net that a spare shares with another cell
-# means the prefix names logic, and the copy stops.
-def drop_spares(text, prefix):
-    instances = [(match.group(2), CONNECTION.findall(match.group(3))) for match in INSTANCE.finditer(text)]
-    spare_nets = set()
-    other_nets = set()
-    for instance, connections in instances:
-        nets = {net.strip() for _, net in connections if net}
-        (spare_nets if instance.startswith(prefix) else other_nets).update(nets)
-    shared = sorted(spare_nets & other_nets)
-    if shared:
+# means the prefix names logic, and the copy stops. With keep_used, a spare
+# that a metal-only fix wired into the logic stays: one that shares a net
+# with a kept cell, tie nets aside, is kept, and so are the tie cells that
+# still feed it.
+def drop_spares(text, prefix, keep_used=False):
+    instances = [(match.group(1), match.group(2), CONNECTION.findall(match.group(3)))
+                 for match in INSTANCE.finditer(text)]
+    nets_of = {instance: {net.strip() for _, net in connections if net} for _, instance, connections in instances}
+    spares = {instance for _, instance, _ in instances if instance.startswith(prefix)}
+    ties = set()
+    tie_cells = set()
+    for master, instance, connections in instances:
+        if instance in spares and master.startswith(("TIELO", "TIEHI")):
+            ties.update(nets_of[instance])
+            tie_cells.add(instance)
+    logic_nets = set()
+    for instance, nets in nets_of.items():
+        if instance not in spares:
+            logic_nets.update(nets)
+    shared = sorted((set().union(*(nets_of[spare] for spare in spares)) if spares else set()) & logic_nets)
+    if shared and not keep_used:
         raise NetlistError(f"spare cells share {len(shared)} nets with other cells, first {shared[0]}")
-    count = 0
+
+    used = set()
+    grown = True
+    while grown:
+        grown = False
+        for spare in sorted(spares - used):
+            if (nets_of[spare] - ties) & logic_nets:
+                used.add(spare)
+                logic_nets.update(nets_of[spare] - ties)
+                grown = True
+    used_ties = set().union(*(nets_of[spare] & ties for spare in used)) if used else set()
+    for tie in tie_cells:
+        if nets_of[tie] & used_ties:
+            used.add(tie)
+    dropped = spares - used
+
+    kept_nets = set()
+    for instance, nets in nets_of.items():
+        if instance not in dropped:
+            kept_nets.update(nets)
+    dropped_nets = set().union(*(nets_of[spare] for spare in dropped)) - kept_nets if dropped else set()
 
     def replace(match):
-        nonlocal count
-        if not match.group(2).startswith(prefix):
+        if match.group(2) not in dropped:
             return match.group(0)
-        count += 1
         return ""
 
     text = INSTANCE.sub(replace, text)
-    for net in spare_nets:
+    for net in dropped_nets:
         text = re.sub(r"^\s*wire\s+" + re.escape(net) + r"\s*;[ \t]*\n", "", text, flags=re.M)
-    return text, count
+    return text, len(dropped), len(used)
 
 
 # ============================================================================
@@ -113,6 +142,8 @@ def main():
     parser.add_argument("--physical", action="append", default=[],
                         help="master pattern of cells without signal pins to remove, repeatable")
     parser.add_argument("--spare", default="", help="instance prefix of spare cells to remove with their nets")
+    parser.add_argument("--keep-used-spares", action="store_true",
+                        help="keep the spare cells that are wired into the logic, and the tie cells that feed them")
     options = parser.parse_args()
 
     try:
@@ -122,8 +153,9 @@ def main():
         text = drop_outputs(text, options.top, options.port)
         text, removed = drop_physical(text, options.physical)
         spares = 0
+        kept = 0
         if options.spare:
-            text, spares = drop_spares(text, options.spare)
+            text, spares, kept = drop_spares(text, options.spare, options.keep_used_spares)
         Path(options.output).write_text(text)
     except (OSError, NetlistError) as error:
         print(f"netlist_copy: {options.netlist}: {error}", file=sys.stderr)
@@ -131,7 +163,8 @@ def main():
 
     dropped = " ".join(options.port) or "no port"
     cells = sum(removed.values())
-    print(f"netlist_copy: {options.output} without {dropped}, {cells} physical cells and {spares} spare cells removed")
+    print(f"netlist_copy: {options.output} without {dropped}, {cells} physical cells and {spares} spare cells removed,"
+          f" {kept} spare cells kept")
     for master in sorted(removed):
         print(f"netlist_copy:   {master:32s} {removed[master]:8d}")
     return 0

@@ -102,7 +102,7 @@ def rst_table(headings, rows):
     return lines + [rule]
 
 
-def document(options, summary, contents, groups):
+def document(options, summary, contents, groups, used):
     title = "rcmp spare cells"
     lines = ["..", "   " + "=" * 74, "   spare_cells.rst : spare cell groups of the rcmp ECO layout", "   " + "=" * 74, "",
              "=" * len(title), title, "=" * len(title), "",
@@ -112,7 +112,9 @@ def document(options, summary, contents, groups):
              f"The layout holds {summary['groups']} spare groups of {summary['cells_per_group']} cells, "
              f"{summary['cells']} cells and {summary['area']:.1f} um2 in all, which is "
              f"{summary['share']:.2f}% of the {summary['cell_area']:,.0f} um2 of other standard cells "
-             f"(taps and fill not counted), with {summary['by_region']}. Every input of a spare cell, clock pins included, is on its "
+             f"(taps and fill not counted), with {summary['by_region']}. "
+             + (f"{len(used)} spares are wired into the logic (section 3). " if used else "")
+             + f"Every input of {'every other' if used else 'a'} spare cell, clock pins included, is on its "
              f"group's tie-low net, and every output is open. Every row site lies within "
              f"{summary['worst']:.1f} um (x plus y) of the centre of a group, or "
              f"{summary['worst_straight']:.1f} um in a straight line, sampled every {SAMPLE_STEP:g} um "
@@ -129,8 +131,20 @@ def document(options, summary, contents, groups):
     lines += [heading, "=" * len(heading), "",
               "The groups stand at the positions of the following table, given as the centre of the "
               "box around their cells, in um from the die's south-west corner.", ""]
-    lines += rst_table(("Group", "Region", "x (um)", "y (um)", "Box (um)", "Cells"), groups)
+    lines += rst_table(("Group", "Region", "x (um)", "y (um)", "Box (um)", "Cells", "Used", "Free"), groups)
     lines.append("")
+
+    if used:
+        heading = "3. Spares in use"
+        lines += [heading, "=" * len(heading), "",
+                  "The following spares are wired into the logic. Each pin that left its group's tie-low "
+                  "net, and each output that drives a net, is given with its net. Their other inputs stay tied "
+                  "low.", ""]
+        rows = []
+        for name, (number, cell, master, wired) in sorted(used.items(), key=lambda item: (item[1][0], item[1][1])):
+            rows.append((str(number), cell, master, " ".join(f"{pin}={net}" for pin, net in wired)))
+        lines += rst_table(("Group", "Cell", "Master", "Pins and nets"), rows)
+        lines.append("")
     return "\n".join(lines)
 
 
@@ -170,22 +184,37 @@ def main():
         if sorted((cell, component.master) for cell, component in members) != reference:
             faults.append(f"group {number} differs from group {first} in its cells")
 
+    # A spare is in use once a metal-only fix has wired it: an input left its
+    # group's tie-low net, or an output drives a net. Every other spare must
+    # stay tied and open.
     tied = {}
+    used = {}
     for number, members in groups.items():
         tie_net = f"spare_{number}_low"
         for cell, component in members:
             master = masters[component.master]
-            for pin, (use, _) in master.pins.items():
-                if use in ("POWER", "GROUND"):
-                    continue
+            pins = [pin for pin, (use, _) in master.pins.items() if use not in ("POWER", "GROUND")]
+            wired = []
+            for pin in pins:
                 net = connections.get((component.name, pin))
                 output = pin in OUTPUT_PINS
-                if output and cell != "tie_low" and net:
-                    faults.append(f"{component.name} output {pin} drives {net}")
-                elif not output and net != tie_net:
+                if (output and cell != "tie_low" and net) or (not output and net and net != tie_net):
+                    wired.append((pin, net))
+            if wired:
+                used[component.name] = (number, cell, component.master, wired)
+                continue
+            for pin in pins:
+                net = connections.get((component.name, pin))
+                output = pin in OUTPUT_PINS
+                if not output and net != tie_net:
                     faults.append(f"{component.name} input {pin} is on {net or 'no net'}, not {tie_net}")
                 elif not output and number == first:
                     tied.setdefault(cell, []).append(pin)
+    for cell, component in groups[first]:
+        if component.name in used:
+            master = masters[component.master]
+            tied[cell] = [pin for pin, (use, _) in master.pins.items()
+                          if use not in ("POWER", "GROUND") and pin not in OUTPUT_PINS]
 
     # ------------------------------------------------------------------------
     # Positions
@@ -213,8 +242,10 @@ def main():
                max(cell_box[2] for cell_box in boxes), max(cell_box[3] for cell_box in boxes))
         x, y = (box[0] + box[2]) / 2, (box[1] + box[3]) / 2
         centres.append((x, y))
+        in_use = sum(component.name in used for _, component in members)
         group_rows.append((str(number), region_of(floorplan, x, y), f"{x:.2f}", f"{y:.2f}",
-                           f"{box[2] - box[0]:.2f} x {box[3] - box[1]:.2f}", str(len(members))))
+                           f"{box[2] - box[0]:.2f} x {box[3] - box[1]:.2f}", str(len(members)),
+                           str(in_use), str(len(members) - in_use)))
 
     worst, worst_straight, worst_site = farthest_site(design, sites, centres)
     if worst > REACH:
@@ -236,14 +267,15 @@ def main():
         "area": spare_area, "cell_area": cell_area, "share": 100.0 * spare_area / cell_area,
         "worst": worst, "worst_straight": worst_straight, "by_region": by_region,
     }
-    Path(options.out).write_text(document(options, summary, contents, group_rows))
+    Path(options.out).write_text(document(options, summary, contents, group_rows, used))
 
     for fault in faults[:20]:
         print(f"spare_cells: {fault}")
     if len(faults) > 20:
         print(f"spare_cells: and {len(faults) - 20} more")
     print(f"spare_cells: {'FAIL' if faults else 'PASS'} {summary['groups']} groups, {summary['cells']} cells, "
-          f"{spare_area:.1f} um2, farthest site {worst:.1f} um, {len(faults)} faults, table in {options.out}")
+          f"{spare_area:.1f} um2, {len(used)} in use, farthest site {worst:.1f} um, {len(faults)} faults, "
+          f"table in {options.out}")
     return 1 if faults else 0
 
 

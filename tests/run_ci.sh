@@ -90,6 +90,19 @@ step "ECO own checks"        make --no-print-directory eco-routed-checks eco-sca
 step "ECO routed timing"     signoff_step signoff/rcmp_eco1.toml build/ci/eco_timing.log \
                                --only slack,electrical -j 8 --out build/signoff/eco_timing
 
+# ECO 2, metal only, on release 1.2's routed design
+step "ECO 2 sources"         make --no-print-directory eco2-src
+step "ECO 2 function"        signoff_step signoff/rcmp_eco2.toml build/ci/eco2_function.log \
+                               --only lock,design,bench,coverage,mutants,faults -j 8 --out build/signoff/eco2_function
+step "ECO 2 ring-unit proof" make --no-print-directory eco2-proof
+step "ECO 2 bound ring checks" make --no-print-directory eco2-ring-checks
+step "ECO 2 layout"          make --no-print-directory eco2-final
+step "ECO 2 equivalence"     make --no-print-directory eco2-equivalence
+step "ECO 2 own checks"      make --no-print-directory eco2-routed-checks eco2-scan-flush eco2-clock-report eco2-bank-latency
+step "ECO 2 frozen layout and routed timing" \
+                             signoff_step signoff/rcmp_eco2.toml build/ci/eco2_timing.log \
+                               --only frozen,slack,electrical -j 8 --out build/signoff/eco2_timing
+
 echo
 for name in "${failures[@]}"; do
   echo "failed: $name"
