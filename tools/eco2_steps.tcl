@@ -25,3 +25,10 @@ proc eco2_close_route {drc_report rounds} {
 proc eco2_extract {} {
   extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 }
+
+# The router's check of the wires as they stand, which routes nothing.
+# Returns the count of violations.
+proc eco2_check_route {drc_report} {
+  detailed_route -check_only -output_drc $drc_report -verbose 1
+  detailed_route_num_drvs
+}
