@@ -373,10 +373,35 @@ foreach name [lsort [dict keys $touched]] {
 utl::info FLW 990 "[llength $rerouted] nets to route again."
 
 eco2_lower_layers $rerouted $::env(ECO_ROUTE_LAYERS)
+
+# The router moves neighbours of the new wires to make room, and a first
+# run took three of them up to new vias on V4 to V6. Every other signal net
+# is marked special while the router runs, which holds its wires as they
+# stand.
+set held {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && ![dict exists $touched [$net getName]]} {
+    $net setSpecial
+    lappend held $net
+  }
+}
+utl::info FLW 998 "[llength $held] nets held as special while the edit is routed."
+
 global_route -end_incremental
 detailed_route -output_drc $::env(ECO_REPORT_DIR)/route_drc.rpt -verbose 1
 set left [eco2_close_route $::env(ECO_REPORT_DIR)/route_drc.rpt 3]
 utl::info FLW 991 "$left routing violations left after detailed routing."
+foreach net $held {
+  $net clearSpecial
+}
+
+# With every net regular again, the router's own check sees the new wires
+# beside the held ones.
+set left [eco2_check_route $::env(ECO_REPORT_DIR)/route_check.rpt]
+if {$left > 0} {
+  utl::error FLW 999 "$left routing violations with every net regular; see route_check.rpt."
+}
+utl::info FLW 999 "No routing violation with every net regular."
 
 # ==============================================================================
 # Checks of the edit
