@@ -18,7 +18,7 @@ CHECK_DIR    = $(BUILD_DIR)/checks
 .PHONY: all test model-test cases-check sim-lanes8 xcheck bench-four-state bench-four-state-lanes8 \
         bench coverage early checks routed-checks scan-flush signoff clean
 
-all: def picture handoff route-picture eco-start-def eco-final eco-handoff eco2-final eco2-handoff eco2-picture
+all: def picture handoff route-picture eco-start-def eco-final eco-handoff eco2-synth eco2-final eco2-handoff eco2-picture
 
 # ==============================================================================
 # Reference model and test cases

@@ -155,7 +155,7 @@ eco2-pin-order: $(ECO2_DIR)/final/rcmp.gds
 	  --layout-commit '$(LAYOUT_COMMIT)'
 
 # As make eco-handoff does for release 1.2, from the ECO 2 layout
-eco2-handoff: $(ECO2_DIR)/final/rcmp.gds eco2-bank-latency eco2-pin-order
+eco2-handoff: $(ECO2_DIR)/final/rcmp.gds $(ECO2_STAMPS)/src eco2-bank-latency eco2-pin-order
 	rm -rf $(ECO2_HANDOFF_NEW) $(ECO2_HANDOFF_WORK)
 	mkdir -p $(ECO2_HANDOFF_NEW) $(ECO2_HANDOFF_WORK)
 	cp $(ECO2_DIR)/final/rcmp.gds $(ECO2_HANDOFF_NEW)/rcmp.gds
