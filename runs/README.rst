@@ -24,6 +24,8 @@ route_05   GDS, whole run  +18.9      0          +2.6     n/a       0      47,29
 route_06   GDS, whole run  +9.4       0          +6.5     n/a       0      47,294
 eco1_01    ECO, whole run  +9.3       0          +5.9     n/a       0      47,287
 eco1_02    ECO, whole run  +9.3       0          +6.3     n/a       0      47,287
+eco2_01    ECO 2, partial  +9.3       0          +6.3     n/a       0      47,287
+eco2_02    ECO 2, whole    +9.3       0          +6.3     n/a       0      47,287
 =========  ==============  =========  =========  ======  ========  =====  ================
 
 Overflow is the global placement's up to place_02 and the global route's from place_03 on. Hold and DRC are not measured before the
@@ -39,6 +41,12 @@ and their runs.
 runs/release_1_2.rst records ECO 1 on release 1.1's routed design (runs
 eco1_01 on the layout of f57f61d and eco1_02 on that of 3a8c85c, whose
 figures are the rcmp-eco1 rows of runs/signoff.csv).
+
+runs/release_1_3.rst records ECO 2, metal only, on release 1.2's routed
+design (run eco2_01 on a layout whose router moved three neighbouring nets
+onto new upper vias, every check but the function group, and eco2_02 on the
+layout of e898e19, whose figures are the rcmp-eco2 rows of
+runs/signoff.csv). runs/ring_premise.rst records the ring-unit proof.
 
 runs/signoff_time.rst records the sign-off's longest steps against their
 time-outs, and the repeat of release 1.1's sign-off from a fresh clone.

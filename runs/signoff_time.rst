@@ -107,3 +107,14 @@ runs/release_1_2.rst section 3) ran both sign-offs one after the other in
 took about 3 minutes, rcmp about 53 (its clocks, constrained, exceptions
 and sdc groups ended at 3,175 s) and rcmp-eco1 about 62 (3,390 s for the
 same groups, then faults for 260 s). No step reached its time-out.
+
+Three configurations on a fresh clone
+=====================================
+
+``make signoff`` on a fresh clone of commit 8e58f5a with an empty build
+ran for 161 minutes. The build of every result and the own checks of the
+three layouts took 13.4 minutes, then rcmp took 48.5 (its constrained,
+clocks, exceptions and sdc groups ended at 2,908 s), rcmp-eco1 50 (2,798 s
+for the same groups, then faults for 208 s) and rcmp-eco2 49 (2,663 s,
+then faults for 276 s). A CI run on another clone shared the machine for
+the first 42 minutes. No step reached its time-out.

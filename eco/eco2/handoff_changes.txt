@@ -9,11 +9,14 @@ For the top level, the following views changed:
 
 * rcmp.v and rcmp_physical.v connect the nine spare cells. No cell was
   added, removed or resized.
-* Only M1 to M4 and the vias V1 to V3 changed. M5 to M9 and V4 to V9 hold
-  every shape of release 1.2, so the upper masks can be reused.
-* The timing models (rcmp_SS.lib, rcmp_FF.lib) and the SPEF were written
-  again from the ECO layout. The new logic lies between the ring node's
-  address registers and its ring_out_data registers, inside the ring_clk
-  domain, so no port arc of the ring interface changed its path; their
-  figures may move by the reextraction of the rerouted nets.
-* chains.txt, the clock trees and the SDC files are those of release 1.2.
+* The changed wires lie on M1 to M4 and the vias V1 to V3. M5 to M9 and
+  V4 to V9 hold every shape of release 1.2, so their masks can be reused.
+* The timing models (rcmp_SS.lib, rcmp_FF.lib), the SPEF and the resolved
+  SDC files were written again from the ECO layout. Against release 1.2's
+  views built from the same checkout, only the ring ports (ring_in_*,
+  ring_out_*, ring_clk, ring_rst_n) and the scan ports of the ring_clk
+  chain (scan_in[15], scan_out[15]) changed, by at most 1.5 ps in any
+  table value and 0.02 ps in the ring_clk port budgets. No arc of the clk
+  domain changed.
+* rcmp.lef, chains.txt, pin_order.rst, bank_latency.rst and the clock
+  trees equal those of release 1.2.
