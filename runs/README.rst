@@ -48,8 +48,7 @@ onto new upper vias, every check but the function group, and eco2_02 on the
 layout of e898e19, whose figures are the rcmp-eco2 rows of
 runs/signoff.csv). runs/ring_premise.rst records the ring-unit proof. runs/layout_eco2.png is
 the ECO 2 layout drawn by ``make eco2-picture`` in the fresh clone of
-8e58f5a and scaled to 800 pixels wide; its wires differ from
-runs/layout_eco1.png only around the ring node in the south-east corner.
+8e58f5a and scaled to 800 pixels wide.
 
 runs/signoff_time.rst records the sign-off's longest steps against their
 time-outs, and the repeat of release 1.1's sign-off from a fresh clone.
