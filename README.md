@@ -19,55 +19,68 @@ ingest logic in the west strip.
 
 ## Status
 
-Two designs are kept. Release 1.1 (the layout of commit 7d11ac8) is
-**signed off**: `make signoff` on a fresh clone of commit da8c4c4 with an
-empty `build/` gave **SIGNOFF PASS** with 28 checks passed and built the
-layout again with every figure unchanged (runs/signoff_time.rst). An
-earlier repeat on another machine had ended in SIGNOFF FAIL because the
-timing audit ran past the default hour; the configuration now sets a
-patience of 3, which gives each timing session 180 minutes, four times the
-longest audit measured.
+Three designs are kept, each **signed off**: release 1.1 (the layout of
+commit 7d11ac8), release 1.2 (ECO 1 on its routed database, the layout of
+commit 3a8c85c) and release 1.3 (ECO 2, metal only, on release 1.2's
+routed database, the layout of commit e898e19). `make signoff` on a fresh
+clone of commit 8e58f5a with an empty `build/` built every result, ran the
+own checks of all three layouts and gave **SIGNOFF PASS** for rcmp (28
+checks), rcmp-eco1 (30 checks, frozen among them) and rcmp-eco2
+(30 checks, frozen with base_layers and the upper layers among
+them), in one run of 161 minutes. The release run of rcmp-eco2 on the
+same build then gave **SIGNOFF PASS** with 31 checks passed, record among them (runs/release_1_3.rst section 5).
+signoff/pending is empty.
 
-Release 1.2 is ECO 1 on release 1.1's routed database: a ring write to
-STATUS clears the sticky flags by echoed event counts, and 64 spare-cell
-groups are placed. Its layout of commit 3a8c85c is **signed off**: on a
-fresh clone with an empty `build/`, `signoff run signoff/rcmp_eco1.toml
---release` gave **SIGNOFF PASS** with 31 checks passed, frozen and record
-among them, and `make signoff` in the same clone gave SIGNOFF PASS for
-release 1.1. That `make signoff` had failed rcmp-eco1 only on frozen,
-because no make target built the start DEF that frozen reads; `make all`
-now builds it (commit b467404), and the release run read the DEF that
-make wrote (runs/release_1_2.rst section 3). signoff/pending is empty.
+Release 1.3 adds a read-only register REVISION at ring address 0x1F that
+reads 0x0103, so that a driver can tell it from releases 1.1 and 1.2, which
+read 0x0000 there. Its logic was wired from nine spare cells of release
+1.2 in two groups beside the ring node. No cell was added, removed, moved
+or resized, 18 nets were routed again on M1 to M4, and M5 to M9 with the
+vias V4 to V9 keep every shape (sign-off frozen). Release 1.2 still
+builds unchanged from the same checkout: its layout and netlist in the
+fresh clone equal those of the build of b11b396 byte for byte, and so does
+its patched source copy but for the CI step list that it takes along.
 
-The following table gives each target with the figures of both layouts.
-Release 1.1's come from the fresh-clone run of da8c4c4 and its own checks,
-which equal route_06's; release 1.2's from the sign-off run of the ECO
-layout of 3a8c85c (run eco1_02, repeated figure for figure by the release
-run on the fresh clone) and `make eco-*` on the same build. Slack, power and the
-static drop rest on the typical-only SRAM models and are estimates.
+An earlier repeat of release 1.1's sign-off on another machine had ended
+in SIGNOFF FAIL because the timing audit ran past the default hour; every
+configuration now sets a patience of 3, which gives each timing session
+180 minutes, four times the longest audit measured.
 
-| Target | Limit | Release 1.1 (7d11ac8, run da8c4c4) | Release 1.2 (ECO, 3a8c85c, run eco1_02) |
-|---|---|---|---|
-| Main clock at SS 0.63 V 100 C, OCV, 20 ps uncertainty, func and shift | setup slack at least 0 | +9.4 ps (ingest_data to its line register), sign-off slack | +9.3 ps, same path, sign-off slack |
-| Hold at FF, 8 ps uncertainty | hold slack at least 0 | +6.5 ps (a FIFO register to a scan input), sign-off slack | +6.3 ps (another FIFO register to a scan input), sign-off slack |
-| egress_ready to the output register's gate enables | setup and hold at least 0 | +14.2 ps setup, +12.1 ps hold, sign-off slack | pass (sign-off slack) |
-| Registers on port paths near the mean clock arrival | within 30 ps | +24.2 ps at SS, +20.2 ps at FF, make clock-report | +24.0 ps clk, +4.2 ps ring_clk at SS, make eco-clock-report |
-| Clock pin slew at TT | at most 60 ps | 31.2 ps, sign-off clocks | 31.8 ps, sign-off clocks (87.6 ps on the first ECO layout, f57f61d) |
-| Static IR drop per rail | at most 2% | 1.19% VDD, 1.13% VSS, sign-off ir | 1.35% VDD, 1.24% VSS, sign-off ir |
-| Power at the workload | estimate 116 to 146 mW | 207.8 mW, sign-off power | 208.0 mW (spec 8.3 breaks it down), sign-off power |
-| Die area | at most 49,500 um2 | 49,315 um2, sign-off goals | 49,315 um2, sign-off goals |
-| Write and read latency, every bank | 6 and 7 cycles | 6 and 7 in all 32 banks, worst bank setup +74.5 ps, make bank-latency | the same, make eco-bank-latency |
-| SLVT share | at most 32% | 9.5%, make routed-checks | 9.8%, make eco-routed-checks |
-| Scan: 16 chains, shift at 100 MHz | every chain flushes | pass, 19,324 flops, make scan-flush | pass, 19,456 flops, spare flops on no chain, make eco-scan-flush |
-| Netlist against RTL | equal | both steps pass, make equivalence | both steps pass, make eco-equivalence; sign-off equiv and rtl pass |
-| Layout of release 1.1 kept | ports, pins, pin order, outline, placement | - | 0 changes, 130 cells removed as listed, sign-off frozen |
-| New flops by clock domain | clk flops inside the clk arrival spread | - | all 67 inside (ECO script's timing; 3 up to 3.7 ps outside on f57f61d) |
-| Testbench, 12 runs at 16 lanes | pass | pass, sign-off bench (and 9 at 8 lanes) | pass with ten checks of the flag clear, sign-off bench |
-| The same runs in the four-state simulator | pass | 12 of 12 and 9 of 9 (random SRAM start) | 12 of 12 (random start), 9 of 12 with SRAM words unknown (runs/four_state_bench.rst) |
-| Planted faults of the flag clear | each fails the bench | - | 12 of 12, sign-off faults |
-| Line and branch coverage | at least 90% | 100% and 100%, sign-off coverage | 100% and 100%, sign-off coverage |
-| Mutants | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | 30 of 30, 19 of 20 |
-| Sustained ingest rate | 1.0 line/cycle | 1.0004 (1.0008 after the store fills), sign-off bench | the same |
+The following table gives each target with the figures of the three
+layouts. Release 1.1's come from the fresh-clone run of da8c4c4 and its
+own checks, which equal route_06's; release 1.2's from the sign-off run of
+the ECO layout of 3a8c85c (run eco1_02, repeated figure for figure by the
+fresh-clone `make signoff` of 8e58f5a) and `make eco-*` on the same build;
+release 1.3's from that `make signoff` (run eco2_02) and `make eco2-*` on
+its build. Slack, power and the static drop rest on the typical-only SRAM
+models and are estimates.
+
+| Target | Limit | Release 1.1 (7d11ac8, run da8c4c4) | Release 1.2 (ECO, 3a8c85c, run eco1_02) | Release 1.3 (ECO 2, e898e19, run eco2_02) |
+|---|---|---|---|---|
+| Main clock at SS 0.63 V 100 C, OCV, 20 ps uncertainty, func and shift | setup slack at least 0 | +9.4 ps (ingest_data to its line register), sign-off slack | +9.3 ps, same path, sign-off slack | +9.3 ps, same path, sign-off slack |
+| Hold at FF, 8 ps uncertainty | hold slack at least 0 | +6.5 ps (a FIFO register to a scan input), sign-off slack | +6.3 ps (another FIFO register to a scan input), sign-off slack | +6.3 ps, same path, sign-off slack |
+| egress_ready to the output register's gate enables | setup and hold at least 0 | +14.2 ps setup, +12.1 ps hold, sign-off slack | pass (sign-off slack) | pass (sign-off slack) |
+| Registers on port paths near the mean clock arrival | within 30 ps | +24.2 ps at SS, +20.2 ps at FF, make clock-report | +24.0 ps clk, +4.2 ps ring_clk at SS, make eco-clock-report | +24.0 ps clk, +4.2 ps ring_clk at SS, make eco2-clock-report |
+| Clock pin slew at TT | at most 60 ps | 31.2 ps, sign-off clocks | 31.8 ps, sign-off clocks (87.6 ps on the first ECO layout, f57f61d) | 31.8 ps, sign-off clocks |
+| Static IR drop per rail | at most 2% | 1.19% VDD, 1.13% VSS, sign-off ir | 1.35% VDD, 1.24% VSS, sign-off ir | 1.35% VDD, 1.24% VSS, sign-off ir |
+| Power at the workload | estimate 116 to 146 mW | 207.8 mW, sign-off power | 208.0 mW (spec 8.3 breaks it down), sign-off power | 208.0 mW, sign-off power |
+| Die area | at most 49,500 um2 | 49,315 um2, sign-off goals | 49,315 um2, sign-off goals | 49,315 um2, sign-off goals |
+| Write and read latency, every bank | 6 and 7 cycles | 6 and 7 in all 32 banks, worst bank setup +74.5 ps, make bank-latency | the same, make eco-bank-latency | the same, make eco2-bank-latency |
+| SLVT share | at most 32% | 9.5%, make routed-checks | 9.8%, make eco-routed-checks | 9.8%, make eco2-routed-checks |
+| Scan: 16 chains, shift at 100 MHz | every chain flushes | pass, 19,324 flops, make scan-flush | pass, 19,456 flops, spare flops on no chain, make eco-scan-flush | pass, 19,456 flops, make eco2-scan-flush |
+| Netlist against RTL | equal | both steps pass, make equivalence | both steps pass, make eco-equivalence; sign-off equiv and rtl pass | both steps pass with the nine spares in the routed copy, make eco2-equivalence; sign-off equiv and rtl pass |
+| Layout of release 1.1 kept | ports, pins, pin order, outline, placement | - | 0 changes, 130 cells removed as listed, sign-off frozen | - |
+| New flops by clock domain | clk flops inside the clk arrival spread | - | all 67 inside (ECO script's timing; 3 up to 3.7 ps outside on f57f61d) | - (no flop) |
+| Layout of release 1.2 kept | ports, pins, pin order, outline, base layers, clock tree, M5 to M9 and V4 to V9 | - | - | 0 changes; no cell added, removed, resized or moved; 18 nets rerouted, sign-off frozen |
+| Worst setup and hold against release 1.2 | within 1 ps of +9.3 and +6.3 ps | - | - | setup +9.284 and hold +6.267 ps, equal to release 1.2 to the femtosecond, sign-off slack |
+| Planted faults of REVISION | each fails the bench | - | - | 7 of 7, each by its own named check, sign-off faults |
+| Premise of the first clear transfer | proved on the ring unit | - | - | proved unbounded (abc pdr), make eco2-proof; its assumption asserted in make eco2-ring-checks |
+| Testbench, 12 runs at 16 lanes | pass | pass, sign-off bench (and 9 at 8 lanes) | pass with ten checks of the flag clear, sign-off bench | pass with six checks of REVISION, sign-off bench |
+| The same runs in the four-state simulator | pass | 12 of 12 and 9 of 9 (random SRAM start) | 12 of 12 (random start), 9 of 12 with SRAM words unknown (runs/four_state_bench.rst) | 12 of 12 (random start); with SRAM words unknown the ring run stops as for release 1.2, the other runs not tried |
+| Planted faults of the flag clear | each fails the bench | - | 12 of 12, sign-off faults | 12 of 12, sign-off faults |
+| Line and branch coverage | at least 90% | 100% and 100%, sign-off coverage | 100% and 100%, sign-off coverage | 100% and 100%, sign-off coverage |
+| Mutants | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 (the same survivor, which the bound checks and the proof catch) |
+| Sustained ingest rate | 1.0 line/cycle | 1.0004 (1.0008 after the store fills), sign-off bench | the same | the same |
 
 Closed for release 1.1: specification, interface (with every meeting point
 of two requests and its covering run) and design review; reference model
@@ -88,18 +101,54 @@ section 6.4, doc/spare_cells.rst); the power breakdown (specification
 section 8.3); the hand-off views of the ECO layout; the clock-pin slew of
 the new flops and the clock arrival of the new clk flops (run eco1_02).
 
-Open: `make signoff` was not run again in one piece after the start DEF
-joined `make all` (both of its halves have passed on the same build, the
-ECO's as the release run). Known weaknesses, written down and not fixed: the margins are thin
-(setup +9.3 ps, hold +6.3 ps on the ECO layout); one planted fault
-(first_transfer_applies) and one mutant in the clear mirror are not caught
-(runs/release_1_2.rst section 6); the four-state bench with every SRAM
-word unknown stops in three runs on contents that the interface leaves
-unspecified.
+Closed for release 1.3: REVISION in the interface (section 4.2, meeting
+point M26) and the specification, the model, the RTL, the bench checks and
+the planted faults as patches in eco/eco2/; the metal-only layout from
+spares with the frozen table (base layers, clock tree, upper layers);
+equivalence, scan, bank latency, port register window, regions and SLVT
+share on the ECO 2 layout; the spare cell page with the spares in use; the
+hand-off views of the ECO 2 layout; review findings F1 to F5; the proof of
+the premise behind the fault first_transfer_applies, which now stays out of
+the faults list with the proof as its reason; `make signoff` running every
+configuration and failing at the end; a fixed group member order in ECO 2's
+DEF.
 
-CI on a clean clone of 38a691d passed all 23 steps in 36 minutes (beside a
-sign-off run); the later commits change the Makefile's `all` target and
-records only.
+Open, and known weaknesses written down and not fixed (runs/release_1_3.rst
+section 7):
+
+* The margins are thin: setup +9.3 ps and hold +6.3 ps on the ECO 2
+  layout.
+* Sign-off's mutant check still counts one survivor in the clear mirror
+  (mutant 107, the request's hold path inverted; release 1.2's record
+  described it wrongly as a request set by ring reset). The bound
+  handshake check of `make eco2-ring-checks` and the ring-unit proof both
+  catch it, but sign-off's flat bench cannot hold bound checks.
+* The proof found a trace outside the interface's tested cases: if ring_clk
+  stands still during rst_n while ring_rst_n is low too, the main domain can
+  take a configuration transfer from the ring side's power-up state and
+  open ingest before ring_rst_n ends. No run stops ring_clk.
+* The assumption of the proof (no flag event before the first
+  configuration) is asserted in a bench build, not proved for the whole
+  design.
+* The four-state bench with every SRAM word unknown stops on contents that
+  the interface leaves unspecified, as for release 1.2.
+* ECO 1's script still writes its group members in the order they come, so
+  release 1.2's DEF can differ between builds in that order alone.
+
+CI on a clean clone of b10d6ea passed all 31 steps in 42 minutes (beside a
+fresh-clone `make signoff`); the later commits change the Makefile's `all`
+target, the hand-off text and records only, none of which CI runs.
+
+## Release 1.3
+
+Release 1.3 is the ECO 2 layout of commit e898e19: release 1.2's routed
+database with REVISION wired from nine spare cells in metal alone, signed
+off by the fresh-clone `make signoff` and the release run of rcmp-eco2
+(section Status), with the hand-off views that `make eco2-handoff` builds
+from it and a README that says what changed for the top level.
+runs/release_1_3.rst holds the verdict lines, the spares, nets and layers
+that changed, the margins before and after and the hand-off file list with
+sizes. runs/ring_premise.rst records the ring-unit proof.
 
 ## Release 1.2
 
@@ -148,8 +197,8 @@ hand-off file list with sizes.
 | `sdc/` | constraints for the func and shift modes |
 | `flow/` | floorplan, pins, power grid, scan, clock tree, regions and hand-off scripts |
 | `tools/` | the tool layer: synthesis script, routed-design repair, equivalence job and tool commands (see `tools/README.rst`) |
-| `eco/` | ECO 1: patches of the RTL, model, bench and constraints, planted faults, the layout script and its make rules, spare cells |
-| `signoff/` | sign-off configurations of rcmp and rcmp-eco1 and their locked limits (open items in `signoff/pending`) |
+| `eco/` | ECO 1: patches of the RTL, model, bench and constraints, planted faults, the layout script and its make rules, spare cells; `eco/eco2/`: ECO 2's patches, planted faults, ring-unit proof, metal-only layout script and make rules |
+| `signoff/` | sign-off configurations of rcmp, rcmp-eco1 and rcmp-eco2 and their locked limits (open items in `signoff/pending`) |
 | `scripts/` | own checks and reports: SLVT share, region utilization, floorplan targets, scan flush, bench runs, clock report, bank latency, pin order, bump sources |
 | `runs/` | run table, records, sign-off figures and the layout picture |
 
@@ -158,19 +207,24 @@ hand-off file list with sizes.
 The project needs the `signoff` command, which is the project's sign-off,
 and the synthesis, place-and-route, simulation and equivalence tools listed
 in `tools/README.rst`, OpenROAD-flow-scripts with its ASAP7 platform,
-OpenROAD, Verilator, KLayout, Python 3 with pytest, and the z3 solver
-(the ECO's cone comparison).
+OpenROAD, Verilator, KLayout, Python 3 with pytest, the z3 solver
+(ECO 1's cone comparison), and SymbiYosys with Yosys, ABC and Yices
+(ECO 2's ring-unit proof).
 
 ## Use
 
-    bash tests/run_ci.sh      # the test command: model, bench, coverage, mutants, 8 lanes, flow to GDS, own checks, routed timing, then the ECO
+    bash tests/run_ci.sh      # the test command: model, bench, coverage, mutants, 8 lanes, flow to GDS, own checks, routed timing, then both ECOs
     make                      # synthesis to GDS, pictures, per-bank latency and the hand-off views in build/rcmp
     make handoff-check        # the hand-off views read back again
     make handoff-tables       # doc/pin_order.rst and doc/bank_latency.rst written again from the routed build
     make eco-final            # ECO 1 on release 1.1's routed database: patched sources, synthesis, layout, GDS in build/eco1
     make eco-handoff          # the hand-off views of the ECO layout
-    make eco-spare-cells      # doc/spare_cells.rst written again from the ECO layout
-    make signoff              # every result, the own checks of both layouts, then the whole sign-off of rcmp and rcmp-eco1
+    make eco2-final           # ECO 2, metal only, on release 1.2's routed database: patched sources, layout, GDS in build/eco2
+    make eco2-proof           # the ring-unit proof of the first clear transfer's premise
+    make eco2-ring-checks     # the bench runs with the checks bound into the ring unit and the mirrors
+    make eco2-handoff         # the hand-off views of the ECO 2 layout
+    make eco2-spare-cells     # doc/spare_cells.rst written again from the ECO 2 layout
+    make signoff              # every result, the own checks of the three layouts, then the whole sign-off of rcmp, rcmp-eco1 and rcmp-eco2
     make bench-four-state     # the bench's runs in the four-state simulator (bench-four-state-lanes8 at 8 lanes)
 
 `build/` holds every result and is not committed. CI takes about 35 minutes.
