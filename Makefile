@@ -8,6 +8,7 @@ include $(PROJECT_DIR)/flow/flow.mk
 include $(PROJECT_DIR)/tools/equivalence.mk
 include $(PROJECT_DIR)/eco/eco1.mk
 include $(PROJECT_DIR)/eco/eco2/eco2.mk
+include $(PROJECT_DIR)/speed/speed.mk
 
 PYTHON      ?= python3
 SIGNOFF     ?= signoff
