@@ -573,6 +573,8 @@ set late_gate_hold_bias  12.0
 set port_gate_drift  25.0
 set port_gate_offset 0.0
 set port_gate_early  -30.0
+set port_gate_levels 6
+set port_gate_reach  60.0
 set late_gate_reach      35.0
 set late_gate_neighbours 3
 set late_gate_buffers    {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}
@@ -613,6 +615,11 @@ foreach name $::late_gates {
   set pins [lmap iterm $sinks { format "%s/%s" [[$iterm getInst] getName] [[$iterm getMTerm] getName] }]
 
   # Tree nets on the clock paths of the nearest ungated port registers
+  # A gate on a port's enable looks further up the tree, since its
+  # registers must come early.
+  set from_port [expr {[port_buffer [[$gate findITerm ENA] getNet]] ne ""}]
+  set levels [expr {$from_port ? $port_gate_levels : 4}]
+  set reach  [expr {$from_port ? $port_gate_reach : $late_gate_reach}]
   lassign [centre_of $gate] gate_x gate_y
   set distances {}
   foreach iterm $ungated_clock_pins {
@@ -622,9 +629,9 @@ foreach name $::late_gates {
   set tree_nets {}
   foreach entry [lrange [lsort -real -index 0 $distances] 0 [expr {$late_gate_neighbours - 1}]] {
     set level 0
-    foreach tree_tap [lrange [ungated_path [lindex $entry 1]] 0 3] {
+    foreach tree_tap [lrange [ungated_path [lindex $entry 1]] 0 [expr {$levels - 1}]] {
       set tree_net [lindex $tree_tap 0]
-      if {($level == 0 || [net_reach $tree_net $gate_x $gate_y] <= $late_gate_reach)
+      if {($level == 0 || [net_reach $tree_net $gate_x $gate_y] <= $reach)
           && [lsearch -exact $tree_nets $tree_net] < 0} {
         lappend tree_nets $tree_net
       }
@@ -858,8 +865,28 @@ read_sdc $::env(RCMP_SDC_FILE)
 # is repaired against a second minimum input delay 15 ps below the budget's.
 # It stays in the flow's own constraints, and sign-off reads the SDC as
 # written.
+# At 625 ps each ps of hold at FF costs about 2.5 ps of setup at SS on the
+# input paths, which hold buffers take. The guard is therefore the
+# measured distance between the flow's reference register and the mean
+# arrival at FF, which sign-off's FF reference stands at, plus 3 ps.
 set guarded_inputs [get_ports {ingest_valid ingest_data* ingest_tag* ingest_line* egress_ready}]
-set_input_delay {*}[at_mean_arrival clk] -min -add_delay -15 $guarded_inputs
+set reference_words [at_mean_arrival clk]
+set reference_pin   [lindex $reference_words end]
+set fast_arrivals   [dict get [::clock_arrival::sinks clk] fast]
+set fast_mean       [::clock_arrival::mean $fast_arrivals]
+set fast_reference  ""
+dict for {pin latency} $fast_arrivals {
+  if {[get_full_name $pin] eq [get_full_name $reference_pin]} {
+    set fast_reference $latency
+  }
+}
+if {$fast_reference eq ""} {
+  utl::error FLW 932 "Reference [get_full_name $reference_pin] has no arrival at FF."
+}
+set input_guard     [expr {max($fast_reference - $fast_mean, 0.0) + 3.0}]
+utl::info FLW 931 [format "Reference %s: %+.1f ps from the mean at FF, input hold guard %.1f ps." \
+  [get_full_name $reference_pin] [expr {$fast_reference - $fast_mean}] $input_guard]
+set_input_delay {*}$reference_words -min -add_delay [expr {-$input_guard}] $guarded_inputs
 
 estimate_parasitics -placement
 set late_enable_cells [concat [get_cells -quiet late_enable_buffer_*] [get_cells -quiet $::port_enable_buffers]]

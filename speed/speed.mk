@@ -233,4 +233,66 @@ speed-picture: $(SPEED_DIR)/route/layout.png
 $(SPEED_DIR)/route/layout.png: $(SPEED_DEF)
 	$(SPEED_ORFS) run RUN_SCRIPT=$(FLOW_DIR)/picture.tcl RUN_LOG_NAME_STEM=5_picture \
 	  OPENROAD_EXE=$(OPENROAD) DEF_FILE=$< IMAGE_FILE=$@
+
+# ==============================================================================
+# Hand-off views of the grade
+# ==============================================================================
+
+SPEED_HANDOFF_DIR  = $(SPEED_DIR)/handoff
+SPEED_HANDOFF_NEW  = $(SPEED_HANDOFF_DIR).new
+SPEED_HANDOFF_WORK = $(SPEED_DIR)/objects/handoff
+SPEED_HANDOFF_RUN  = $(SPEED_ORFS) run HANDOFF_CORNERS='$(HANDOFF_CORNERS)' LAYOUT_COMMIT='$(LAYOUT_COMMIT)'
+
+speed_handoff_session = $(SPEED_HANDOFF_RUN) RUN_SCRIPT=$(FLOW_DIR)/$(1) HANDOFF_DIR=$(2) RUN_LOG_NAME_STEM=6_handoff_$(3) $(4) \
+  > /dev/null || { tail -20 $(SPEED_DIR)/logs/6_handoff_$(3).log; exit 1; }
+
+.PHONY: speed-pin-order speed-handoff
+
+# Pin order of the grade against release 1.3's: equal, or the target fails
+speed-pin-order: $(SPEED_GDS) $(ECO2_DIR)/final/rcmp.gds
+	python3 $(PROJECT_DIR)/scripts/pin_order.py $(SPEED_RESULTS)/6_final.def --out $(SPEED_DIR)/reports/pin_order.rst \
+	  --layout-commit '$(LAYOUT_COMMIT)'
+	python3 $(PROJECT_DIR)/scripts/pin_order.py $(ECO2_RESULTS)/6_final.def --out $(SPEED_DIR)/reports/pin_order_eco2.rst \
+	  --layout-commit '$(LAYOUT_COMMIT)'
+	grep -v -i 'commit' $(SPEED_DIR)/reports/pin_order.rst > $(SPEED_DIR)/reports/pin_order.cmp
+	grep -v -i 'commit' $(SPEED_DIR)/reports/pin_order_eco2.rst > $(SPEED_DIR)/reports/pin_order_eco2.cmp
+	diff $(SPEED_DIR)/reports/pin_order_eco2.cmp $(SPEED_DIR)/reports/pin_order.cmp
+	@echo "pin order: equal to release 1.3's"
+
+# As make eco2-handoff does for release 1.3, from the grade's layout and its
+# constraints at 625 ps
+speed-handoff: $(SPEED_GDS) speed-bank-latency speed-pin-order
+	rm -rf $(SPEED_HANDOFF_NEW) $(SPEED_HANDOFF_WORK)
+	mkdir -p $(SPEED_HANDOFF_NEW) $(SPEED_HANDOFF_WORK)
+	cp $(SPEED_GDS) $(SPEED_HANDOFF_NEW)/rcmp.gds
+	cp $(SPEED_DIR)/reports/pin_order.rst $(SPEED_DIR)/reports/bank_latency.rst $(SPEED_DIR)/scan/chains.txt $(SPEED_HANDOFF_NEW)
+	$(call speed_handoff_session,handoff.tcl,$(SPEED_HANDOFF_NEW),views,HANDOFF_STEP=views)
+	for corner in $(HANDOFF_CORNERS); do \
+	  $(call speed_handoff_session,handoff.tcl,$(SPEED_HANDOFF_NEW),model_$$corner,HANDOFF_STEP=model \
+	    HANDOFF_CORNER=$$corner HANDOFF_SDC=$(SPEED_SDC)); \
+	done
+	for pair in $(HANDOFF_PAIRS); do \
+	  for step in constraints resolve; do \
+	    $(call speed_handoff_session,handoff.tcl,$(SPEED_HANDOFF_NEW),$${step}_$$pair,HANDOFF_STEP=$$step \
+	      HANDOFF_MODE=$${pair%_*} HANDOFF_CORNER=$${pair#*_} HANDOFF_SDC=$(SPEED_SRC)/sdc/rcmp_$${pair%_*}.sdc); \
+	  done; \
+	done
+	rm -f $(SPEED_HANDOFF_WORK)/readback_*.txt
+	$(call speed_handoff_session,handoff_check.tcl,$(SPEED_HANDOFF_NEW),check_abstract,HANDOFF_CHECK=abstract)
+	$(call speed_handoff_session,handoff_check.tcl,$(SPEED_HANDOFF_NEW),check_netlist,HANDOFF_CHECK=netlist)
+	$(call speed_handoff_session,handoff_check.tcl,$(SPEED_HANDOFF_NEW),check_physical,HANDOFF_CHECK=physical)
+	for pair in $(HANDOFF_PAIRS); do \
+	  $(call speed_handoff_session,handoff_check.tcl,$(SPEED_HANDOFF_NEW),check_$$pair,HANDOFF_CHECK=constraints \
+	    HANDOFF_MODE=$${pair%_*} HANDOFF_CORNER=$${pair#*_}); \
+	done
+	python3 $(PROJECT_DIR)/scripts/gds_check.py $(SPEED_HANDOFF_NEW)/rcmp.gds --def $(SPEED_RESULTS)/6_final.def \
+	  --allow-empty 'fakeram7_.*' > $(SPEED_HANDOFF_WORK)/readback_gds.txt \
+	  || { cat $(SPEED_HANDOFF_WORK)/readback_gds.txt; exit 1; }
+	python3 $(PROJECT_DIR)/scripts/handoff_readme.py $(SPEED_HANDOFF_NEW) --commit '$(LAYOUT_COMMIT)' \
+	  --views $(HANDOFF_VIEWS) --readback $(SPEED_HANDOFF_WORK)/readback_*.txt \
+	  --changes $(SPEED_HOME)/handoff_changes.txt --made-by 'make speed-handoff'
+	rm -rf $(SPEED_HANDOFF_DIR)
+	mv $(SPEED_HANDOFF_NEW) $(SPEED_HANDOFF_DIR)
+	@cd $(SPEED_HANDOFF_DIR) && ls -l $(HANDOFF_VIEWS) README.txt
+
 include $(PROJECT_DIR)/speed/lockstep.mk

@@ -101,12 +101,15 @@ foreach {side corner} {max slow min fast} {
   array unset count
   array unset worst
   array unset example
+  array unset endpoints
   foreach path $paths {
     set start [point_name [get_property $path startpoint]]
     set end   [point_name [get_property $path endpoint]]
     set slack [get_property $path slack]
     set class [path_class $start $end]
     incr count($class)
+    regsub -all {\[[0-9]+\]} $end {[]} group
+    dict incr endpoints($class) $group
     if {![info exists worst($class)] || $slack < $worst($class)} {
       set worst($class) $slack
       set example($class) "$start -> $end"
@@ -118,6 +121,11 @@ foreach {side corner} {max slow min fast} {
   puts $report [format "  %-16s %6s %9s  %s" class count worst "worst path"]
   foreach class [lsort [array names count]] {
     puts $report [format "  %-16s %6d %9.1f  %s" $class $count($class) $worst($class) $example($class)]
+  }
+  foreach class [lsort [array names endpoints]] {
+    dict for {group number} $endpoints($class) {
+      puts $report [format "    %-16s %5d  %s" $class $number $group]
+    }
   }
 }
 close $report
