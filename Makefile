@@ -19,7 +19,8 @@ CHECK_DIR    = $(BUILD_DIR)/checks
 .PHONY: all test model-test cases-check sim-lanes8 xcheck bench-four-state bench-four-state-lanes8 \
         bench coverage early checks routed-checks scan-flush signoff clean
 
-all: def picture handoff route-picture eco-start-def eco-final eco-handoff eco2-synth eco2-final eco2-handoff eco2-picture
+all: def picture handoff route-picture eco-start-def eco-final eco-handoff eco2-synth eco2-final eco2-handoff eco2-picture \
+     speed-def speed-final speed-handoff speed-picture
 
 # ==============================================================================
 # Reference model and test cases
@@ -131,8 +132,9 @@ routed-checks: $(ROUTED_DEF)
 	$(PYTHON) scripts/slvt_share.py $(ROUTED_DEF)
 
 # The whole sign-off: every result built from the checkout, the own checks
-# on the placed and routed design of release 1.1 and of both ECOs, then
-# every sign-off check of the three configurations, one after the other.
+# on the placed and routed design of release 1.1, of both ECOs and of the
+# 1.6 GHz grade, then every sign-off check of the four configurations, one
+# after the other.
 # Each records its figures in runs/signoff.csv, a row set for each
 # configuration. A configuration that fails does not stop the next one:
 # every verdict is printed, and the target fails at the end if any failed.
@@ -141,14 +143,19 @@ ECO_CONFIG        = signoff/rcmp_eco1.toml
 ECO_SIGNOFF_ARGS ?= -j 8 --record
 ECO2_CONFIG       = signoff/rcmp_eco2.toml
 ECO2_SIGNOFF_ARGS ?= -j 8 --record
+SPEED_CONFIG      = signoff/rcmp_1600.toml
+SPEED_SIGNOFF_ARGS ?= -j 8 --record
 SIGNOFF_LOG_DIR   = $(PROJECT_DIR)/build/signoff/logs
 
 signoff: all checks routed-checks scan-flush clock-report bank-latency equivalence \
          eco-routed-checks eco-scan-flush eco-clock-report eco-bank-latency eco-equivalence \
-         eco2-routed-checks eco2-scan-flush eco2-clock-report eco2-bank-latency eco2-equivalence
+         eco2-routed-checks eco2-scan-flush eco2-clock-report eco2-bank-latency eco2-equivalence \
+         speed-checks speed-routed-checks speed-scan-flush speed-clock-report speed-bank-latency speed-equivalence \
+         speed-xcheck speed-egress-ready speed-lockstep speed-lockstep-fault
 	@mkdir -p $(SIGNOFF_LOG_DIR)
 	@failed=""; \
-	for run in "$(CONFIG) $(SIGNOFF_ARGS)" "$(ECO_CONFIG) $(ECO_SIGNOFF_ARGS)" "$(ECO2_CONFIG) $(ECO2_SIGNOFF_ARGS)"; do \
+	for run in "$(CONFIG) $(SIGNOFF_ARGS)" "$(ECO_CONFIG) $(ECO_SIGNOFF_ARGS)" "$(ECO2_CONFIG) $(ECO2_SIGNOFF_ARGS)" \
+	           "$(SPEED_CONFIG) $(SPEED_SIGNOFF_ARGS)"; do \
 	  set -- $$run; config=$$1; shift; \
 	  log=$(SIGNOFF_LOG_DIR)/$$(basename $$config .toml).log; \
 	  echo "$(SIGNOFF) run $$config $$* (log in $$log)"; \
@@ -158,7 +165,7 @@ signoff: all checks routed-checks scan-flush clock-report bank-latency equivalen
 	  [ $$status -eq 0 ] && tail -1 $$log | grep -q '^SIGNOFF PASS' || failed="$$failed $$config"; \
 	done; \
 	echo; \
-	for config in $(CONFIG) $(ECO_CONFIG) $(ECO2_CONFIG); do \
+	for config in $(CONFIG) $(ECO_CONFIG) $(ECO2_CONFIG) $(SPEED_CONFIG); do \
 	  echo "$$config: $$(grep '^SIGNOFF' $(SIGNOFF_LOG_DIR)/$$(basename $$config .toml).log | tail -1)"; \
 	done; \
 	[ -z "$$failed" ] || { echo "sign-off failed:$$failed"; exit 1; }

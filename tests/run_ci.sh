@@ -103,6 +103,19 @@ step "ECO 2 frozen layout and routed timing" \
                              signoff_step signoff/rcmp_eco2.toml build/ci/eco2_timing.log \
                                --only frozen,slack,electrical -j 8 --out build/signoff/eco2_timing
 
+# 1.6 GHz grade
+step "grade sources"         make --no-print-directory speed-src
+step "grade function"        signoff_step signoff/rcmp_1600.toml build/ci/speed_function.log \
+                               --only lock,design,bench,coverage,mutants,faults -j 8 --out build/signoff/speed_function
+step "grade lockstep"        make --no-print-directory speed-lockstep speed-lockstep-fault
+step "grade four-state reset" make --no-print-directory speed-xcheck
+step "grade layout"          make --no-print-directory speed-final speed-def
+step "grade early sign-off"  make --no-print-directory speed-early
+step "grade equivalence"     make --no-print-directory speed-equivalence
+step "grade own checks"      make --no-print-directory speed-checks speed-routed-checks speed-scan-flush \
+                               speed-bank-latency speed-egress-ready
+step "grade port register window" make --no-print-directory speed-clock-report
+
 echo
 for name in "${failures[@]}"; do
   echo "failed: $name"
