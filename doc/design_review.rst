@@ -215,6 +215,44 @@ F5   A third build in CI pushes it from 36 to about 50 to   medium    ECO 2's fu
      that CI runs for ECO 1.
 ===  =====================================================  ========  ===========================================================  ==========================
 
+1.8 1.6 GHz grade plan
+----------------------
+
+The plan for the 1.6 GHz grade of release 1.3 (configuration rcmp-1600,
+a drop-in part at 625 ps, specification section 11) was reviewed in the
+same way before the work. Its findings are listed in the following table,
+each with the runs that cover it. The results of the grade's runs are
+recorded in runs/grade_1600.rst, and the first figures of G5 in
+runs/speed_01.rst.
+
+===  =====================================================  ========  ===========================================================  ==========================
+No.  Failing case                                           Severity  Fix                                                          Covered by
+===  =====================================================  ========  ===========================================================  ==========================
+G1   The egress budget is scaled to 65% of the period       high      The scaled budgets stay the grade's limits, and the          sign-off port budgets of
+     (406 ps), but egress_ready crosses the die and its               integration notes state them as what the grade needs of its  rcmp-1600; make
+     top-level route is kept. A route share of R ps makes             neighbours. The grade reports the latest egress_ready        speed-egress-ready (latest
+     ready arrive about 406 + 0.063R ps after the mean                arrival that the gate enables of the egress output register  arrival and slack at 433 ps,
+     clock arrival, so the block can pass its own budget              meet at SS, and their slack at the unscaled 433 ps.          in runs/grade_1600.rst and
+     and fail at the top level.                                                                                                    integration notes 11.2)
+G2   At +period_ns=0.625 the bench's 5 ns ring_clk is       medium    The grade's runs use +period_ns=0.624, which moves the       the twelve runs of rcmp-1600
+     exactly eight clk periods, so within a run the phase             phase by 8 ps every ring_clk period. The bench itself stays  at +period_ns=0.624, RTL
+     between the two clocks never moves.                              locked and unchanged, and prints the ring_clk phase at the   (sign-off bench) and netlist
+                                                                      start of each run.                                           (sign-off gatesim)
+G3   Flow scripts from which releases 1.1 to 1.3 build are  high      The files and make commands from which releases 1.1 to 1.3   make signoff from a clean
+     edited for the grade, and those releases are guarded             build stay unchanged. The grade's settings, hooks and any    checkout, SIGNOFF PASS for
+     by byte digests, which run only in make signoff.                 changed copy of a script stand in speed/, read only by       rcmp, rcmp-eco1 and rcmp-eco2,
+                                                                      rcmp-1600. No digest is used.                                frozen and record among them
+G4   An RTL patch could change a latency that the           medium    RTL patches only move logic across existing registers.       make speed-lockstep; make
+     interface states. An added descriptor stage would                Every port behaves as in release 1.3 cycle for cycle, and    speed-lockstep-fault
+     make desc_valid one cycle later.                                 the bank latencies stay within 6 and 7 cycles. A lockstep    (desc_valid one cycle late);
+                                                                      simulation shows it (specification section 11.4).            make speed-bank-latency
+G5   Macro power rises from 65.6 to 70.0 mW and logic and   medium    The first step, release 1.3's layout timed at 625 ps,        sign-off ir of rcmp-1600;
+     clock power by about 7%, before SLVT leakage. The                includes the static drop at 625 ps activity with the scaled  first measured on release
+     static drop scales with the current, and M9 and the              macro powers. SLVT leakage counts in the drop. The grid      1.3's layout at 625 ps in
+     bumps are frozen.                                                below M9 may be made denser.                                 runs/speed_01.rst (1.43%,
+                                                                                                                                   against 1.35% at 667 ps)
+===  =====================================================  ========  ===========================================================  ==========================
+
 2. Runs that cover the findings
 ===============================
 

@@ -116,13 +116,14 @@ Both resets are active low and may be asserted at any time without regard
 to either clock. Each is synchronised by two flops in its own domain and
 acts within three cycles of its own clock. The minimum lengths and what
 each reset does alone are given in the following table, which summarises
-the interface document (sections 3.2 and 3.3).
+the interface document (sections 3.2 and 3.3). Its clock column adds the
+requirement on ring_clk that follows the table.
 
 ==========  ==================  ==============================  ================================================
 Reset       Minimum length      Clocks that must run            What it does alone
 ==========  ==================  ==============================  ================================================
-rst_n       64 clk cycles       clk, and ring_clk while         empties the block, loses pages in flight, clears
-            (43 ns)             ring_rst_n is high              counters and sticky bits, and closes ingest
+rst_n       64 clk cycles       clk and ring_clk                empties the block, loses pages in flight, clears
+            (43 ns)                                             counters and sticky bits, and closes ingest
                                                                 until a configuration transfer after it
 ring_rst_n  16 ring_clk cycles  ring_clk, and clk while rst_n   returns the configuration to zero, drops flits
             (80 ns)             is high                         until the next packet start, and marks status
@@ -136,6 +137,14 @@ no ingest line until the configuration mirror has delivered its first
 transfer, which takes up to about 40 ns after the later of the two resets
 has ended. The minimum lengths cover a full round trip of either mirror,
 and the interface specifies the block only for resets at least that long.
+
+ring_clk must run while either reset is asserted, in every release, also
+while rst_n and ring_rst_n are asserted together. The ring-unit proof of
+release 1.3 found this requirement (runs/ring_premise.rst, section 5).
+With ring_clk stopped during rst_n, the main domain can take a
+configuration transfer from the ring side's power-up state, before the
+ring reset has acted and before any clear transfer, and ``ingest_ready``
+can then rise while ring_rst_n is still asserted.
 
 5. Port budgets
 ===============
@@ -303,3 +312,61 @@ The macro power is that of the models, and sign-off adds the requirement's
 power per macro at full rate (1.5 mW per 256x32, 4 mW per 64x256 and
 0.8 mW per 64x28), so the power and the static drop of section 9 are
 estimates too.
+
+11. 1.6 GHz grade
+=================
+
+11.1 Port budgets
+-----------------
+
+The 1.6 GHz grade of release 1.3 (configuration rcmp-1600, specification
+section 11) runs clk at 625 ps in release 1.3's outline, with the same
+pins, pin order and M9 straps, so the expander's floorplan, top-level
+routes and bump map stay as they are. Its port budgets keep each port's
+share of the period, as a chip-level budget does, and the grade assumes
+that the expander's 1.6 GHz bin does the same. The budgets are therefore
+what the grade needs of its neighbours. They are counted as in section 5,
+from the mean clock arrival at the block's registers, with the same
+driver and load, and are given in the following table as the delay
+outside the block.
+
+==========  ==============================  ==========  ======  ========  ========  ==================
+Interface   Ports                           Clock       Mode    Input     Output    Left inside
+==========  ==============================  ==========  ======  ========  ========  ==================
+ingest      ``ingest_*``                    clk         func    281 ps    281 ps    344 ps
+egress      ``egress_*``                    clk         func    406 ps    406 ps    219 ps
+descriptor  ``desc_*``                      clk         func              253 ps    372 ps
+ring        ``ring_in_*``, ``ring_out_*``   ring_clk    func    2.5 ns    2.5 ns    2.5 ns of 5 ns
+scan        ``scan_in``, ``scan_out``       clk (0-14)  func    30%       30%       70% of the period
+                                            ring_clk
+                                            (15)
+every port  all                             both        shift   3 ns      3 ns      7 ns of 10 ns
+==========  ==============================  ==========  ======  ========  ========  ==================
+
+11.2 egress_ready
+-----------------
+
+``egress_ready`` crosses the die, and its top-level route does not scale
+with the clock. If the expander keeps the route of its 1.5 GHz bin and
+that route takes R ps of the 433 ps budget, the rest scales with the
+period, and ready reaches the pin about 406 + 0.063R ps after the mean
+clock arrival (0.063 is 1 - 625/667). The block can then meet its own
+budget and still fail at the top level. The grade therefore reports two
+further figures at SS, from a timing report of its routed database
+(``make speed-egress-ready``): the latest egress_ready arrival that the
+gate enables of the egress output register meet, and their slack with the
+unscaled input delay of 433 ps. They are given in the following table,
+from the routed database of runs/grade_1600.rst, with the reference
+register that the grade's constraints pick in the flow's timing of both
+corners. A top level whose ready arrives no later than the first figure
+meets the grade. At the unscaled 433 ps the grade misses by the second
+figure, so a top level that keeps the 1.5 GHz route must take at least
+that much out of it.
+
+=============================================================  ========================
+Figure                                                         Value
+=============================================================  ========================
+latest egress_ready arrival met at SS, from the mean clock     414.8 ps
+arrival
+slack of the gate enables at SS, input delay 433 ps            -18.2 ps
+=============================================================  ========================

@@ -85,7 +85,11 @@ sections 4.4 and 4.6.
 
 Both resets are asserted asynchronously at the pin and act in their own
 domain after a two-flop synchroniser, so they take effect within three
-cycles of their own clock. Neither reset needs the other clock to run.
+cycles of their own clock. Each reset acts in its own domain without the
+other clock. ring_clk must still run while either reset is asserted,
+because with ring_clk stopped during rst_n the main domain can take a
+configuration transfer from the ring side's power-up state
+(runs/ring_premise.rst, section 5, and the integration notes, section 4).
 
 The minimum reset lengths are given in the following table. They cover a
 full round trip of either mirror with margin, so that a sender never takes
@@ -727,3 +731,16 @@ every run of ``make eco2-ring-checks``. The outcome "a clear that the reset
 cuts acts whole or not at all" of the ring_rst_n row of section 4.6 is not
 checked either, because with one flag set its two legal outcomes look the
 same.
+
+9. 1.6 GHz grade
+================
+
+The 1.6 GHz grade of release 1.3 (configuration rcmp-1600) changes
+nothing at the ports. Its ports, widths, protocols, latencies in cycles,
+register map and reset behaviour are those of release 1.3 as this document
+gives them. REVISION reads 0x0103 in the grade too, because it names the
+function release and not the grade. Only the clk period changes, to
+625 ps, and the port budgets scale with it, each keeping its share of the
+period. The rcmp specification (section 11.2) derives the budgets, and the
+rcmp integration notes (section 11) give them as what the grade needs of
+its neighbours.

@@ -626,3 +626,123 @@ meets the specification; 8 is kept working and verified for a slower
 channel. The block then needs about 49,000 cells at synthesis and 64,000
 after scan, clock tree, repair and taps, against the plan's estimate of
 80,000. The outline is set by the macros, not by the logic (section 6.1).
+
+11. 1.6 GHz grade
+=================
+
+11.1 Scope
+----------
+
+The 1.6 GHz grade of release 1.3 is a drop-in part for release 1.3 with a
+shorter clk period, signed off as its own configuration, rcmp-1600. It is
+placed in release 1.3's outline, pins and M9 straps, so that the
+expander's floorplan, top-level routes and bump map stay as they are.
+Releases 1.1, 1.2 and 1.3 still build and sign off unchanged from the same
+checkout. What the grade keeps and what it may change are given in the
+following table.
+
+==============================  ==========  ==================================================
+Part                            Grade       Condition
+==============================  ==========  ==================================================
+function and register map       kept        REVISION reads 0x0103, which names the function
+                                            release and not the grade (section 3)
+ports, pins and pin order       kept        as release 1.3 (section 6.3, doc/pin_order.rst)
+outline                         kept        as frozen (section 6.1)
+M9 straps and bump feed points  kept        under the same bump array (section 7.2)
+threshold voltage mix           may change  SLVT on critical cones, port buffers and clock
+                                            leaves, within the SLVT limit of section 11.2
+clock tree                      may change  port registers inside the window of section 11.2,
+                                            and an internal stage clocked late where the next
+                                            stage has slack, each a planned offset with its
+                                            reason
+placement and regions           may change  inside the outline
+macro positions                 may change  inside the outline
+power grid below M9             may change  may be made denser
+RTL                             may change  logic moved across existing registers only, with
+                                            every port cycle-identical to release 1.3 and the
+                                            bank latencies within section 11.2
+==============================  ==========  ==================================================
+
+The changes are made in the order of the table, RTL last, each where the
+timing of the layout at the grade's period, sorted by class of endpoint,
+calls for it.
+
+11.2 Budgets
+------------
+
+The grade's limits are those of release 1.3. Those that follow the clock
+are scaled to the grade's period, and each port budget keeps its share of
+the period, as a chip-level budget does. They are derived once in the
+following table. The sign-off configuration rcmp-1600 and the grade's own
+checks of its layout hold them.
+
+==================================  ===================  ====================================================
+Limit                               Grade                Derivation
+==================================  ===================  ====================================================
+clk period, func                    625 ps (1.6 GHz)     a quarter of the 6.4 Gb/s pin rate
+clk uncertainty, setup and hold     20 ps and 8 ps       as release 1.3 (section 2)
+ingest input and output delay       281 ps               45% of the period, as 300 ps of 667 (section 8.1)
+egress input and output delay       406 ps               65% of the period, as 433 ps of 667
+descriptor output delay             253 ps               40.5% of the period, as 270 ps of 667
+ring_clk period and ring ports      5 ns and 2.5 ns      as release 1.3
+shift period and every port         10 ns and 30%        as release 1.3
+macro power at full rate            1.6 mW (256x32),     1.5, 4.0 and 0.8 mW (section 8.3) scaled by
+                                    4.27 mW (64x256),    667/625 = 1.067, the last two rounded up
+                                    0.86 mW (64x28)
+static drop                         2% per rail          as release 1.3, SLVT leakage included
+SLVT share                          32% of the cells     as release 1.3
+                                    at most
+clock-pin slew, TT                  60 ps at most        as release 1.3
+port registers                      within 30 ps of the  as release 1.3 (section 7.1)
+                                    mean clock arrival
+bank write and read latency         6 and 7 cycles at    fixed in cycles (section 4.2)
+                                    most
+die area                            49,500 um2 at most   the frozen outline of 316 x 156.06 um (49,315 um2)
+rate                                one line per cycle   102.4 GB/s, 512 bits at 1.6 GHz
+==================================  ===================  ====================================================
+
+The 38 macros then take 70.0 mW at full rate in sign-off's power and ir
+checks. ``egress_ready`` crosses the die, and its top-level route does
+not scale with the clock. The grade therefore also reports the latest
+egress_ready arrival that the gate enables of the egress output register
+meet at SS, and their slack at the unscaled 433 ps budget. The rcmp
+integration notes (section 11) state the budgets as what the grade needs
+of its neighbours.
+
+11.3 Sources, build and bench
+-----------------------------
+
+The grade's sources are release 1.3's sources with the grade's own
+patches (``speed/*.patch``) applied after ECO 1's and ECO 2's, in a copy
+under build/speed/src. The grade is synthesized and laid out into
+build/speed. Its flow settings, hooks and any changed copy of a flow
+script stand in speed/ and are read only by rcmp-1600, so no file or make
+command from which releases 1.1 to 1.3 build changes.
+
+The grade's bench is release 1.3's bench, unchanged, and each of its
+twelve runs is given ``+period_ns=0.624``. At 625 ps the 5 ns ring_clk is
+exactly eight clk periods, so within a run the phase between the two
+clocks would never move. At 624 ps it moves by 8 ps in every ring_clk
+period and passes through the whole clk period every 78 ring_clk periods
+(390 ns). The bench prints the starting phase of ring_clk at the start of
+each run. Sign-off's power check accepts a main clock within 1% of the
+constraints' period, so the runs also give the workload of the grade's
+power figure.
+
+11.4 Lockstep simulation
+------------------------
+
+RTL patches of the grade may only move logic across existing registers.
+``make speed-lockstep`` runs release 1.3's RTL and the grade's side by
+side in the bench, on the bench's stimulus of each of the twelve runs, and
+compares every output of the two in every cycle, just before each rising
+edge of clk and ring_clk. A run passes only when the bench passes and no
+output differs. ``make speed-lockstep-fault`` checks the comparison
+itself. It delays ``desc_valid`` of the grade's copy by one cycle
+(speed/faults/lockstep_delay_desc_valid.patch) and passes only when each
+of its two runs, workload and scheduler, stops on the difference.
+
+11.5 Implementation
+-------------------
+
+The layout and its figures are recorded in runs/grade_1600.rst.
