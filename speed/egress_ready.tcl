@@ -43,8 +43,10 @@ lassign [ready_slack 406] slack_406 end_406
 lassign [ready_slack 433] slack_433 end_433
 
 set report [open $::env(EGRESS_READY_REPORT) w]
-puts $report "egress_ready at the slow corner, $::env(CLASS_ODB)"
-puts $report [format "  input delay 406 ps: slack %+.1f ps at %s" $slack_406 $end_406]
-puts $report [format "  input delay 433 ps: slack %+.1f ps at %s" $slack_433 $end_433]
-puts $report [format "  latest arrival met: %.1f ps after the mean clock arrival" [expr {406 + $slack_406}]]
+puts $report "egress_ready at SS, timed on the routed database with its extracted wires:"
+puts $report ""
+puts $report [format "* input delay of 406 ps, the grade's budget: slack %+.1f ps at %s" $slack_406 $end_406]
+puts $report [format "* input delay of 433 ps, the 1.5 GHz budget: slack %+.1f ps at %s" $slack_433 $end_433]
+puts $report [format "* latest arrival that the egress output gates meet: %.1f ps after the" [expr {406 + $slack_406}]]
+puts $report "  mean clock arrival at the registers"
 close $report

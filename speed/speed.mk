@@ -261,7 +261,7 @@ speed-pin-order: $(SPEED_GDS) $(ECO2_DIR)/final/rcmp.gds
 
 # As make eco2-handoff does for release 1.3, from the grade's layout and its
 # constraints at 625 ps
-speed-handoff: $(SPEED_GDS) speed-bank-latency speed-pin-order
+speed-handoff: $(SPEED_GDS) speed-bank-latency speed-pin-order speed-egress-ready
 	rm -rf $(SPEED_HANDOFF_NEW) $(SPEED_HANDOFF_WORK)
 	mkdir -p $(SPEED_HANDOFF_NEW) $(SPEED_HANDOFF_WORK)
 	cp $(SPEED_GDS) $(SPEED_HANDOFF_NEW)/rcmp.gds
@@ -288,9 +288,10 @@ speed-handoff: $(SPEED_GDS) speed-bank-latency speed-pin-order
 	python3 $(PROJECT_DIR)/scripts/gds_check.py $(SPEED_HANDOFF_NEW)/rcmp.gds --def $(SPEED_RESULTS)/6_final.def \
 	  --allow-empty 'fakeram7_.*' > $(SPEED_HANDOFF_WORK)/readback_gds.txt \
 	  || { cat $(SPEED_HANDOFF_WORK)/readback_gds.txt; exit 1; }
+	{ cat $(SPEED_HOME)/handoff_changes.txt; echo; cat $(SPEED_DIR)/reports/egress_ready.txt; } > $(SPEED_HANDOFF_WORK)/changes.txt
 	python3 $(PROJECT_DIR)/scripts/handoff_readme.py $(SPEED_HANDOFF_NEW) --commit '$(LAYOUT_COMMIT)' \
 	  --views $(HANDOFF_VIEWS) --readback $(SPEED_HANDOFF_WORK)/readback_*.txt \
-	  --changes $(SPEED_HOME)/handoff_changes.txt --made-by 'make speed-handoff'
+	  --changes $(SPEED_HANDOFF_WORK)/changes.txt --made-by 'make speed-handoff'
 	rm -rf $(SPEED_HANDOFF_DIR)
 	mv $(SPEED_HANDOFF_NEW) $(SPEED_HANDOFF_DIR)
 	@cd $(SPEED_HANDOFF_DIR) && ls -l $(HANDOFF_VIEWS) README.txt
