@@ -41,6 +41,16 @@ builds unchanged from the same checkout: its layout and netlist in the
 fresh clone equal those of the build of b11b396 byte for byte, and so does
 its patched source copy but for the CI step list that it takes along.
 
+The 1.6 GHz grade of release 1.3 (configuration rcmp-1600, built in
+build/speed from speed/) is **not signed off**. Its layout, laid out again
+for 625 ps in release 1.3's outline, pins and M9, passes every sign-off
+check of timing, clocks, power, drop, layout and logic in a whole run on
+the build of commit 7e955fb, but one planted fault of the flag clear
+(event_lost_on_clear) is not caught by the locked bench at the grade's
+period of 624 ps, so the verdict can be SIGNOFF OPEN at best. That item
+stands in signoff/pending with its cause. Setup at SS is +2.1 ps.
+`make signoff` now runs rcmp-1600 after the three releases.
+
 An earlier repeat of release 1.1's sign-off on another machine had ended
 in SIGNOFF FAIL because the timing audit ran past the default hour; every
 configuration now sets a patience of 3, which gives each timing session
@@ -52,35 +62,40 @@ own checks, which equal route_06's; release 1.2's from the sign-off run of
 the ECO layout of 3a8c85c (run eco1_02, repeated figure for figure by the
 fresh-clone `make signoff` of 8e58f5a) and `make eco-*` on the same build;
 release 1.3's from that `make signoff` (run eco2_02) and `make eco2-*` on
-its build. Slack, power and the static drop rest on the typical-only SRAM
-models and are estimates.
+its build. The 1.6 GHz grade's come from a whole sign-off run of rcmp-1600
+on the build of its layout at commit 7e955fb and `make speed-*` on the
+same build (runs/grade_1600.rst); its clock is 625 ps and its port budgets
+281, 406 and 253 ps. Slack, power and the static drop rest on the
+typical-only SRAM models and are estimates.
 
-| Target | Limit | Release 1.1 (7d11ac8, run da8c4c4) | Release 1.2 (ECO, 3a8c85c, run eco1_02) | Release 1.3 (ECO 2, e898e19, run eco2_02) |
-|---|---|---|---|---|
-| Main clock at SS 0.63 V 100 C, OCV, 20 ps uncertainty, func and shift | setup slack at least 0 | +9.4 ps (ingest_data to its line register), sign-off slack | +9.3 ps, same path, sign-off slack | +9.3 ps, same path, sign-off slack |
-| Hold at FF, 8 ps uncertainty | hold slack at least 0 | +6.5 ps (a FIFO register to a scan input), sign-off slack | +6.3 ps (another FIFO register to a scan input), sign-off slack | +6.3 ps, same path, sign-off slack |
-| egress_ready to the output register's gate enables | setup and hold at least 0 | +14.2 ps setup, +12.1 ps hold, sign-off slack | pass (sign-off slack) | pass (sign-off slack) |
-| Registers on port paths near the mean clock arrival | within 30 ps | +24.2 ps at SS, +20.2 ps at FF, make clock-report | +24.0 ps clk, +4.2 ps ring_clk at SS, make eco-clock-report | +24.0 ps clk, +4.2 ps ring_clk at SS, make eco2-clock-report |
-| Clock pin slew at TT | at most 60 ps | 31.2 ps, sign-off clocks | 31.8 ps, sign-off clocks (87.6 ps on the first ECO layout, f57f61d) | 31.8 ps, sign-off clocks |
-| Static IR drop per rail | at most 2% | 1.19% VDD, 1.13% VSS, sign-off ir | 1.35% VDD, 1.24% VSS, sign-off ir | 1.35% VDD, 1.24% VSS, sign-off ir |
-| Power at the workload | estimate 116 to 146 mW | 207.8 mW, sign-off power | 208.0 mW (spec 8.3 breaks it down), sign-off power | 208.0 mW, sign-off power |
-| Die area | at most 49,500 um2 | 49,315 um2, sign-off goals | 49,315 um2, sign-off goals | 49,315 um2, sign-off goals |
-| Write and read latency, every bank | 6 and 7 cycles | 6 and 7 in all 32 banks, worst bank setup +74.5 ps, make bank-latency | the same, make eco-bank-latency | the same, make eco2-bank-latency |
-| SLVT share | at most 32% | 9.5%, make routed-checks | 9.8%, make eco-routed-checks | 9.8%, make eco2-routed-checks |
-| Scan: 16 chains, shift at 100 MHz | every chain flushes | pass, 19,324 flops, make scan-flush | pass, 19,456 flops, spare flops on no chain, make eco-scan-flush | pass, 19,456 flops, make eco2-scan-flush |
-| Netlist against RTL | equal | both steps pass, make equivalence | both steps pass, make eco-equivalence; sign-off equiv and rtl pass | both steps pass with the nine spares in the routed copy, make eco2-equivalence; sign-off equiv and rtl pass |
-| Layout of release 1.1 kept | ports, pins, pin order, outline, placement | - | 0 changes, 130 cells removed as listed, sign-off frozen | - |
-| New flops by clock domain | clk flops inside the clk arrival spread | - | all 67 inside (ECO script's timing; 3 up to 3.7 ps outside on f57f61d) | - (no flop) |
-| Layout of release 1.2 kept | ports, pins, pin order, outline, base layers, clock tree, M5 to M9 and V4 to V9 | - | - | 0 changes; no cell added, removed, resized or moved; 18 nets rerouted, sign-off frozen |
-| Worst setup and hold against release 1.2 | within 1 ps of +9.3 and +6.3 ps | - | - | setup +9.284 and hold +6.267 ps, equal to release 1.2 to the femtosecond, sign-off slack |
-| Planted faults of REVISION | each fails the bench | - | - | 7 of 7, each by its own named check, sign-off faults |
-| Premise of the first clear transfer | proved on the ring unit | - | - | proved unbounded (abc pdr), make eco2-proof; its assumption asserted in make eco2-ring-checks |
-| Testbench, 12 runs at 16 lanes | pass | pass, sign-off bench (and 9 at 8 lanes) | pass with ten checks of the flag clear, sign-off bench | pass with six checks of REVISION, sign-off bench |
-| The same runs in the four-state simulator | pass | 12 of 12 and 9 of 9 (random SRAM start) | 12 of 12 (random start), 9 of 12 with SRAM words unknown (runs/four_state_bench.rst) | 12 of 12 (random start); with SRAM words unknown the ring run stops as for release 1.2, the other runs not tried |
-| Planted faults of the flag clear | each fails the bench | - | 12 of 12, sign-off faults | 12 of 12, sign-off faults |
-| Line and branch coverage | at least 90% | 100% and 100%, sign-off coverage | 100% and 100%, sign-off coverage | 100% and 100%, sign-off coverage |
-| Mutants | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 (the same survivor, which the bound checks and the proof catch) |
-| Sustained ingest rate | 1.0 line/cycle | 1.0004 (1.0008 after the store fills), sign-off bench | the same | the same |
+| Target | Limit | Release 1.1 (7d11ac8, run da8c4c4) | Release 1.2 (ECO, 3a8c85c, run eco1_02) | Release 1.3 (ECO 2, e898e19, run eco2_02) | 1.6 GHz grade (rcmp-1600) |
+|---|---|---|---|---|---|
+| Main clock at SS 0.63 V 100 C, OCV, 20 ps uncertainty, func and shift | setup slack at least 0 | +9.4 ps (ingest_data to its line register), sign-off slack | +9.3 ps, same path, sign-off slack | +9.3 ps, same path, sign-off slack | +2.1 ps at 625 ps (an ingest port path), sign-off slack |
+| Hold at FF, 8 ps uncertainty | hold slack at least 0 | +6.5 ps (a FIFO register to a scan input), sign-off slack | +6.3 ps (another FIFO register to a scan input), sign-off slack | +6.3 ps, same path, sign-off slack | +5.3 ps, sign-off slack |
+| egress_ready to the output register's gate enables | setup and hold at least 0 | +14.2 ps setup, +12.1 ps hold, sign-off slack | pass (sign-off slack) | pass (sign-off slack) | +8.8 ps setup at 406 ps, -18.2 ps at 433 ps, latest arrival met 414.8 ps, make speed-egress-ready; sign-off slack passes |
+| Registers on port paths near the mean clock arrival | within 30 ps | +24.2 ps at SS, +20.2 ps at FF, make clock-report | +24.0 ps clk, +4.2 ps ring_clk at SS, make eco-clock-report | +24.0 ps clk, +4.2 ps ring_clk at SS, make eco2-clock-report | +16.8 ps at SS, +18.6 ps at FF, make speed-clock-report |
+| Clock pin slew at TT | at most 60 ps | 31.2 ps, sign-off clocks | 31.8 ps, sign-off clocks (87.6 ps on the first ECO layout, f57f61d) | 31.8 ps, sign-off clocks | 30.2 ps, sign-off clocks |
+| Static IR drop per rail | at most 2% | 1.19% VDD, 1.13% VSS, sign-off ir | 1.35% VDD, 1.24% VSS, sign-off ir | 1.35% VDD, 1.24% VSS, sign-off ir | 1.17% VDD, 1.28% VSS with the macro powers scaled to 625 ps, sign-off ir |
+| Power at the workload | estimate 116 to 146 mW | 207.8 mW, sign-off power | 208.0 mW (spec 8.3 breaks it down), sign-off power | 208.0 mW, sign-off power | 221.2 mW, sign-off power |
+| Die area | at most 49,500 um2 | 49,315 um2, sign-off goals | 49,315 um2, sign-off goals | 49,315 um2, sign-off goals | 49,315 um2, sign-off goals |
+| Write and read latency, every bank | 6 and 7 cycles | 6 and 7 in all 32 banks, worst bank setup +74.5 ps, make bank-latency | the same, make eco-bank-latency | the same, make eco2-bank-latency | 6 and 7 in all 32 banks, worst bank setup +55.4 ps, make speed-bank-latency |
+| SLVT share | at most 32% | 9.5%, make routed-checks | 9.8%, make eco-routed-checks | 9.8%, make eco2-routed-checks | 10.5%, make speed-routed-checks |
+| Scan: 16 chains, shift at 100 MHz | every chain flushes | pass, 19,324 flops, make scan-flush | pass, 19,456 flops, spare flops on no chain, make eco-scan-flush | pass, 19,456 flops, make eco2-scan-flush | pass, 19,456 flops, make speed-scan-flush |
+| Netlist against RTL | equal | both steps pass, make equivalence | both steps pass, make eco-equivalence; sign-off equiv and rtl pass | both steps pass with the nine spares in the routed copy, make eco2-equivalence; sign-off equiv and rtl pass | both steps pass, make speed-equivalence; sign-off equiv and rtl pass |
+| Layout of release 1.1 kept | ports, pins, pin order, outline, placement | - | 0 changes, 130 cells removed as listed, sign-off frozen | - | - |
+| New flops by clock domain | clk flops inside the clk arrival spread | - | all 67 inside (ECO script's timing; 3 up to 3.7 ps outside on f57f61d) | - (no flop) | - |
+| Layout of release 1.2 kept | ports, pins, pin order, outline, base layers, clock tree, M5 to M9 and V4 to V9 | - | - | 0 changes; no cell added, removed, resized or moved; 18 nets rerouted, sign-off frozen | - |
+| Worst setup and hold against release 1.2 | within 1 ps of +9.3 and +6.3 ps | - | - | setup +9.284 and hold +6.267 ps, equal to release 1.2 to the femtosecond, sign-off slack | - |
+| Planted faults of REVISION | each fails the bench | - | - | 7 of 7, each by its own named check, sign-off faults | 7 of 7, sign-off faults |
+| Premise of the first clear transfer | proved on the ring unit | - | - | proved unbounded (abc pdr), make eco2-proof; its assumption asserted in make eco2-ring-checks | - (release 1.3's RTL) |
+| Testbench, 12 runs at 16 lanes | pass | pass, sign-off bench (and 9 at 8 lanes) | pass with ten checks of the flag clear, sign-off bench | pass with six checks of REVISION, sign-off bench | pass at +period_ns=0.624, sign-off bench and gatesim |
+| The same runs in the four-state simulator | pass | 12 of 12 and 9 of 9 (random SRAM start) | 12 of 12 (random start), 9 of 12 with SRAM words unknown (runs/four_state_bench.rst) | 12 of 12 (random start); with SRAM words unknown the ring run stops as for release 1.2, the other runs not tried | not run; make speed-xcheck passes |
+| Planted faults of the flag clear | each fails the bench | - | 12 of 12, sign-off faults | 12 of 12, sign-off faults | 11 of 12: event_lost_on_clear is not caught at 624 ps, pending (runs/grade_1600.rst section 5) |
+| Line and branch coverage | at least 90% | 100% and 100%, sign-off coverage | 100% and 100%, sign-off coverage | 100% and 100%, sign-off coverage | 100% and 100%, sign-off coverage |
+| Mutants | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 (the same survivor, which the bound checks and the proof catch) | 30 of 30, 19 of 20 (the same survivor) |
+| Sustained ingest rate | 1.0 line/cycle | 1.0004 (1.0008 after the store fills), sign-off bench | the same | the same | 1.0004, sign-off bench |
+| Release 1.3's ports, pins, pin order, outline and M9 kept | 0 changes | - | - | - | 0 changes, sign-off frozen |
+| Every port cycle for cycle as release 1.3 | equal | - | - | - | 12 of 12 runs equal (no RTL patch), make speed-lockstep; a one-cycle delay is caught, make speed-lockstep-fault |
 
 Closed for release 1.1: specification, interface (with every meeting point
 of two requests and its covering run) and design review; reference model
@@ -134,10 +149,41 @@ section 7):
   the interface leaves unspecified, as for release 1.2.
 * ECO 1's script still writes its group members in the order they come, so
   release 1.2's DEF can differ between builds in that order alone.
+* The 1.6 GHz grade: the planted fault event_lost_on_clear is not caught
+  by the bench at 624 ps (pending), setup at SS is +2.1 ps, the lockstep
+  simulation is two-state, and the four-state bench with unknown SRAM
+  words was not run on it (runs/grade_1600.rst section 7).
 
 CI on a clean clone of b10d6ea passed all 31 steps in 42 minutes (beside a
 fresh-clone `make signoff`); the later commits change the Makefile's `all`
 target, the hand-off text and records only, none of which CI runs.
+
+## 1.6 GHz grade (rcmp-1600)
+
+The grade is a drop-in part for release 1.3 at 625 ps (1.6 GHz, one line
+per cycle at 102.4 GB/s): the same function, register map (REVISION reads
+0x0103), ports, pins, pin order, outline and M9 straps, with its own
+layout. Its sources are release 1.3's with the grade's patches from
+speed/ (only the constraints, `speed/40_sdc.patch`), and its flow
+settings, hooks and changed script copies stand in speed/, so no file or
+command that builds releases 1.1 to 1.3 changed. The specification
+(section 11) derives its budgets, and the integration notes (section 11)
+give them as what the grade needs of its neighbours, with the latest
+egress_ready arrival that it meets (414.8 ps) and its slack at the
+unscaled 433 ps (-18.2 ps).
+
+* runs/speed_01.rst: release 1.3's layout at 625 ps, 292 failing
+  endpoints by class (worst -31.7 ps in the grade's own timing, -21.4 ps
+  in sign-off's), 1.43% of drop with the scaled macro powers.
+* runs/speed_02.rst: three layout trials. The egress output gates' taps
+  and the flow's input hold guard were the causes at the ports, and
+  trial 3 left one endpoint at -1.2 ps in the grade's own timing.
+* runs/grade_1600.rst: the verdict, what changed from release 1.3, the
+  figures before and after, the open fault, the own checks and the
+  hand-off views of `make speed-handoff`.
+
+No RTL patch was needed. `make speed-lockstep` still compares every port
+of release 1.3's RTL and the grade's in every cycle of the twelve runs.
 
 ## Release 1.3
 
@@ -188,7 +234,7 @@ hand-off file list with sizes.
 ## Layout of the repository
 
 | Folder | Contents |
-|---|---|
+|---|---|---|
 | `doc/` | specification (`spec.rst`), interface (`interface.rst`), design review, integration notes, generated pin order, per-bank latency and spare cell pages |
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | testbench, SRAM and clock-gate models for simulation |
@@ -197,6 +243,7 @@ hand-off file list with sizes.
 | `sdc/` | constraints for the func and shift modes |
 | `flow/` | floorplan, pins, power grid, scan, clock tree, regions and hand-off scripts |
 | `tools/` | the tool layer: synthesis script, routed-design repair, equivalence job and tool commands (see `tools/README.rst`) |
+| `speed/` | the 1.6 GHz grade: constraint patch, design file, flow settings, clock hook, make rules, lockstep fault, hand-off text |
 | `eco/` | ECO 1: patches of the RTL, model, bench and constraints, planted faults, the layout script and its make rules, spare cells; `eco/eco2/`: ECO 2's patches, planted faults, ring-unit proof, metal-only layout script and make rules |
 | `signoff/` | sign-off configurations of rcmp, rcmp-eco1 and rcmp-eco2 and their locked limits (open items in `signoff/pending`) |
 | `scripts/` | own checks and reports: SLVT share, region utilization, floorplan targets, scan flush, bench runs, clock report, bank latency, pin order, bump sources |
