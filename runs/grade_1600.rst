@@ -12,7 +12,8 @@
 
 The grade's layout is trial 3 of runs/speed_02.rst, built by ``make
 speed-final`` from commit 7e955fb. A whole run of sign-off on that build
-(``signoff run signoff/rcmp_1600.toml -j 4``, without ``--record``) gave:
+(run speed_03, ``signoff run signoff/rcmp_1600.toml -j 4``, without
+``--record``) gave:
 
 ::
 
