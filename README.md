@@ -154,9 +154,11 @@ section 7):
   simulation is two-state, and the four-state bench with unknown SRAM
   words was not run on it (runs/grade_1600.rst section 7).
 
-CI on a clean clone of b10d6ea passed all 31 steps in 42 minutes (beside a
-fresh-clone `make signoff`); the later commits change the Makefile's `all`
-target, the hand-off text and records only, none of which CI runs.
+CI on a clean clone of b080010 passed all 40 steps in 52 minutes, beside a
+fresh-clone `make signoff`. The nine steps of the 1.6 GHz grade took 14
+minutes of that (its function checks 5, its layout 5). The later commits
+change the grade's hand-off text, its egress_ready report's wording, the
+records and the documents. Every check that CI ran before stays in it.
 
 ## 1.6 GHz grade (rcmp-1600)
 
