@@ -147,6 +147,11 @@ make speed-xcheck                no control output unknown after reset
 make speed-lockstep              12 of 12 runs, every output equal
 make speed-lockstep-fault        the lockstep difference seen in 2 of 2 runs
 make speed-pin-order             equal to release 1.3's
+make speed-bench-four-state      12 of 12 runs in four states with a random
+                                 SRAM start; with SRAM_START=x, 9 of 12
+                                 (errors, ring and reset_ring stop on SRAM
+                                 words never written, as for releases 1.2
+                                 and 1.3, runs/four_state_bench.rst)
 make speed-early                 lock, placement, constrained, sdc and
                                  exceptions pass on the placed database
 ===============================  ============================================
@@ -163,7 +168,8 @@ make speed-early                 lock, placement, constrained, sdc and
   reads +2.1 ps.
 * The lockstep simulation is two-state, so an X that one copy holds and
   the other does not would not show.
-* The four-state bench with unknown SRAM words was not run on the grade.
+* With every SRAM word unknown, three of the four-state runs stop on
+  contents that the interface leaves unspecified, as for release 1.2.
 * Mutant 107 in the clear mirror survives in sign-off's mutants check, as
   in release 1.3.
 

@@ -215,6 +215,16 @@ speed-xcheck: $(SPEED_STAMPS)/src
 	  > $(SPEED_DIR)/sim/xcheck/sim.log 2>&1 || { tail -20 $(SPEED_DIR)/sim/xcheck/sim.log; exit 1; }
 	tail -1 $(SPEED_DIR)/sim/xcheck/sim.log | grep -qx "BENCH PASS"
 
+# The grade's twelve runs in the four-state simulator, as make
+# bench-four-state runs release 1.1's
+SPEED_RTL_SIM = $(SPEED_RTL) $(wildcard $(SPEED_SRC)/tb/macros/*.sv $(SPEED_SRC)/tb/cells/*.sv)
+
+.PHONY: speed-bench-four-state
+
+speed-bench-four-state: $(SPEED_STAMPS)/src
+	$(PYTHON) scripts/bench_runs.py --simulator "$(FOUR_STATE_RUN)" --design $(SPEED_HOME)/design.json \
+	  --out $(SPEED_DIR)/sim/four_state_$(SRAM_START) --sources $(SPEED_SRC)/tb/rcmp_tb.sv $(SPEED_RTL_SIM)
+
 # Latest egress_ready arrival that the pop meets at the slow corner, and
 # the pop's slack at the 1.5 GHz budget of 433 ps
 speed-egress-ready: $(SPEED_GDS)

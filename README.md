@@ -89,7 +89,7 @@ typical-only SRAM models and are estimates.
 | Planted faults of REVISION | each fails the bench | - | - | 7 of 7, each by its own named check, sign-off faults | 7 of 7, sign-off faults |
 | Premise of the first clear transfer | proved on the ring unit | - | - | proved unbounded (abc pdr), make eco2-proof; its assumption asserted in make eco2-ring-checks | - (release 1.3's RTL) |
 | Testbench, 12 runs at 16 lanes | pass | pass, sign-off bench (and 9 at 8 lanes) | pass with ten checks of the flag clear, sign-off bench | pass with six checks of REVISION, sign-off bench | pass at +period_ns=0.624, sign-off bench and gatesim |
-| The same runs in the four-state simulator | pass | 12 of 12 and 9 of 9 (random SRAM start) | 12 of 12 (random start), 9 of 12 with SRAM words unknown (runs/four_state_bench.rst) | 12 of 12 (random start); with SRAM words unknown the ring run stops as for release 1.2, the other runs not tried | not run; make speed-xcheck passes |
+| The same runs in the four-state simulator | pass | 12 of 12 and 9 of 9 (random SRAM start) | 12 of 12 (random start), 9 of 12 with SRAM words unknown (runs/four_state_bench.rst) | 12 of 12 (random start); with SRAM words unknown the ring run stops as for release 1.2, the other runs not tried | 12 of 12 (random start), 9 of 12 with SRAM words unknown as for release 1.2, make speed-bench-four-state; make speed-xcheck passes |
 | Planted faults of the flag clear | each fails the bench | - | 12 of 12, sign-off faults | 12 of 12, sign-off faults | 11 of 12: event_lost_on_clear is not caught at 624 ps, pending (runs/grade_1600.rst section 5) |
 | Line and branch coverage | at least 90% | 100% and 100%, sign-off coverage | 100% and 100%, sign-off coverage | 100% and 100%, sign-off coverage | 100% and 100%, sign-off coverage |
 | Mutants | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 (the same survivor, which the bound checks and the proof catch) | 30 of 30, 19 of 20 (the same survivor) |
@@ -150,9 +150,8 @@ section 7):
 * ECO 1's script still writes its group members in the order they come, so
   release 1.2's DEF can differ between builds in that order alone.
 * The 1.6 GHz grade: the planted fault event_lost_on_clear is not caught
-  by the bench at 624 ps (pending), setup at SS is +2.1 ps, the lockstep
-  simulation is two-state, and the four-state bench with unknown SRAM
-  words was not run on it (runs/grade_1600.rst section 7).
+  by the bench at 624 ps (pending), setup at SS is +2.1 ps, and the
+  lockstep simulation is two-state (runs/grade_1600.rst section 7).
 
 CI on a clean clone of b080010 passed all 40 steps in 52 minutes, beside a
 fresh-clone `make signoff`. The nine steps of the 1.6 GHz grade took 14
