@@ -108,7 +108,7 @@ step "grade sources"         make --no-print-directory speed-src
 step "grade function"        signoff_step signoff/rcmp_1600.toml build/ci/speed_function.log \
                                --only lock,design,bench,coverage,mutants,faults -j 8 --out build/signoff/speed_function
 step "grade lockstep"        make --no-print-directory speed-lockstep speed-lockstep-fault
-step "grade four-state reset" make --no-print-directory speed-xcheck
+step "grade four-state"      make --no-print-directory speed-xcheck speed-bench-four-state
 step "grade layout"          make --no-print-directory speed-final speed-def
 step "grade early sign-off"  make --no-print-directory speed-early
 step "grade equivalence"     make --no-print-directory speed-equivalence
