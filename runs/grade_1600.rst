@@ -32,7 +32,24 @@ planted fault event_lost_on_clear (section 5), so the grade is **not
 signed off**: its best verdict is SIGNOFF OPEN.
 
 ``make signoff`` from a fresh clone of commit b080010 with an empty
-``build/`` was started on the same machine. Its verdicts are given in
+``build/`` then ran the four configurations in one run of 206 minutes on
+the same machine. The grade's layout in the clone equals the working
+build's byte for byte (6_final.def and the routed DEF), and its verdicts
+were:
+
+::
+
+    signoff/rcmp.toml:      SIGNOFF PASS rcmp: 28 passed
+    signoff/rcmp_eco1.toml: SIGNOFF PASS rcmp-eco1: 30 passed
+    signoff/rcmp_eco2.toml: SIGNOFF PASS rcmp-eco2: 30 passed
+    signoff/rcmp_1600.toml: SIGNOFF OPEN rcmp-1600 (not signed off): 29 passed;
+                            open: faults; not applicable: antenna, rebuilt,
+                            levels, record
+    sign-off failed: signoff/rcmp_1600.toml
+
+The run wrote rcmp-1600's 18 figures to runs/signoff.csv, and its
+figures equal those of run speed_03 (setup +2.068 ps, hold +5.324 ps,
+power 221.19 mW). The release run of rcmp-1600 on that build is given in
 section 8.
 
 2. What changed from release 1.3
@@ -173,8 +190,10 @@ make speed-early                 lock, placement, constrained, sdc and
 * Mutant 107 in the clear mirror survives in sign-off's mutants check, as
   in release 1.3.
 
-8. Fresh-clone sign-off and hand-off
-====================================
+8. Release run and hand-off
+===========================
+
+RELEASE_RUN
 
 The hand-off views of ``make speed-handoff`` from the working build are
 given in the following table. The README states the port budgets that the

@@ -17,6 +17,24 @@ rcmp,setup_slack_ns,0.009394
 rcmp,synth_cells,49556
 rcmp,timed_endpoints,83886
 rcmp,wire_length_um,955874
+rcmp-1600,bench_cycles,3753
+rcmp-1600,bench_ingest_lines_per_cycle,1.0004
+rcmp-1600,bench_recovery_lines_per_cycle,1.0008
+rcmp-1600,bench_workload_end_ns,1949.1
+rcmp-1600,bench_workload_start_ns,352.2
+rcmp-1600,cell_area_um2,11927.4
+rcmp-1600,core_area_um2,47287.3
+rcmp-1600,die_area_um2,49315
+rcmp-1600,excepted_endpoints,984
+rcmp-1600,exceptions,46
+rcmp-1600,hold_slack_ns,0.005324
+rcmp-1600,max_delays_ns,10.625
+rcmp-1600,period_ns,0.625
+rcmp-1600,power_mw,221.188
+rcmp-1600,setup_slack_ns,0.002068
+rcmp-1600,synth_cells,49969
+rcmp-1600,timed_endpoints,84662
+rcmp-1600,wire_length_um,980487
 rcmp-eco1,bench_cycles,3683
 rcmp-eco1,bench_ingest_lines_per_cycle,1.0004
 rcmp-eco1,bench_recovery_lines_per_cycle,1.0008

@@ -23,13 +23,15 @@ Three designs are kept, each **signed off**: release 1.1 (the layout of
 commit 7d11ac8), release 1.2 (ECO 1 on its routed database, the layout of
 commit 3a8c85c) and release 1.3 (ECO 2, metal only, on release 1.2's
 routed database, the layout of commit e898e19). `make signoff` on a fresh
-clone of commit 8e58f5a with an empty `build/` built every result, ran the
-own checks of all three layouts and gave **SIGNOFF PASS** for rcmp (28
+clone of commit b080010 with an empty `build/` built every result, ran the
+own checks of all four layouts and gave **SIGNOFF PASS** for rcmp (28
 checks), rcmp-eco1 (30 checks, frozen among them) and rcmp-eco2
 (30 checks, frozen with base_layers and the upper layers among
-them), in one run of 161 minutes. The release run of rcmp-eco2 on the
-same build then gave **SIGNOFF PASS** with 31 checks passed, record among them (runs/release_1_3.rst section 5).
-signoff/pending is empty.
+them), and SIGNOFF OPEN for rcmp-1600 (29 passed, faults open), in one
+run of 206 minutes, and then failed at the end on rcmp-1600. The earlier
+release run of rcmp-eco2 gave **SIGNOFF PASS** with 31 checks passed,
+record among them (runs/release_1_3.rst section 5). signoff/pending holds
+one row, the grade's fault event_lost_on_clear.
 
 Release 1.3 adds a read-only register REVISION at ring address 0x1F that
 reads 0x0103, so that a driver can tell it from releases 1.1 and 1.2, which
@@ -45,7 +47,7 @@ The 1.6 GHz grade of release 1.3 (configuration rcmp-1600, built in
 build/speed from speed/) is **not signed off**. Its layout, laid out again
 for 625 ps in release 1.3's outline, pins and M9, passes every sign-off
 check of timing, clocks, power, drop, layout and logic in a whole run on
-the build of commit 7e955fb, but one planted fault of the flag clear
+the build of commit 7e955fb and in the fresh-clone run above, but one planted fault of the flag clear
 (event_lost_on_clear) is not caught by the locked bench at the grade's
 period of 624 ps, so the verdict can be SIGNOFF OPEN at best. That item
 stands in signoff/pending with its cause. Setup at SS is +2.1 ps.
