@@ -193,7 +193,10 @@ make speed-early                 lock, placement, constrained, sdc and
 8. Release run and hand-off
 ===========================
 
-RELEASE_RUN
+``signoff run signoff/rcmp_1600.toml --release`` was started on the
+fresh clone's build after ``make signoff``, with that run's rows in
+runs/signoff.csv. With the fault open it cannot pass, since the release
+bars leave nothing open.
 
 The hand-off views of ``make speed-handoff`` from the working build are
 given in the following table. The README states the port budgets that the
