@@ -28,7 +28,9 @@ own checks of all four layouts and gave **SIGNOFF PASS** for rcmp (28
 checks), rcmp-eco1 (30 checks, frozen among them) and rcmp-eco2
 (30 checks, frozen with base_layers and the upper layers among
 them), and SIGNOFF OPEN for rcmp-1600 (29 passed, faults open), in one
-run of 206 minutes, and then failed at the end on rcmp-1600. The earlier
+run of 206 minutes, and then failed at the end on rcmp-1600. The release
+run of rcmp-1600 on that build gave SIGNOFF FAIL with 30 checks passed,
+record among them, and faults failed (runs/grade_1600.rst section 8). The earlier
 release run of rcmp-eco2 gave **SIGNOFF PASS** with 31 checks passed,
 record among them (runs/release_1_3.rst section 5). signoff/pending holds
 one row, the grade's fault event_lost_on_clear.
