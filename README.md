@@ -157,11 +157,11 @@ section 7):
   by the bench at 624 ps (pending), setup at SS is +2.1 ps, and the
   lockstep simulation is two-state (runs/grade_1600.rst section 7).
 
-CI on a clean clone of b080010 passed all 40 steps in 52 minutes, beside a
-fresh-clone `make signoff`. The nine steps of the 1.6 GHz grade took 14
-minutes of that (its function checks 5, its layout 5). The later commits
-change the grade's hand-off text, its egress_ready report's wording, the
-records and the documents. Every check that CI ran before stays in it.
+CI on a clean clone of eac1659 passed all 40 steps in 56 minutes, beside
+the grade's release run; on b080010, beside a fresh-clone `make signoff`,
+it took 52 minutes, of which the nine steps of the 1.6 GHz grade took 14
+(its function checks 5, its layout 5). The later commits change records
+and the README only. Every check that CI ran before stays in it.
 
 ## 1.6 GHz grade (rcmp-1600)
 
