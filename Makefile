@@ -94,6 +94,49 @@ bench-four-state-lanes8: $(LANES8_DIR)/rcmp.sv
 	  --sources $(BENCH_FILES) $(LANES8_DIR)/rcmp.sv $(filter-out %/rtl/rcmp.sv,$(RTL_SIM))
 
 # ==============================================================================
+# Flag clear unit test
+# ==============================================================================
+
+# The status unit against a model of interface section 4.6, on the patched
+# copies of releases 1.2 and 1.3 and of the grade. It meets a clear and an
+# event of one flag in the same cycle in every seed, which the bench does
+# only at some clock periods.
+STATUS_CLEAR_DIR    = $(SIM_DIR)/status_clear
+STATUS_CLEAR_SEEDS  = 1 2 3 4 5
+STATUS_CLEAR_COPIES = eco1:$(ECO_SRC) eco2:$(ECO2_SRC) speed:$(SPEED_SRC)
+STATUS_CLEAR_FAULT  = eco/faults/event_lost_on_clear.patch
+
+.PHONY: status-clear status-clear-fault
+
+status-clear: $(ECO_STAMPS)/src $(ECO2_STAMPS)/src $(SPEED_STAMPS)/src
+	for copy in $(STATUS_CLEAR_COPIES); do \
+	  name=$${copy%%:*}; source=$${copy#*:}; out=$(STATUS_CLEAR_DIR)/$$name; \
+	  rm -rf $$out && mkdir -p $$out; \
+	  $(VERILATOR_BENCH) --top-module status_clear_tb --Mdir $$out/obj -o status_clear \
+	    tests/status_clear_tb.sv $$source/rtl/rcmp_status.sv > $$out/build.log 2>&1 \
+	    || { tail -20 $$out/build.log; exit 1; }; \
+	  for seed in $(STATUS_CLEAR_SEEDS); do \
+	    $$out/obj/status_clear +seed=$$seed > $$out/seed$$seed.log 2>&1 \
+	      && grep -qx "BENCH PASS" $$out/seed$$seed.log && ! grep -q "BENCH FAIL" $$out/seed$$seed.log \
+	      || { echo "status clear $$name seed $$seed: failed"; tail -5 $$out/seed$$seed.log; exit 1; }; \
+	    echo "status clear $$name seed $$seed: BENCH PASS, $$(grep -m1 "^collisions of" $$out/seed$$seed.log)"; \
+	  done; \
+	done
+
+# The same test on release 1.3's copy with a planted fault that loses an
+# event in the cycle of a clear must stop with BENCH FAIL.
+status-clear-fault: $(ECO2_STAMPS)/src
+	rm -rf $(STATUS_CLEAR_DIR)/fault && mkdir -p $(STATUS_CLEAR_DIR)/fault/rtl
+	cp $(ECO2_SRC)/rtl/rcmp_status.sv $(STATUS_CLEAR_DIR)/fault/rtl/
+	patch -s -p1 -d $(STATUS_CLEAR_DIR)/fault < $(STATUS_CLEAR_FAULT)
+	$(VERILATOR_BENCH) --top-module status_clear_tb --Mdir $(STATUS_CLEAR_DIR)/fault/obj -o status_clear \
+	  tests/status_clear_tb.sv $(STATUS_CLEAR_DIR)/fault/rtl/rcmp_status.sv > $(STATUS_CLEAR_DIR)/fault/build.log 2>&1 \
+	  || { tail -20 $(STATUS_CLEAR_DIR)/fault/build.log; exit 1; }
+	! $(STATUS_CLEAR_DIR)/fault/obj/status_clear +seed=1 > $(STATUS_CLEAR_DIR)/fault/seed1.log 2>&1
+	grep -m1 "^BENCH FAIL" $(STATUS_CLEAR_DIR)/fault/seed1.log
+	! grep -q "^BENCH PASS" $(STATUS_CLEAR_DIR)/fault/seed1.log
+
+# ==============================================================================
 # Scan
 # ==============================================================================
 

@@ -604,6 +604,10 @@ testbench, 9 runs                      8 lanes, RTL, ``make sim-lanes8``
 four-state reset check                 no unknown control output after reset, RTL
 four-state bench runs                  the 12 and 9 runs in the four-state simulator, SRAM
                                        contents random at start, ``make bench-four-state``
+flag clear unit test                   the status unit of releases 1.2 and 1.3 and of the grade
+                                       against a model of interface section 4.6, with a clear
+                                       and an event of one flag in one cycle in every seed,
+                                       ``make status-clear``
 SRAM clock gates                       every macro model: clocked in each access cycle and in
                                        no idle cycle outside scan, counted per macro type
 line and branch coverage               every bench run, sign-off coverage check (at least 90%)

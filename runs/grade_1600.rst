@@ -145,6 +145,25 @@ one cycle, so none of the grade's twelve runs shows the fault. The bench
 is locked and the grade adds no bench patch, so the fault stays in
 rcmp_1600.toml and the item stands in signoff/pending with this cause.
 
+The flag clear unit test (``make status-clear``, tests/status_clear_tb.sv)
+drives the status unit alone against a model of interface section 4.6 and
+meets a clear and an event of one flag in the same cycle in its directed
+cases and about 2,000 times a flag in each random seed. It passes seeds 1
+to 5 on the copies of releases 1.2 and 1.3 and of the grade, which are the
+same file. On release 1.3's copy with event_lost_on_clear planted
+(``make status-clear-fault``) it stops at the first directed collision:
+
+::
+
+    BENCH FAIL: status.line_error_events in case "clear meets a line_error
+          event", cycle 50, expected 0xc, got 0xb
+
+It also stops on each of the six other planted faults of the flag clear
+that change the status unit (clear_acknowledges_all,
+clear_without_compare, count_wraps, first_transfer_applies,
+repeated_transfer_applies and ring_reset_clears_flag), in every seed. The
+item stays open in sign-off, whose fault entry names the locked bench.
+
 6. Own checks
 =============
 

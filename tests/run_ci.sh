@@ -54,6 +54,10 @@ signoff_step() {
 
 mkdir -p build/ci
 
+# Free space
+# The build takes about 14 GB, and a full disk fails every later step.
+echo "free space: $(df -h --output=avail . | tail -1 | tr -d ' ')"
+
 # Netlists of this build
 # Both equivalence steps read the same synthesized netlist, so that the
 # routed netlist is proved equal to the RTL through it.
@@ -105,6 +109,7 @@ step "ECO 2 frozen layout and routed timing" \
 
 # 1.6 GHz grade
 step "grade sources"         make --no-print-directory speed-src
+step "flag clear unit test"  make --no-print-directory status-clear status-clear-fault
 step "grade function"        signoff_step signoff/rcmp_1600.toml build/ci/speed_function.log \
                                --only lock,design,bench,coverage,mutants,faults -j 8 --out build/signoff/speed_function
 step "grade lockstep"        make --no-print-directory speed-lockstep speed-lockstep-fault

@@ -52,7 +52,9 @@ check of timing, clocks, power, drop, layout and logic in a whole run on
 the build of commit 7e955fb and in the fresh-clone run above, but one planted fault of the flag clear
 (event_lost_on_clear) is not caught by the locked bench at the grade's
 period of 624 ps, so the verdict can be SIGNOFF OPEN at best. That item
-stands in signoff/pending with its cause. Setup at SS is +2.1 ps.
+stands in signoff/pending with its cause. The flag clear unit test
+(`make status-clear`) meets a clear and an event in one cycle in every
+seed and stops on that fault, but sign-off's fault entry names the bench. Setup at SS is +2.1 ps.
 `make signoff` now runs rcmp-1600 after the three releases.
 
 An earlier repeat of release 1.1's sign-off on another machine had ended
@@ -94,7 +96,8 @@ typical-only SRAM models and are estimates.
 | Premise of the first clear transfer | proved on the ring unit | - | - | proved unbounded (abc pdr), make eco2-proof; its assumption asserted in make eco2-ring-checks | - (release 1.3's RTL) |
 | Testbench, 12 runs at 16 lanes | pass | pass, sign-off bench (and 9 at 8 lanes) | pass with ten checks of the flag clear, sign-off bench | pass with six checks of REVISION, sign-off bench | pass at +period_ns=0.624, sign-off bench and gatesim |
 | The same runs in the four-state simulator | pass | 12 of 12 and 9 of 9 (random SRAM start) | 12 of 12 (random start), 9 of 12 with SRAM words unknown (runs/four_state_bench.rst) | 12 of 12 (random start); with SRAM words unknown the ring run stops as for release 1.2, the other runs not tried | 12 of 12 (random start), 9 of 12 with SRAM words unknown as for release 1.2, make speed-bench-four-state; make speed-xcheck passes |
-| Planted faults of the flag clear | each fails the bench | - | 12 of 12, sign-off faults | 12 of 12, sign-off faults | 11 of 12: event_lost_on_clear is not caught at 624 ps, pending (runs/grade_1600.rst section 5) |
+| Planted faults of the flag clear | each fails the bench | - | 12 of 12, sign-off faults | 12 of 12, sign-off faults | 11 of 12: event_lost_on_clear is not caught by the bench at 624 ps, pending (runs/grade_1600.rst section 5); the flag clear unit test catches it |
+| Flag clear unit test, interface 4.6 | 5 seeds pass; a planted fault stops it | - | 5 of 5 seeds, make status-clear | 5 of 5 seeds, make status-clear | 5 of 5 seeds, make status-clear; event_lost_on_clear and the six other faults of the status unit each stop it, make status-clear-fault |
 | Line and branch coverage | at least 90% | 100% and 100%, sign-off coverage | 100% and 100%, sign-off coverage | 100% and 100%, sign-off coverage | 100% and 100%, sign-off coverage |
 | Mutants | 85% of 30, 70% of 20 | 30 of 30, 20 of 20 | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 (the same survivor, which the bound checks and the proof catch) | 30 of 30, 19 of 20 (the same survivor) |
 | Sustained ingest rate | 1.0 line/cycle | 1.0004 (1.0008 after the store fills), sign-off bench | the same | the same | 1.0004, sign-off bench |
@@ -239,18 +242,18 @@ hand-off file list with sizes.
 ## Layout of the repository
 
 | Folder | Contents |
-|---|---|---|
+|---|---|
 | `doc/` | specification (`spec.rst`), interface (`interface.rst`), design review, integration notes, generated pin order, per-bank latency and spare cell pages |
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | testbench, SRAM and clock-gate models for simulation |
 | `model/` | Python reference model and its tests |
-| `tests/` | generated test cases, the scan flush testbench, the CI step list |
+| `tests/` | generated test cases, the scan flush, reset and flag clear testbenches, the CI step list |
 | `sdc/` | constraints for the func and shift modes |
 | `flow/` | floorplan, pins, power grid, scan, clock tree, regions and hand-off scripts |
 | `tools/` | the tool layer: synthesis script, routed-design repair, equivalence job and tool commands (see `tools/README.rst`) |
 | `speed/` | the 1.6 GHz grade: constraint patch, design file, flow settings, clock hook, make rules, lockstep fault, hand-off text |
 | `eco/` | ECO 1: patches of the RTL, model, bench and constraints, planted faults, the layout script and its make rules, spare cells; `eco/eco2/`: ECO 2's patches, planted faults, ring-unit proof, metal-only layout script and make rules |
-| `signoff/` | sign-off configurations of rcmp, rcmp-eco1 and rcmp-eco2 and their locked limits (open items in `signoff/pending`) |
+| `signoff/` | sign-off configurations of rcmp, rcmp-eco1, rcmp-eco2 and rcmp-1600 and their locked limits (open items in `signoff/pending`) |
 | `scripts/` | own checks and reports: SLVT share, region utilization, floorplan targets, scan flush, bench runs, clock report, bank latency, pin order, bump sources |
 | `runs/` | run table, records, sign-off figures and the layout picture |
 
@@ -265,7 +268,7 @@ OpenROAD, Verilator, KLayout, Python 3 with pytest, the z3 solver
 
 ## Use
 
-    bash tests/run_ci.sh      # the test command: model, bench, coverage, mutants, 8 lanes, flow to GDS, own checks, routed timing, then both ECOs
+    bash tests/run_ci.sh      # the test command: model, bench, coverage, mutants, 8 lanes, flow to GDS, own checks, routed timing, both ECOs, then the grade
     make                      # synthesis to GDS, pictures, per-bank latency and the hand-off views in build/rcmp
     make handoff-check        # the hand-off views read back again
     make handoff-tables       # doc/pin_order.rst and doc/bank_latency.rst written again from the routed build
@@ -276,7 +279,11 @@ OpenROAD, Verilator, KLayout, Python 3 with pytest, the z3 solver
     make eco2-ring-checks     # the bench runs with the checks bound into the ring unit and the mirrors
     make eco2-handoff         # the hand-off views of the ECO 2 layout
     make eco2-spare-cells     # doc/spare_cells.rst written again from the ECO 2 layout
-    make signoff              # every result, the own checks of the three layouts, then the whole sign-off of rcmp, rcmp-eco1 and rcmp-eco2
+    make speed-final          # the 1.6 GHz grade: release 1.3's sources with the grade's constraints, laid out again in build/speed
+    make speed-handoff        # the hand-off views of the grade's layout
+    make status-clear         # the flag clear unit test on the copies of releases 1.2 and 1.3 and of the grade
+    make signoff              # every result, the own checks of the four layouts, then the whole sign-off of rcmp, rcmp-eco1, rcmp-eco2 and rcmp-1600
     make bench-four-state     # the bench's runs in the four-state simulator (bench-four-state-lanes8 at 8 lanes)
 
-`build/` holds every result and is not committed. CI takes about 35 minutes.
+`build/` holds every result and is not committed. CI takes about an hour
+and about 14 GB of disk.
