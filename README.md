@@ -160,11 +160,12 @@ section 7):
   by the bench at 624 ps (pending), setup at SS is +2.1 ps, and the
   lockstep simulation is two-state (runs/grade_1600.rst section 7).
 
-CI on a clean clone of eac1659 passed all 40 steps in 56 minutes, beside
-the grade's release run; on b080010, beside a fresh-clone `make signoff`,
-it took 52 minutes, of which the nine steps of the 1.6 GHz grade took 14
-(its function checks 5, its layout 5). The later commits change records
-and the README only. Every check that CI ran before stays in it.
+CI on a clean clone of 0ad6001 passed all 41 steps in 58 minutes, of
+which the nine steps of the 1.6 GHz grade and the flag clear unit test took
+18 (the grade's function checks 6, its layout 6). An earlier CI run had
+failed on a full disk in the grade's layout steps, so CI now prints the
+free space first; the build takes about 14 GB. Every check that CI ran
+before stays in it.
 
 ## 1.6 GHz grade (rcmp-1600)
 
