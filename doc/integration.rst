@@ -134,9 +134,15 @@ A ring reset alone does not stop ingest or egress. The pages formed after
 it take the reset configuration (region base zero) once it has crossed to
 the main domain. After both resets, or after rst_n alone, the block takes
 no ingest line until the configuration mirror has delivered its first
-transfer, which takes up to about 40 ns after the later of the two resets
-has ended. The minimum lengths cover a full round trip of either mirror,
-and the interface specifies the block only for resets at least that long.
+transfer. ``ingest_ready`` rises within one transfer, at most six ring_clk
+and six clk cycles, after the later reset pin rises. The minimum lengths
+cover a full round trip of either mirror, and the interface specifies the
+block only for resets at least that long.
+
+The resets count as asserted together only when ring_rst_n falls at least
+four ring_clk cycles (20 ns) before rst_n rises. A ring reset that falls
+later acts as a ring reset alone after rst_n, so ingest may open with the
+configuration committed before it.
 
 ring_clk must run while either reset is asserted, in every release, also
 while rst_n and ring_rst_n are asserted together. The ring-unit proof of

@@ -85,11 +85,14 @@ sections 4.4 and 4.6.
 
 Both resets are asserted asynchronously at the pin and act in their own
 domain after a two-flop synchroniser, so they take effect within three
-cycles of their own clock. Each reset acts in its own domain without the
-other clock. ring_clk must still run while either reset is asserted,
-because with ring_clk stopped during rst_n the main domain can take a
-configuration transfer from the ring side's power-up state
-(runs/ring_premise.rst, section 5, and the integration notes, section 4).
+cycles of their own clock. Each reset acts only in its own domain.
+ring_clk must still run while either reset is asserted, because with
+ring_clk stopped during rst_n the main domain can take a configuration
+transfer from the ring side's power-up state (runs/ring_premise.rst,
+section 5, and the integration notes, section 4). Either clock may stop
+while both resets are high. While clk stands still the status copy is not
+renewed, and fewer than eight STATUS writes may name one flag (section
+4.6).
 
 The minimum reset lengths are given in the following table. They cover a
 full round trip of either mirror with margin, so that a sender never takes
@@ -98,15 +101,17 @@ a stale acknowledge for a new one.
 ==========  =============  ======================  ===============================
 Reset       Domain         Minimum length          Clock that must run during it
 ==========  =============  ======================  ===============================
-rst_n       clk            64 clk cycles (43 ns)   clk, and ring_clk if ring_rst_n is high
+rst_n       clk            64 clk cycles (43 ns)   clk and ring_clk
 ring_rst_n  ring_clk       16 ring_clk cycles      ring_clk, and clk if rst_n is high
 ==========  =============  ======================  ===============================
 
 While the main domain is in reset (from the cycle the synchronised rst_n is
 low until the cycle after it is released):
 
-* ``ingest_ready``, ``egress_valid`` and ``desc_valid`` are low, also with
-  ``egress_ready`` held low, and no line or descriptor is accepted or sent.
+* ``ingest_ready`` is low from the cycle in which the synchronised rst_n is
+  low, ``egress_valid`` and ``desc_valid`` from the cycle after, also with
+  ``egress_ready`` held low. A line or descriptor offered in that first
+  cycle can still pass.
 * Every page slot, the line buffers, the egress FIFO and the output register
   are emptied. Pages in flight are lost and get no descriptor.
 * The egress line count that forms descriptor offsets, the page sequence
@@ -139,12 +144,13 @@ A reset of one domain alone never corrupts the other domain's state. Traffic
 on ingest and egress continues through a ring reset, with the configuration
 returned to its reset values.
 
-The first cycle after either reset ends is an ordinary cycle. An ingest line
-offered in that cycle waits for ``ingest_ready`` as usual, and a ring flit
-received in the first ring_clk cycle after ring_rst_n is released is
-handled by the rule above. Transfers on the ports in the cycles before a
-synchronised reset acts are ordinary too, but a page that they belong to is
-lost if the reset acts before its descriptor is sent.
+A reset ends two to three cycles of its own clock after its pin rises.
+Until then the main domain accepts no ingest line after rst_n, and the
+ring domain drops every flit after ring_rst_n. The first cycle after either
+reset ends is an ordinary cycle, and an ingest line offered in that cycle
+waits for ``ingest_ready`` as usual. Transfers on the ports in the cycles
+before a synchronised reset acts are ordinary too, but a page that they
+belong to is lost if the reset acts before its descriptor is sent.
 
 3.3 Resets during mirror transfers
 ----------------------------------
@@ -162,7 +168,8 @@ Reset and transfer                  Outcome
 ==================================  ==============================================================
 rst_n, configuration transfer       The main copy is cleared and marked not received. It takes
                                     the next transfer, which may be the one that the reset cut,
-                                    and ``ingest_ready`` rises only after that.
+                                    and ``ingest_ready`` rises only after that, within one
+                                    transfer (section 4.4) after rst_n rises.
 rst_n, status transfer              The ring side takes the cut transfer whole or keeps the one
                                     before it. The first transfer started after the reset brings
                                     the cleared values.
@@ -171,9 +178,14 @@ ring_rst_n, configuration transfer  The main copy takes the cut transfer whole o
                                     reset values (base and log selector zero).
 ring_rst_n, status transfer         The ring-side copy is cleared, and ``status_valid`` stays low
                                     until the ring side takes the next transfer.
-both resets                         As for each reset alone. ``ingest_ready`` stays low until
-                                    both resets have ended and a configuration transfer has been
-                                    taken.
+both resets                         As for each reset alone. The resets count as asserted
+                                    together only when ring_rst_n falls at least four ring_clk
+                                    cycles (20 ns) before rst_n rises. ``ingest_ready`` then
+                                    stays low until both resets have ended and a configuration
+                                    transfer has been taken, and rises within one transfer after
+                                    the later reset pin rises. A ring reset that falls later
+                                    acts as a ring reset alone after rst_n, so ingest may open
+                                    with the configuration committed before it.
 ==================================  ==============================================================
 
 4. Register ring
@@ -292,8 +304,8 @@ domain, and the status mirror copies the main domain's status into the ring
 node. Each is a four-phase request and acknowledge handshake whose data is
 held stable while request or acknowledge is high. Each sender starts a new
 transfer as soon as the previous one has completed and its synchronised
-acknowledge is low, also after its own reset. A copy is therefore renewed
-about every 40 ns, and a value that crosses is always taken whole.
+acknowledge is low, also after its own reset. A value that crosses is
+therefore always taken whole.
 
 A receiver takes a transfer in the cycle in which it sees the synchronised
 request and raises its acknowledge, and this is what the document means by
@@ -303,8 +315,10 @@ same value twice is not seen as an event.
 
 A commit and the start of a configuration transfer can fall on one ring_clk
 edge, and the order is free. That transfer carries the committed values
-from before the edge and the next transfer the new ones, so a commit
-reaches the main domain within two transfers (about 80 ns).
+from before the edge and the next transfer the new ones. A transfer takes
+at most six ring_clk and six clk cycles (34 ns), so a commit reaches the
+main domain, and the status copy follows the main domain, within twelve
+ring_clk and twelve clk cycles (68 ns).
 
 4.5 Status reads and snapshots
 ------------------------------
@@ -317,9 +331,11 @@ snapshot as it stands. Software reads a 32-bit counter as the low word and
 then the high word, and an extent-log record as LOG_OFF_LO first, so each
 value comes from one transfer.
 
-The status copy lags the main domain by up to two mirror transfers (about
-80 ns). The extent-log record in the copy carries the index that was
-actually read (LOG_INFO bits 5:0). After a change of LOG_SEL, software
+The status copy lags the main domain by up to two mirror transfers
+(section 4.4). After a ring reset the first transfer taken may carry a
+value from before the reset, so the lag can reach the reset's length plus
+two transfers. The extent-log record in the copy carries the index that
+was actually read (LOG_INFO bits 5:0). After a change of LOG_SEL, software
 repeats the read of the record until that index matches the selected one.
 
 Every read answer carries ``status_valid`` in its header. It is low from a
@@ -383,9 +399,11 @@ applies nothing to that flag, so a repeated value is not an event (section
 count again. Two writes in a row each step the write number. If both cross
 in one transfer, that transfer carries the count of the second, which
 acknowledges the events of the first too. A transfer of the clear mirror
-takes at least six ring_clk cycles (30 ns) and a write takes two, so at
-most three writes fall between two transfers and the 3-bit number never
-wraps.
+takes at least six ring_clk cycles (30 ns) and a write takes two. While
+clk runs, at most three writes therefore fall between two transfers and
+the 3-bit number never wraps. While clk stands still, eight writes that
+name one flag can bring its number back to the one that the main domain
+holds, and the clear of the last of them is then ignored (section 3.2).
 
 The first transfer that the main domain takes after rst_n only sets its
 write numbers. A clear that it carries is ignored, which is safe because
@@ -447,9 +465,11 @@ has set it again. The testbench measured 95 ns at most.
 
 A descriptor is sent for every page that is not discarded, in page order,
 once the page's last egress line has been accepted. ``desc_valid`` rises
-between 2 and 8 clk cycles after that acceptance and stays high for exactly
-one cycle, and descriptors of consecutive pages may follow in consecutive
-cycles. The fields are given in the following table.
+between 2 and 8 clk cycles after that acceptance, counted in rising clk
+edges from the edge that accepts the last line to the first edge at which
+``desc_valid`` is high. It stays high for exactly one cycle, and
+descriptors of consecutive pages may follow in consecutive cycles. The
+fields are given in the following table.
 
 =====  ===============================================================
 Bits   Field
@@ -466,16 +486,16 @@ Bits   Field
 ----------
 
 The offset of page k is the committed region base plus the number of egress
-lines of every earlier page since rst_n, modulo 2^28. The base is sampled
-from the main-domain configuration copy when the page's record is formed,
-after its header is complete. A commit never restarts the line count, and a
-ring reset alone returns the base to zero for the pages formed after it.
-A record takes the base that the main-domain copy holds in the cycle
-before the record forms. That base comes from one transfer, so no page
-takes half of a base. A commit and a page's record meet in no fixed order.
-Pages whose records are formed while a new base crosses the mirror may take
-either the old or the new base, and once a page has taken the new base
-every later page takes it too.
+lines of every earlier page since rst_n, modulo 2^28. A record takes the
+base that the main-domain configuration copy holds in the cycle before the
+record forms. The record forms after the line that ends the page is
+accepted and before the page's first egress line is offered. The base
+comes from one transfer, so no page takes half of a base. A commit never
+restarts the line count, and a ring reset alone returns the base to zero
+for the pages formed after it. A commit and a page's record meet in no
+fixed order. Pages whose records are formed while a new base crosses the
+mirror may take either the old or the new base, and once a page has taken
+the new base every later page takes it too.
 
 5.3 Extent log
 --------------
@@ -545,13 +565,13 @@ arrives.
 6.3 Truncated page with a full store
 ------------------------------------
 
-When a page ends early and the store has no free slot for the next page,
-the truncated page is discarded: the new page takes its slot and its
-sequence number, no egress line or descriptor is sent for the truncated
-page, the DISCARDS count rises by one and the sticky discard bit is set. A
-discarded page counts only there. It does not count in PAGES_IN and does
-not set the line_error bit, although it ended early. A page that ends with
-its line 63 is never discarded.
+When a page ends early and the store has no free slot for the next page
+(section 7 gives the slots of each half), the truncated page is discarded:
+the new page takes its slot and its sequence number, no egress line or
+descriptor is sent for the truncated page, the DISCARDS count rises by one
+and the sticky discard bit is set. A discarded page counts only there. It
+does not count in PAGES_IN and does not set the line_error bit, although it
+ended early. A page that ends with its line 63 is never discarded.
 
 7. Throughput and ordering
 ==========================
@@ -563,15 +583,16 @@ cycles at 8), indefinitely and also after the store has been filled by a
 disturbance. A page with no zero plane takes 65 egress lines, so a stream
 of them runs at 64/65 of a line per cycle.
 
-Ingest and the encoder share both halves of the plane store. Ingest has
-priority, so a read that would reach a half in the same cycle as a write is
-held back and issued later. Reads therefore never hold up ingest, and
-neither side changes the data of the other. A slot passes to the next page
-only when that page's first write cannot reach the banks before the last
-read of the page that held the slot. The encoder starts a page in a
-line-buffer pair only when the page still in that pair can finish its reads
-whatever ``egress_ready`` does, so no plane is overwritten before it has
-left.
+The plane store has two halves, and at ``LANES`` = 16 each half has
+sixteen 256 x 32 banks and holds four pages. Ingest and the encoder share
+both halves. Ingest has priority, so a read that would reach a half in the
+same cycle as a write is held back and issued later. Reads therefore never
+hold up ingest, and neither side changes the data of the other. A slot
+passes to the next page only when that page's first write cannot reach the
+banks before the last read of the page that held the slot. The encoder
+starts a page in a line-buffer pair only when the page still in that pair
+can finish its reads whatever ``egress_ready`` does, so no plane is
+overwritten before it has left.
 
 A page's slot in the plane store is returned to ingest three cycles before
 the last read of the page is issued, as section 4.3 of the rcmp
@@ -591,7 +612,13 @@ high, the reads start four cycles after its line 63 is accepted and follow
 in consecutive cycles, 64 in all, except that no read is issued three cycles
 after a line of the same half is accepted. A page that has waited for that
 slot is therefore accepted exactly 65 + h cycles after that line 63, where h
-is the number of lines of the same half accepted during the reads.
+is the number of lines of the same half accepted after that line 63 and
+before the waiting page's first line.
+
+At ``LANES`` = 8 each half has eight 256 x 32 banks and holds two pages,
+and a page takes 128 reads. Its slot is released under the same
+conditions, two cycles before its last read is issued. The exact
+acceptance figure above holds at 16 lanes only.
 
 The egress output register takes a line from one of two head entries on
 each edge on which a line is accepted, while the other entry, or the one
@@ -645,11 +672,17 @@ M13  rst_n and a transfer of either       main copy cleared, ingest closed until
 M14  ring_rst_n and a transfer of either  ring-side copy cleared, status_valid low until   3.3      reset_min, reset_ring
      mirror                               the next transfer; main copy keeps a whole
                                           value, then takes the reset values
-M15  both resets and the mirrors          as each alone; ingest closed until both have     3.3      reset_min, reset_main
-                                          ended and a configuration transfer is taken
-M16  rst_n and port transfers             no transfer while in reset; egress offer         3.2      reset_main, scheduler
-                                          withdrawn also with egress_ready low; first
-                                          cycle after the reset ordinary
+M15  both resets and the mirrors          as each alone; asserted together only when       3.3      reset_min, reset_main
+                                          ring_rst_n falls at least four ring_clk cycles
+                                          (20 ns) before rst_n rises, and ingest then
+                                          closed until both have ended and a
+                                          configuration transfer is taken; a later ring
+                                          reset acts alone after rst_n, and ingest may
+                                          open with the configuration committed before it
+M16  rst_n and port transfers             ingest closed from the first reset cycle;        3.2      reset_main, scheduler
+                                          egress offer and descriptor withdrawn from the
+                                          second, also with egress_ready low; first cycle
+                                          after the reset ordinary
 M17  ring_rst_n and a packet in flight    flits dropped, then ignored until a start;       3.2      reset_ring
                                           first cycle after the reset ordinary
 M18  STATUS clear and a new event of the  both act; the flag stays set and the count         4.6      discard
