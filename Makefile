@@ -190,10 +190,10 @@ SPEED_CONFIG      = signoff/rcmp_1600.toml
 SPEED_SIGNOFF_ARGS ?= -j 8 --record
 SIGNOFF_LOG_DIR   = $(PROJECT_DIR)/build/signoff/logs
 
-signoff: all checks routed-checks scan-flush clock-report bank-latency equivalence \
-         eco-routed-checks eco-scan-flush eco-clock-report eco-bank-latency eco-equivalence \
-         eco2-routed-checks eco2-scan-flush eco2-clock-report eco2-bank-latency eco2-equivalence \
-         speed-checks speed-routed-checks speed-scan-flush speed-clock-report speed-bank-latency speed-equivalence \
+signoff: all checks routed-checks scan-flush clock-report scan-enable scan-enable-fault bank-latency equivalence \
+         eco-routed-checks eco-scan-flush eco-clock-report eco-scan-enable eco-bank-latency eco-equivalence \
+         eco2-routed-checks eco2-scan-flush eco2-clock-report eco2-scan-enable eco2-bank-latency eco2-equivalence \
+         speed-checks speed-routed-checks speed-scan-flush speed-clock-report speed-scan-enable speed-bank-latency speed-equivalence \
          speed-xcheck speed-egress-ready speed-lockstep speed-lockstep-fault
 	@mkdir -p $(SIGNOFF_LOG_DIR)
 	@failed=""; \

@@ -142,7 +142,7 @@ ECO_DEF      = $(ECO_DIR)/route/final.def
 ECO_NETLIST  = $(ECO_RESULTS)/6_final.v
 ECO_SCAN_DIR = $(ECO_DIR)/scan
 
-.PHONY: eco-final eco-routed-checks eco-scan-flush eco-clock-report eco-bank-latency eco-equivalence \
+.PHONY: eco-final eco-routed-checks eco-scan-flush eco-clock-report eco-scan-enable eco-bank-latency eco-equivalence \
         eco-pin-order eco-handoff eco-spare-cells eco-bench-four-state eco-picture
 
 eco-routed-checks: $(ECO_DEF)
@@ -159,6 +159,10 @@ eco-scan-flush: $(ECO_DIR)/final/rcmp.gds
 eco-clock-report: $(ECO_DIR)/final/rcmp.gds
 	$(ECO_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=6_clock_report \
 	  TIMING_STAGE=6_final
+
+eco-scan-enable: $(ECO_DIR)/final/rcmp.gds $(ECO_STAMPS)/src
+	$(ECO_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/scan_enable_report.tcl RUN_LOG_NAME_STEM=6_scan_enable \
+	  TIMING_STAGE=6_final SHIFT_SDC=$(ECO_SRC)/sdc/rcmp_shift.sdc LAYOUT_COMMIT='$(LAYOUT_COMMIT)'
 
 eco-bank-latency: $(ECO_DIR)/final/rcmp.gds
 	$(ECO_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/bank_latency.tcl RUN_LOG_NAME_STEM=6_bank_latency \

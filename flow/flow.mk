@@ -17,7 +17,7 @@ RTL_FILES   ?= $(addprefix $(PROJECT_DIR)/,$(shell python3 -c 'import json, sys;
 RCMP_SDC    ?= $(PROJECT_DIR)/sdc/rcmp_func.sdc
 NUM_CORES   ?= 8
 
-.PHONY: synth floorplan place cts route final picture route-picture def timing clock-report \
+.PHONY: synth floorplan place cts route final picture route-picture def timing clock-report scan-enable scan-enable-fault \
         bank-latency pin-order handoff-tables handoff handoff-check FORCE
 FORCE:
 
@@ -189,6 +189,25 @@ $(ROUTE_DIR)/layout.png: $(ROUTE_DIR)/final.def
 clock-report: $(FINAL_DIR)/rcmp.gds
 	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=6_clock_report \
 	  TIMING_STAGE=6_final
+
+# scan_en's paths in shift mode, with the tree's insertion and slack
+scan-enable: $(FINAL_DIR)/rcmp.gds
+	$(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/scan_enable_report.tcl RUN_LOG_NAME_STEM=6_scan_enable \
+	  TIMING_STAGE=6_final SHIFT_SDC=$(PROJECT_DIR)/sdc/rcmp_shift.sdc LAYOUT_COMMIT='$(LAYOUT_COMMIT)'
+
+# The same report on constraints that hold scan_en high in shift must fail.
+SCAN_ENABLE_FAULT = $(BUILD_DIR)/objects/scan_enable_fault
+
+scan-enable-fault: $(FINAL_DIR)/rcmp.gds
+	rm -rf $(SCAN_ENABLE_FAULT) && mkdir -p $(SCAN_ENABLE_FAULT)
+	{ cat $(PROJECT_DIR)/sdc/rcmp_shift.sdc; echo 'set_case_analysis 1 [get_ports scan_en]'; } \
+	  > $(SCAN_ENABLE_FAULT)/rcmp_shift.sdc
+	if $(ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/scan_enable_report.tcl RUN_LOG_NAME_STEM=6_scan_enable_fault \
+	  TIMING_STAGE=6_final SHIFT_SDC=$(SCAN_ENABLE_FAULT)/rcmp_shift.sdc \
+	  SCAN_ENABLE_FILE=$(SCAN_ENABLE_FAULT)/scan_enable.rst > $(SCAN_ENABLE_FAULT)/run.log 2>&1; then \
+	  echo "scan-enable-fault: the report passed with scan_en held constant"; exit 1; \
+	fi
+	grep 'scan enable report: FAIL' $(SCAN_ENABLE_FAULT)/run.log
 
 # ==============================================================================
 # Hand-off tables

@@ -28,14 +28,6 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # ============================================================================
-# Mode
-# ============================================================================
-
-# Shift mode holds the scan enable high, so every scan flop takes its scan
-# input and every clock gate passes the clock.
-set_case_analysis 1 [get_ports scan_en]
-
-# ============================================================================
 # Port environment and derates
 # ============================================================================
 
@@ -89,6 +81,12 @@ set_input_delay  {*}$ring_clk_outside -max $ring_clk_budget $ring_clk_scan_input
 set_input_delay  {*}$ring_clk_outside -min 0                $ring_clk_scan_inputs
 set_output_delay {*}$ring_clk_outside -max $ring_clk_budget $ring_clk_scan_outputs
 set_output_delay {*}$ring_clk_outside -min 0                $ring_clk_scan_outputs
+
+# scan_en reaches the scan flops and clock gates of both clocks. It keeps
+# the budget of the clk ports, and its paths to the ring_clk flops are timed
+# across the two clocks, which shift mode runs from one edge.
+set_input_delay  {*}$clk_outside -max $clk_budget [get_ports scan_en]
+set_input_delay  {*}$clk_outside -min 0           [get_ports scan_en]
 
 # ============================================================================
 # ring_clk: register ring, north edge

@@ -173,7 +173,7 @@ SPEED_DEF     = $(SPEED_DIR)/route/final.def
 SPEED_NETLIST = $(SPEED_RESULTS)/6_final.v
 SPEED_GDS     = $(SPEED_DIR)/final/rcmp.gds
 
-.PHONY: speed-checks speed-routed-checks speed-scan-flush speed-clock-report speed-bank-latency \
+.PHONY: speed-checks speed-routed-checks speed-scan-flush speed-clock-report speed-scan-enable speed-bank-latency \
         speed-equivalence speed-xcheck speed-egress-ready speed-early
 
 # Floorplan targets and cell shares on the placed design
@@ -196,6 +196,10 @@ speed-scan-flush: $(SPEED_GDS)
 speed-clock-report: $(SPEED_GDS)
 	$(SPEED_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=6_clock_report \
 	  TIMING_STAGE=6_final
+
+speed-scan-enable: $(SPEED_GDS) $(SPEED_STAMPS)/src
+	$(SPEED_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/scan_enable_report.tcl RUN_LOG_NAME_STEM=6_scan_enable \
+	  TIMING_STAGE=6_final SHIFT_SDC=$(SPEED_SRC)/sdc/rcmp_shift.sdc LAYOUT_COMMIT='$(LAYOUT_COMMIT)'
 
 speed-bank-latency: $(SPEED_GDS)
 	$(SPEED_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/bank_latency.tcl RUN_LOG_NAME_STEM=6_bank_latency \

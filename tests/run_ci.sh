@@ -80,6 +80,7 @@ step "floorplan targets"     make --no-print-directory checks
 step "routed cell shares"    make --no-print-directory routed-checks
 step "scan flush"            make --no-print-directory scan-flush
 step "port register window"  make --no-print-directory clock-report
+step "scan_en in shift"      make --no-print-directory scan-enable scan-enable-fault
 step "bank latency"          make --no-print-directory bank-latency
 step "hand-off views"        make --no-print-directory handoff
 step "routed timing"         signoff_step signoff/rcmp.toml build/ci/timing.log --only slack,electrical -j 8 --out build/signoff/timing
@@ -91,6 +92,7 @@ step "ECO function"          signoff_step signoff/rcmp_eco1.toml build/ci/eco_fu
 step "ECO layout"            make --no-print-directory eco-final
 step "ECO equivalence"       make --no-print-directory eco-equivalence
 step "ECO own checks"        make --no-print-directory eco-routed-checks eco-scan-flush eco-clock-report eco-bank-latency
+step "ECO scan_en in shift"  make --no-print-directory eco-scan-enable
 step "ECO routed timing"     signoff_step signoff/rcmp_eco1.toml build/ci/eco_timing.log \
                                --only slack,electrical -j 8 --out build/signoff/eco_timing
 
@@ -103,6 +105,7 @@ step "ECO 2 bound ring checks" make --no-print-directory eco2-ring-checks
 step "ECO 2 layout"          make --no-print-directory eco2-final
 step "ECO 2 equivalence"     make --no-print-directory eco2-equivalence
 step "ECO 2 own checks"      make --no-print-directory eco2-routed-checks eco2-scan-flush eco2-clock-report eco2-bank-latency
+step "ECO 2 scan_en in shift" make --no-print-directory eco2-scan-enable
 step "ECO 2 frozen layout and routed timing" \
                              signoff_step signoff/rcmp_eco2.toml build/ci/eco2_timing.log \
                                --only frozen,slack,electrical -j 8 --out build/signoff/eco2_timing
@@ -120,6 +123,7 @@ step "grade equivalence"     make --no-print-directory speed-equivalence
 step "grade own checks"      make --no-print-directory speed-checks speed-routed-checks speed-scan-flush \
                                speed-bank-latency speed-egress-ready
 step "grade port register window" make --no-print-directory speed-clock-report
+step "grade scan_en in shift" make --no-print-directory speed-scan-enable
 
 echo
 for name in "${failures[@]}"; do

@@ -105,7 +105,7 @@ $(ECO2_DIR)/final/rcmp.gds: $(ECO2_DIR)/route/final.def
 ECO2_DEF      = $(ECO2_DIR)/route/final.def
 ECO2_NETLIST  = $(ECO2_RESULTS)/6_final.v
 
-.PHONY: eco2-final eco2-routed-checks eco2-scan-flush eco2-clock-report eco2-bank-latency eco2-equivalence
+.PHONY: eco2-final eco2-routed-checks eco2-scan-flush eco2-clock-report eco2-scan-enable eco2-bank-latency eco2-equivalence
 
 eco2-routed-checks: $(ECO2_DEF)
 	$(PYTHON) scripts/floorplan_check.py $(ECO2_DEF) --config flow/config.mk
@@ -123,6 +123,10 @@ eco2-scan-flush: $(ECO2_DIR)/final/rcmp.gds
 eco2-clock-report: $(ECO2_DIR)/final/rcmp.gds
 	$(ECO2_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/clock_report.tcl RUN_LOG_NAME_STEM=6_clock_report \
 	  TIMING_STAGE=6_final
+
+eco2-scan-enable: $(ECO2_DIR)/final/rcmp.gds $(ECO2_STAMPS)/src
+	$(ECO2_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/scan_enable_report.tcl RUN_LOG_NAME_STEM=6_scan_enable \
+	  TIMING_STAGE=6_final SHIFT_SDC=$(ECO2_SRC)/sdc/rcmp_shift.sdc LAYOUT_COMMIT='$(LAYOUT_COMMIT)'
 
 eco2-bank-latency: $(ECO2_DIR)/final/rcmp.gds
 	$(ECO2_ORFS) run RUN_SCRIPT=$(PROJECT_DIR)/scripts/bank_latency.tcl RUN_LOG_NAME_STEM=6_bank_latency \
