@@ -106,8 +106,9 @@ ring_clk    N      5 ns (200 MHz)       10 ns         register ring, scan chain 
 Setup uncertainty is 20 ps and hold uncertainty 8 ps on both clocks in both
 modes. The two domains exchange data only through the two mirrors of the
 interface document (section 4.4), whose crossings are bounded inside the
-block. The top needs no timing relation between clk and ring_clk. In shift
-mode both clocks run at 10 ns with scan_en high.
+block. In func the top needs no timing relation between clk and ring_clk.
+In shift mode both clocks run at 10 ns and must come from one edge, since
+scan_en is timed against clk at the flops of both (section 5).
 
 4. Resets
 =========
@@ -185,6 +186,13 @@ net inside the block (specification, section 8.1), so the block has no
 margin to give the top on that pin. ``ingest_ready`` is its register ANDed
 with the synchronised reset (interface, section 2), and every other output
 comes straight from a flop.
+
+In shift mode scan_en is timed like the other ports, with 3 ns against
+clk. It reaches the scan enable of every scan flop and the test enable of
+every clock gate of both clocks through its own buffer tree, so a
+change of scan_en between shift and capture is timed at each of them. Its paths to the ring_clk flops are timed from clk, so the top must
+deliver both clocks from one edge in shift. The tree's insertion delay and
+slack are given in section 9.
 
 6. Pin order
 ============

@@ -62,8 +62,9 @@ margin. The ring reset covers the same round trip of the configuration
 mirror in ring_clk cycles.
 
 Two modes are signed off. In func, scan_en is low and both clocks run at
-their functional periods. In shift, scan_en is high and both clocks run at
-10 ns. Every flop is a scan flop, including the synchronisers. Chains 0 to
+their functional periods. In shift, both clocks run at 10 ns from one edge,
+and scan_en is timed as an input like every other port, so its changes
+into and out of shift are timed at every scan flop and clock gate. Every flop is a scan flop, including the synchronisers. Chains 0 to
 14 hold clk flops and chain 15 the ring_clk flops, so no chain crosses a
 clock. No chain ends on the first stage of a synchroniser. scan_en drives
 the test enable of every clock gate.
@@ -507,6 +508,10 @@ descriptor  func          270    397 ps
 ring        func   2500   2500   2500 ps of 5000
 every port  shift  30%    30%    7 ns of 10
 ==========  =====  =====  =====  ============================================
+
+In shift, scan_en has the 3 ns input budget against clk, also at the
+ring_clk flops and clock gates, since both clocks come from one edge in
+that mode.
 
 egress_ready is the hardest port path. After the outside BUFx4 (34 ps), the
 clock gate's enable setup (37 to 60 ps), uncertainty (20 ps) and derate
