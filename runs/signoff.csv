@@ -8,14 +8,14 @@ rcmp,cell_area_um2,11628.5
 rcmp,core_area_um2,47287.3
 rcmp,die_area_um2,49315
 rcmp,excepted_endpoints,848
-rcmp,exceptions,34
+rcmp,exceptions,33
 rcmp,hold_slack_ns,0.006523
 rcmp,max_delays_ns,10.667
 rcmp,period_ns,0.667
 rcmp,power_mw,207.755
 rcmp,setup_slack_ns,0.009394
 rcmp,synth_cells,49556
-rcmp,timed_endpoints,83886
+rcmp,timed_endpoints,103410
 rcmp,wire_length_um,955874
 rcmp-1600,bench_cycles,3753
 rcmp-1600,bench_ingest_lines_per_cycle,1.0004

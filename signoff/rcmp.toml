@@ -72,7 +72,7 @@ model = ["tb/macros/fakeram7_64x28.sv"]
 scheme = "reset"
 from   = ["rst_n", "ring_rst_n"]
 to     = ["u_reset_sync.stage[0]", "u_ring_reset_sync.stage[0]"]
-modes  = ["func"]
+modes  = ["func", "shift"]
 reason = "both resets are asserted asynchronously at the pin and enter a two-flop reset synchroniser of their own clock"
 
 [[crossing]]
