@@ -309,6 +309,9 @@ scan chains 0 to 14                  1,256 flops each, clk                      
 scan chain 15                        484 flops, ring_clk                                       scan chain file
 scan flops in all                    19,324, every chain flushed without a wrong or unknown    ``make scan-flush``
                                      bit
+scan_en tree, shift                  insertion 242 to 612 ps to the scan flops and 173 to      ``make scan-enable``
+                                     777 ps to the clock gates at SS; setup +5,915 ps at SS,
+                                     hold +74.1 ps at FF
 ===================================  ========================================================  ======================
 
 The chain lengths follow from the flop count of the netlist, whose clk

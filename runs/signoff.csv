@@ -62,12 +62,12 @@ rcmp-eco2,cell_area_um2,11864.3
 rcmp-eco2,core_area_um2,47287.3
 rcmp-eco2,die_area_um2,49315
 rcmp-eco2,excepted_endpoints,984
-rcmp-eco2,exceptions,46
+rcmp-eco2,exceptions,45
 rcmp-eco2,hold_slack_ns,0.006267
 rcmp-eco2,max_delays_ns,10.667
 rcmp-eco2,period_ns,0.667
 rcmp-eco2,power_mw,208.005
 rcmp-eco2,setup_slack_ns,0.009284
 rcmp-eco2,synth_cells,49955
-rcmp-eco2,timed_endpoints,84414
+rcmp-eco2,timed_endpoints,104070
 rcmp-eco2,wire_length_um,966890
