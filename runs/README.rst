@@ -31,6 +31,10 @@ speed_02a  detailed route  -17.5      -468.4     -21.0    n/a       0      47,28
 speed_02b  detailed route  -15.7      -475.3     -24.1    n/a       0      47,287
 speed_02c  GDS, partial    +5.7       0          +0.2     n/a       0      47,287
 speed_03   GDS, whole run  +2.1       0          +5.3     n/a       0      47,287
+shift_11   GDS, whole run  +9.4       0          +6.5     n/a       0      47,287
+shift_12   GDS, whole run  +9.3       0          +6.3     n/a       0      47,287
+shift_13   GDS, whole run  +9.3       0          +6.3     n/a       0      47,287
+shift_16   GDS, whole run  +2.1       0          +5.3     n/a       0      47,287
 =========  ==============  =========  =========  ======  ========  =====  ================
 
 The speed rows are the 1.6 GHz grade at 625 ps. speed_01 is release 1.3's
@@ -38,6 +42,11 @@ layout timed by sign-off against the grade's constraints, and speed_02a to
 speed_02c are the grade's trials 1 to 3 (runs/speed_02.rst), whose slack is
 the flow's own routed timing with its input hold guard band. speed_03 is
 sign-off's whole run on trial 3's layout (runs/grade_1600.rst).
+
+The shift rows are the whole sign-off runs of releases 1.1 to 1.3 and of
+the grade after scan_en was timed in shift, on layouts built again from
+an empty build/ (runs/scan_enable.rst). shift_11 failed on the reset
+crossings alone, which the configuration then listed in shift too.
 
 Overflow is the global placement's up to place_02 and the global route's from place_03 on. Hold and DRC are not measured before the
 clock tree and routing.

@@ -19,21 +19,34 @@ ingest logic in the west strip.
 
 ## Status
 
-Three designs are kept, each **signed off**: release 1.1 (the layout of
-commit 7d11ac8), release 1.2 (ECO 1 on its routed database, the layout of
-commit 3a8c85c) and release 1.3 (ECO 2, metal only, on release 1.2's
-routed database, the layout of commit e898e19). `make signoff` on a fresh
-clone of commit b080010 with an empty `build/` built every result, ran the
-own checks of all four layouts and gave **SIGNOFF PASS** for rcmp (28
-checks), rcmp-eco1 (30 checks, frozen among them) and rcmp-eco2
-(30 checks, frozen with base_layers and the upper layers among
-them), and SIGNOFF OPEN for rcmp-1600 (29 passed, faults open), in one
-run of 206 minutes, and then failed at the end on rcmp-1600. The release
-run of rcmp-1600 on that build gave SIGNOFF FAIL with 30 checks passed,
-record among them, and faults failed (runs/grade_1600.rst section 8). The earlier
-release run of rcmp-eco2 gave **SIGNOFF PASS** with 31 checks passed,
-record among them (runs/release_1_3.rst section 5). signoff/pending holds
-one row, the grade's fault event_lost_on_clear.
+Three designs are kept: release 1.1 (the layout of commit 7d11ac8),
+release 1.2 (ECO 1 on its routed database, the layout of commit 3a8c85c)
+and release 1.3 (ECO 2, metal only, on release 1.2's routed database, the
+layout of commit e898e19). Each was signed off, and the 1.6 GHz grade is
+not (see below). Since then the shift constraints time scan_en with the
+3 ns budget of every port, which the case analysis had left untimed
+(runs/scan_enable.rst). No layout depends on the shift constraints, so
+every result was built again from an empty `build/` at commit 084b57c, and
+every configuration was signed off again on those layouts, rcmp with the
+configuration of commit 084b57c and the others with those of commit
+0b45bbf. The whole runs gave the following verdicts.
+
+| Configuration | Whole sign-off run on the build of 084b57c |
+|---|---|
+| rcmp-eco2 (release 1.3) | **SIGNOFF PASS**, 30 checks passed |
+| rcmp-1600 (1.6 GHz grade) | SIGNOFF OPEN, 29 checks passed, faults open (event_lost_on_clear, pending) |
+| rcmp-eco1 (release 1.2) | **SIGNOFF PASS**, 30 checks passed |
+| rcmp (release 1.1) | SIGNOFF FAIL, 27 checks passed, crossings failed: the configuration listed the reset crossings in func alone, and they are crossings in shift too now. With the entry naming both modes, `--only crossings` on the same build passes; a whole run after that fix had not ended at this commit |
+
+The figures that these runs record equal those in the table of targets
+below, except the count of exceptions (one fewer, the case analysis) and
+of timed endpoints (more by the pins that scan_en reaches, 19,524 in
+release 1.1 and 19,656 in release 1.3), runs/signoff.csv. The release
+runs (`--release`) were made before the change and were not repeated:
+releases 1.1, 1.2 and 1.3 gave SIGNOFF PASS with 29, 31 and 31 checks
+(runs/release_1_3.rst section 5), and rcmp-1600 SIGNOFF FAIL with 30
+checks passed and faults failed (runs/grade_1600.rst section 8).
+signoff/pending holds one row, the grade's fault event_lost_on_clear.
 
 Release 1.3 adds a read-only register REVISION at ring address 0x1F that
 reads 0x0103, so that a driver can tell it from releases 1.1 and 1.2, which
@@ -41,21 +54,21 @@ read 0x0000 there. Its logic was wired from nine spare cells of release
 1.2 in two groups beside the ring node. No cell was added, removed, moved
 or resized, 18 nets were routed again on M1 to M4, and M5 to M9 with the
 vias V4 to V9 keep every shape (sign-off frozen). Release 1.2 still
-builds unchanged from the same checkout: its layout and netlist in the
-fresh clone equal those of the build of b11b396 byte for byte, and so does
+builds unchanged from the same checkout: its layout and netlist in a
+fresh clone of b080010 equal those of the build of b11b396 byte for byte, and so does
 its patched source copy but for the CI step list that it takes along.
 
 The 1.6 GHz grade of release 1.3 (configuration rcmp-1600, built in
 build/speed from speed/) is **not signed off**. Its layout, laid out again
 for 625 ps in release 1.3's outline, pins and M9, passes every sign-off
 check of timing, clocks, power, drop, layout and logic in a whole run on
-the build of commit 7e955fb and in the fresh-clone run above, but one planted fault of the flag clear
+the build of commit 7e955fb, in the fresh-clone run of b080010 and on the build of 084b57c, but one planted fault of the flag clear
 (event_lost_on_clear) is not caught by the locked bench at the grade's
 period of 624 ps, so the verdict can be SIGNOFF OPEN at best. That item
 stands in signoff/pending with its cause. The flag clear unit test
 (`make status-clear`) meets a clear and an event in one cycle in every
 seed and stops on that fault, but sign-off's fault entry names the bench. Setup at SS is +2.1 ps.
-`make signoff` now runs rcmp-1600 after the three releases.
+`make signoff` runs rcmp-1600 after the three releases.
 
 An earlier repeat of release 1.1's sign-off on another machine had ended
 in SIGNOFF FAIL because the timing audit ran past the default hour; every
@@ -71,8 +84,9 @@ release 1.3's from that `make signoff` (run eco2_02) and `make eco2-*` on
 its build. The 1.6 GHz grade's come from a whole sign-off run of rcmp-1600
 on the build of its layout at commit 7e955fb and `make speed-*` on the
 same build (runs/grade_1600.rst); its clock is 625 ps and its port budgets
-281, 406 and 253 ps. Slack, power and the static drop rest on the
-typical-only SRAM models and are estimates.
+281, 406 and 253 ps. The scan_en row comes from `make scan-enable` and
+its copies on the build of 084b57c. Slack, power and the static drop rest
+on the typical-only SRAM models and are estimates.
 
 | Target | Limit | Release 1.1 (7d11ac8, run da8c4c4) | Release 1.2 (ECO, 3a8c85c, run eco1_02) | Release 1.3 (ECO 2, e898e19, run eco2_02) | 1.6 GHz grade (rcmp-1600) |
 |---|---|---|---|---|---|
@@ -87,6 +101,7 @@ typical-only SRAM models and are estimates.
 | Write and read latency, every bank | 6 and 7 cycles | 6 and 7 in all 32 banks, worst bank setup +74.5 ps, make bank-latency | the same, make eco-bank-latency | the same, make eco2-bank-latency | 6 and 7 in all 32 banks, worst bank setup +55.4 ps, make speed-bank-latency |
 | SLVT share | at most 32% | 9.5%, make routed-checks | 9.8%, make eco-routed-checks | 9.8%, make eco2-routed-checks | 10.5%, make speed-routed-checks |
 | Scan: 16 chains, shift at 100 MHz | every chain flushes | pass, 19,324 flops, make scan-flush | pass, 19,456 flops, spare flops on no chain, make eco-scan-flush | pass, 19,456 flops, make eco2-scan-flush | pass, 19,456 flops, make speed-scan-flush |
+| scan_en into and out of shift, 3 ns input budget against clk, SS and FF | setup and hold slack at least 0 | setup +5,915 ps, hold +74.1 ps, tree insertion at most 777 ps at SS, make scan-enable; sign-off slack | setup +5,911 ps, hold +74.1 ps, insertion at most 781 ps, make eco-scan-enable; sign-off slack | the same, make eco2-scan-enable; sign-off slack | setup +5,948 ps, hold +97.6 ps, insertion at most 887 ps, make speed-scan-enable; sign-off slack |
 | Netlist against RTL | equal | both steps pass, make equivalence | both steps pass, make eco-equivalence; sign-off equiv and rtl pass | both steps pass with the nine spares in the routed copy, make eco2-equivalence; sign-off equiv and rtl pass | both steps pass, make speed-equivalence; sign-off equiv and rtl pass |
 | Layout of release 1.1 kept | ports, pins, pin order, outline, placement | - | 0 changes, 130 cells removed as listed, sign-off frozen | - | - |
 | New flops by clock domain | clk flops inside the clk arrival spread | - | all 67 inside (ECO script's timing; 3 up to 3.7 ps outside on f57f61d) | - (no flop) | - |
@@ -135,6 +150,11 @@ the faults list with the proof as its reason; `make signoff` running every
 configuration and failing at the end; a fixed group member order in ECO 2's
 DEF.
 
+Closed on every layout: scan_en timed in shift with the 3 ns budget of
+every port, in sign-off's timing and in `make scan-enable` and its copies
+(runs/scan_enable.rst); the interface's reset, mirror and throughput
+statements made exact at the ports.
+
 Open, and known weaknesses written down and not fixed (runs/release_1_3.rst
 section 7):
 
@@ -159,13 +179,16 @@ section 7):
 * The 1.6 GHz grade: the planted fault event_lost_on_clear is not caught
   by the bench at 624 ps (pending), setup at SS is +2.1 ps, and the
   lockstep simulation is two-state (runs/grade_1600.rst section 7).
+* The scan_en paths are timed in shift at 10 ns only. The scan flush
+  simulation holds scan_en high and does not exercise its edges
+  (runs/scan_enable.rst section 5).
 
-CI on a clean clone of 0ad6001 passed all 41 steps in 58 minutes, of
-which the nine steps of the 1.6 GHz grade and the flag clear unit test took
-18 (the grade's function checks 6, its layout 6). An earlier CI run had
-failed on a full disk in the grade's layout steps, so CI now prints the
-free space first; the build takes about 14 GB. Every check that CI ran
-before stays in it.
+CI on a clean clone of ef64cef (CI=true, empty HOME) passed all 45 steps
+in 84 minutes of step time, while whole sign-off runs shared the machine.
+The four new steps, scan_en in shift on each layout, take under a minute
+together. CI now takes pytest from the distribution's package, since the
+system Python of this machine refuses a system-wide pip install. It prints
+the free space first, and the build takes about 14 GB.
 
 ## 1.6 GHz grade (rcmp-1600)
 
@@ -255,7 +278,7 @@ hand-off file list with sizes.
 | `speed/` | the 1.6 GHz grade: constraint patch, design file, flow settings, clock hook, make rules, lockstep fault, hand-off text |
 | `eco/` | ECO 1: patches of the RTL, model, bench and constraints, planted faults, the layout script and its make rules, spare cells; `eco/eco2/`: ECO 2's patches, planted faults, ring-unit proof, metal-only layout script and make rules |
 | `signoff/` | sign-off configurations of rcmp, rcmp-eco1, rcmp-eco2 and rcmp-1600 and their locked limits (open items in `signoff/pending`) |
-| `scripts/` | own checks and reports: SLVT share, region utilization, floorplan targets, scan flush, bench runs, clock report, bank latency, pin order, bump sources |
+| `scripts/` | own checks and reports: SLVT share, region utilization, floorplan targets, scan flush, bench runs, clock report, scan_en report, bank latency, pin order, bump sources |
 | `runs/` | run table, records, sign-off figures and the layout picture |
 
 ## Tools
@@ -283,6 +306,7 @@ OpenROAD, Verilator, KLayout, Python 3 with pytest, the z3 solver
     make speed-final          # the 1.6 GHz grade: release 1.3's sources with the grade's constraints, laid out again in build/speed
     make speed-handoff        # the hand-off views of the grade's layout
     make status-clear         # the flag clear unit test on the copies of releases 1.2 and 1.3 and of the grade
+    make scan-enable          # scan_en's paths in shift on release 1.1's layout (eco-, eco2- and speed- for the others)
     make signoff              # every result, the own checks of the four layouts, then the whole sign-off of rcmp, rcmp-eco1, rcmp-eco2 and rcmp-1600
     make bench-four-state     # the bench's runs in the four-state simulator (bench-four-state-lanes8 at 8 lanes)
 
