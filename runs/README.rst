@@ -45,8 +45,9 @@ sign-off's whole run on trial 3's layout (runs/grade_1600.rst).
 
 The shift rows are the whole sign-off runs of releases 1.1 to 1.3 and of
 the grade after scan_en was timed in shift, on layouts built again from
-an empty build/ (runs/scan_enable.rst). shift_11 failed on the reset
-crossings alone, which the configuration then listed in shift too.
+an empty build/ (runs/scan_enable.rst). A first run of release 1.1 failed
+on the reset crossings alone, which the configuration then listed in shift
+too, and shift_11 is the run after that fix.
 
 Overflow is the global placement's up to place_02 and the global route's from place_03 on. Hold and DRC are not measured before the
 clock tree and routing.

@@ -83,9 +83,9 @@ the tree takes at most 0.9 ns.
 ===========
 
 Every configuration was run whole (``signoff run ... -j 8 --record``) on
-the layouts of this build, one at a time: rcmp first, with the
-configuration of commit 084b57c, and the others with those of commit
-0b45bbf. The following table gives the verdicts, the worst slack
+the layouts of this build, one at a time, with the configurations of
+commit 0b45bbf. A first run of rcmp, with the configuration of commit
+084b57c, came before them. The following table gives the verdicts, the worst slack
 over func and shift in ps, and the change in the recorded figures.
 
 ==========  ==============================  =======  =======  ===============================
@@ -97,8 +97,10 @@ rcmp-1600   SIGNOFF OPEN, 29 passed,        +2.068   +5.324   exceptions 46 to 4
             faults open (pending)                             endpoints 84,662 to 104,442
 rcmp-eco1   SIGNOFF PASS, 30 passed         +9.284   +6.267   exceptions 46 to 45, timed
                                                               endpoints 84,414 to 104,070
-rcmp        SIGNOFF FAIL, 27 passed,        +9.394   +6.523   exceptions 34 to 33, timed
-            crossings failed (first run)                      endpoints 83,886 to 103,410
+rcmp        SIGNOFF PASS, 28 passed         +9.394   +6.523   exceptions 34 to 33, timed
+                                                              endpoints 83,886 to 103,410
+rcmp,       SIGNOFF FAIL, 27 passed,        +9.394   +6.523   the same
+first run   crossings failed
 ==========  ==============================  =======  =======  ===============================
 
 Every other recorded figure (power, drop, areas, wire length, bench
@@ -123,9 +125,8 @@ scan input in shift, so the search found the resets' crossings in func
 alone, and each configuration listed them for func. Now the data input is
 live in shift too. The reset entry of all four configurations names both
 modes, and ``signoff run signoff/rcmp.toml --only crossings`` on the same
-build then passed 7 of 7. A whole run of rcmp with the fixed configuration
-was started after the other three and had not ended when this record was
-written.
+build then passed 7 of 7, and the whole run of rcmp after the fix gave
+SIGNOFF PASS with 28 checks.
 
 5. Open and unchecked
 =====================

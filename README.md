@@ -27,16 +27,16 @@ not (see below). Since then the shift constraints time scan_en with the
 3 ns budget of every port, which the case analysis had left untimed
 (runs/scan_enable.rst). No layout depends on the shift constraints, so
 every result was built again from an empty `build/` at commit 084b57c, and
-every configuration was signed off again on those layouts, rcmp with the
-configuration of commit 084b57c and the others with those of commit
-0b45bbf. The whole runs gave the following verdicts.
+every configuration was signed off again on those layouts with the
+configurations of commit 0b45bbf. The whole runs gave the following
+verdicts.
 
 | Configuration | Whole sign-off run on the build of 084b57c |
 |---|---|
 | rcmp-eco2 (release 1.3) | **SIGNOFF PASS**, 30 checks passed |
 | rcmp-1600 (1.6 GHz grade) | SIGNOFF OPEN, 29 checks passed, faults open (event_lost_on_clear, pending) |
 | rcmp-eco1 (release 1.2) | **SIGNOFF PASS**, 30 checks passed |
-| rcmp (release 1.1) | SIGNOFF FAIL, 27 checks passed, crossings failed: the configuration listed the reset crossings in func alone, and they are crossings in shift too now. With the entry naming both modes, `--only crossings` on the same build passes; a whole run after that fix had not ended at this commit |
+| rcmp (release 1.1) | **SIGNOFF PASS**, 28 checks passed (a first run, with the configuration of 084b57c, failed only on crossings: it listed the reset crossings in func alone, and they are crossings in shift too now) |
 
 The figures that these runs record equal those in the table of targets
 below, except the count of exceptions (one fewer, the case analysis) and
