@@ -140,10 +140,11 @@ and six clk cycles, after the later reset pin rises. The minimum lengths
 cover a full round trip of either mirror, and the interface specifies the
 block only for resets at least that long.
 
-The resets count as asserted together only when ring_rst_n falls at least
-four ring_clk cycles (20 ns) before rst_n rises. A ring reset that falls
-later acts as a ring reset alone after rst_n, so ingest may open with the
-configuration committed before it.
+The resets count as asserted together when ring_rst_n falls at least four
+ring_clk cycles (20 ns) before rst_n rises. A ring reset that falls later
+acts either so or as a ring reset alone after rst_n, when ingest may open
+with the configuration committed before it. In every case ``ingest_ready``
+rises within one transfer after the later reset pin rises.
 
 ring_clk must run while either reset is asserted, in every release, also
 while rst_n and ring_rst_n are asserted together. The ring-unit proof of

@@ -178,14 +178,15 @@ ring_rst_n, configuration transfer  The main copy takes the cut transfer whole o
                                     reset values (base and log selector zero).
 ring_rst_n, status transfer         The ring-side copy is cleared, and ``status_valid`` stays low
                                     until the ring side takes the next transfer.
-both resets                         As for each reset alone. The resets count as asserted
-                                    together only when ring_rst_n falls at least four ring_clk
-                                    cycles (20 ns) before rst_n rises. ``ingest_ready`` then
-                                    stays low until both resets have ended and a configuration
-                                    transfer has been taken, and rises within one transfer after
-                                    the later reset pin rises. A ring reset that falls later
-                                    acts as a ring reset alone after rst_n, so ingest may open
-                                    with the configuration committed before it.
+both resets                         As for each reset alone. The resets count as asserted together
+                                    when ring_rst_n falls at least four ring_clk cycles (20 ns)
+                                    before rst_n rises. ``ingest_ready`` then stays low until both
+                                    resets have ended and a configuration transfer has been taken.
+                                    A ring reset that falls later acts either so or as a ring
+                                    reset alone after rst_n, when ingest may open with the
+                                    configuration committed before it. In every case
+                                    ``ingest_ready`` rises within one transfer after the later
+                                    reset pin rises.
 ==================================  ==============================================================
 
 4. Register ring
@@ -672,13 +673,16 @@ M13  rst_n and a transfer of either       main copy cleared, ingest closed until
 M14  ring_rst_n and a transfer of either  ring-side copy cleared, status_valid low until   3.3      reset_min, reset_ring
      mirror                               the next transfer; main copy keeps a whole
                                           value, then takes the reset values
-M15  both resets and the mirrors          as each alone; asserted together only when       3.3      reset_min, reset_main
+M15  both resets and the mirrors          as each alone; asserted together when            3.3      reset_min, reset_main
                                           ring_rst_n falls at least four ring_clk cycles
                                           (20 ns) before rst_n rises, and ingest then
                                           closed until both have ended and a
                                           configuration transfer is taken; a later ring
-                                          reset acts alone after rst_n, and ingest may
-                                          open with the configuration committed before it
+                                          reset acts either so or alone after rst_n, when
+                                          ingest may open with the configuration
+                                          committed before it; in every case ingest_ready
+                                          rises within one transfer after the later reset
+                                          pin rises
 M16  rst_n and port transfers             ingest closed from the first reset cycle;        3.2      reset_main, scheduler
                                           egress offer and descriptor withdrawn from the
                                           second, also with egress_ready low; first cycle
