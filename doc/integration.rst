@@ -143,7 +143,9 @@ block only for resets at least that long.
 The resets count as asserted together when ring_rst_n falls at least four
 ring_clk cycles (20 ns) before rst_n rises. A ring reset that falls later
 acts either so or as a ring reset alone after rst_n, when ingest may open
-with the configuration committed before it. In every case ``ingest_ready``
+with the configuration committed before it. After power-up the resets must
+be asserted together, because ingest can otherwise open with the ring
+side's undefined power-up configuration. In every case ``ingest_ready``
 rises within one transfer after the later reset pin rises.
 
 ring_clk must run while either reset is asserted, in every release, also
@@ -270,9 +272,9 @@ stages. The scan chain file of the hand-off gives every chain's clock,
 length and inversion, and every flop with its position and inversion from
 ``scan_in`` to ``scan_out``. The chain lengths of the current layout are
 given in section 9. The state after a shift is undefined until both resets
-have been applied. In release 1.2 the ECO's new flops joined the nearest
-chain of their clock, and the spare flops (instances ``spare_*``) stand on
-no chain, with every input tied low.
+have been asserted together. In release 1.2 the ECO's new flops joined the
+nearest chain of their clock, and the spare flops (instances ``spare_*``)
+stand on no chain, with every input tied low.
 
 9. Figures of the current layout
 ================================

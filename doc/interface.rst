@@ -184,9 +184,11 @@ both resets                         As for each reset alone. The resets count as
                                     resets have ended and a configuration transfer has been taken.
                                     A ring reset that falls later acts either so or as a ring
                                     reset alone after rst_n, when ingest may open with the
-                                    configuration committed before it. In every case
-                                    ``ingest_ready`` rises within one transfer after the later
-                                    reset pin rises.
+                                    configuration committed before it. After power-up the resets
+                                    must be asserted together, because ingest can otherwise open
+                                    with the ring side's undefined power-up configuration. In
+                                    every case ``ingest_ready`` rises within one transfer after
+                                    the later reset pin rises.
 ==================================  ==============================================================
 
 4. Register ring
@@ -680,9 +682,12 @@ M15  both resets and the mirrors          as each alone; asserted together when 
                                           configuration transfer is taken; a later ring
                                           reset acts either so or alone after rst_n, when
                                           ingest may open with the configuration
-                                          committed before it; in every case ingest_ready
-                                          rises within one transfer after the later reset
-                                          pin rises
+                                          committed before it; after power-up the resets
+                                          must be asserted together, since ingest can
+                                          otherwise open with the ring side's undefined
+                                          power-up configuration; in every case
+                                          ingest_ready rises within one transfer after
+                                          the later reset pin rises
 M16  rst_n and port transfers             ingest closed from the first reset cycle;        3.2      reset_main, scheduler
                                           egress offer and descriptor withdrawn from the
                                           second, also with egress_ready low; first cycle
